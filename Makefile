@@ -2,8 +2,9 @@ LEVEL ?= ecn_slice
 THREADS ?= 4
 
 SHELL := /bin/bash
+PYTHON_EXE ?= python3
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth scan floorplan pdn place cts grt abstract early model validate lock clean-level \
+.PHONY: FORCE synth scan floorplan pdn place cts grt route eco final gds abstract early model validate lock clean-level \
         check-floorplan check-floorplan-cases
 
 BUILD_DIR := build/$(LEVEL)
@@ -13,11 +14,9 @@ export LEVEL THREADS BUILD_DIR
 ifeq ($(LEVEL),ecn_slice)
 FLOW_DIR := flow/slice
 DESIGN := designs/ecn_slice.json
-HARDENED_VIEWS :=
 else ifeq ($(LEVEL),ecn_switch)
 FLOW_DIR := flow/top
 DESIGN := design.json
-HARDENED_VIEWS := build/ecn_slice/ecn_slice.lef $(foreach corner,slow typical fast,build/ecn_slice/ecn_slice_$(corner).lib)
 else
 $(error LEVEL must be ecn_slice or ecn_switch)
 endif
@@ -31,7 +30,7 @@ RTL_FILES := $(filter-out $(filter-out rtl/common/%,$(call rtl_of,designs/ecn_sl
 endif
 export RTL_FILES
 
-SETTINGS := flow/settings.tcl $(wildcard $(FLOW_DIR)/settings.tcl) $(wildcard $(FLOW_DIR)/channels.tcl) $(wildcard flow/common/*.tcl)
+SETTINGS := flow/settings.tcl $(wildcard $(FLOW_DIR)/settings.tcl) $(wildcard $(FLOW_DIR)/channels.tcl) flow/common/libraries.tcl flow/common/layers.tcl flow/common/scan_chains.tcl
 SDC := flow/sdc/$(LEVEL)_func.sdc flow/sdc/$(LEVEL)_shift.sdc
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
@@ -52,8 +51,12 @@ pdn: $(BUILD_DIR)/4_pdn.odb
 place: $(BUILD_DIR)/5_place.odb
 cts: $(BUILD_DIR)/6_cts.odb
 grt: $(BUILD_DIR)/7_grt.odb
+route: $(BUILD_DIR)/8_route.odb
+eco: $(BUILD_DIR)/8_eco.odb
+final: $(BUILD_DIR)/8_final.odb
+gds: $(BUILD_DIR)/8_final.gds
 
-$(BUILD_DIR)/1_synth.sum: $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(SETTINGS) $(HARDENED_VIEWS) FORCE
+$(BUILD_DIR)/1_synth.sum: $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(SETTINGS) FORCE
 	$(checksum)
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.sum
 	yosys -q -l $(BUILD_DIR)/logs/1_synth.log -c $(FLOW_DIR)/synth.tcl
@@ -88,27 +91,84 @@ $(BUILD_DIR)/7_grt.sum: $(BUILD_DIR)/6_cts.odb $(FLOW_DIR)/grt.tcl $(SETTINGS) $
 $(BUILD_DIR)/7_grt.odb: $(BUILD_DIR)/7_grt.sum
 	$(OPENROAD) -log $(BUILD_DIR)/logs/7_grt.log $(FLOW_DIR)/grt.tcl
 
-# SLICE ABSTRACT
-# Each view is written in a session of its own, because with several corners loaded every view
-# would get the slow corner's clock to output.
-ABSTRACT_SOURCE ?= 5_place
-export ABSTRACT_SOURCE
-ABSTRACT_VIEWS := $(BUILD_DIR)/$(LEVEL).lef $(foreach corner,slow typical fast,$(BUILD_DIR)/$(LEVEL)_$(corner).lib)
-abstract: $(ABSTRACT_VIEWS)
+$(BUILD_DIR)/8_route.sum: $(BUILD_DIR)/7_grt.odb flow/common/route.tcl $(SETTINGS) $(SDC) FORCE
+	$(checksum)
+$(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/8_route.sum
+	$(OPENROAD) -log $(BUILD_DIR)/logs/8_route.log flow/common/route.tcl
 
-$(BUILD_DIR)/abstract.sum: $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb $(FLOW_DIR)/abstract.tcl $(SETTINGS) $(SDC) FORCE
+# The ECO stage repairs the routed database on its extracted parasitics and routes the change.
+$(BUILD_DIR)/8_eco.sum: $(BUILD_DIR)/8_route.odb flow/common/extract.tcl flow/common/eco.tcl $(SETTINGS) $(SDC) FORCE
+	$(checksum)
+$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.sum
+	EXTRACT_STAGE=8_route $(OPENROAD) -log $(BUILD_DIR)/logs/8_route_extract.log flow/common/extract.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/logs/8_eco.log flow/common/eco.tcl
+
+# The final database comes from the ECO stage. FINAL_SOURCE = 8_route takes the routed one as it is.
+FINAL_SOURCE ?= 8_eco
+export FINAL_SOURCE
+$(BUILD_DIR)/8_final.sum: $(BUILD_DIR)/$(FINAL_SOURCE).odb flow/common/final.tcl $(SETTINGS) FORCE
+	$(checksum)
+$(BUILD_DIR)/8_final.odb: $(BUILD_DIR)/8_final.sum
+	$(OPENROAD) -log $(BUILD_DIR)/logs/8_final.log flow/common/final.tcl
+$(BUILD_DIR)/8_final.v $(BUILD_DIR)/8_final.def: $(BUILD_DIR)/8_final.odb
+
+# GDS
+# Each cell's own layout: the kit's standard cells and SRAMs, and at the top the routed slice.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+ifeq ($(LEVEL),ecn_slice)
+GDS_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist
+GDS_BLOCKS :=
+else
+GDS_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+GDS_BLOCKS := build/ecn_slice/8_final.gds
+endif
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(foreach macro,$(GDS_MACROS),$(SRAM_DIR)/lef/$(macro).lef) $(if $(GDS_BLOCKS),build/ecn_slice/ecn_slice.lef)
+GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $(foreach macro,$(GDS_MACROS),$(SRAM_DIR)/gds/$(macro).gds) $(GDS_BLOCKS)
+$(BUILD_DIR)/8_final.gds: $(BUILD_DIR)/8_final.def flow/common/gds.py $(GDS_BLOCKS)
+	GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" $(PYTHON_EXE) flow/common/gds.py $(LEVEL) $< $@ \
+	    > $(BUILD_DIR)/logs/8_gds.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/8_gds.log; exit 1; }
+
+# SLICE VIEWS
+# The early views come from the placed slice with an ideal clock and serve the top through placement.
+# The final views come from the routed slice with its clock tree and serve the top's tree, routing
+# and sign-off. Each Liberty view is written in a session of its own, because with several corners
+# loaded every view would get the slow corner's clock to output.
+EARLY_VIEWS := $(BUILD_DIR)/$(LEVEL)_early.lef $(foreach corner,slow typical fast,$(BUILD_DIR)/$(LEVEL)_early_$(corner).lib)
+FINAL_VIEWS := $(BUILD_DIR)/$(LEVEL).lef $(foreach corner,slow typical fast,$(BUILD_DIR)/$(LEVEL)_$(corner).lib)
+.PHONY: early-abstract
+early-abstract: $(EARLY_VIEWS)
+abstract: $(FINAL_VIEWS)
+
+$(BUILD_DIR)/early_abstract.sum: $(BUILD_DIR)/5_place.odb $(FLOW_DIR)/abstract.tcl $(SETTINGS) $(SDC) FORCE
+	$(checksum)
+$(BUILD_DIR)/$(LEVEL)_early.lef: $(BUILD_DIR)/early_abstract.sum
+	ABSTRACT_SOURCE=5_place ABSTRACT_NAME=$(LEVEL)_early ABSTRACT_VIEW=lef $(OPENROAD) -log $(BUILD_DIR)/logs/early_abstract_lef.log $(FLOW_DIR)/abstract.tcl
+$(BUILD_DIR)/$(LEVEL)_early_%.lib: $(BUILD_DIR)/early_abstract.sum
+	ABSTRACT_SOURCE=5_place ABSTRACT_NAME=$(LEVEL)_early ABSTRACT_VIEW=$* $(OPENROAD) -log $(BUILD_DIR)/logs/early_abstract_$*.log $(FLOW_DIR)/abstract.tcl
+
+$(BUILD_DIR)/abstract.sum: $(BUILD_DIR)/8_final.odb $(FLOW_DIR)/abstract.tcl $(SETTINGS) $(SDC) FORCE
 	$(checksum)
 $(BUILD_DIR)/$(LEVEL).lef: $(BUILD_DIR)/abstract.sum
-	ABSTRACT_VIEW=lef $(OPENROAD) -log $(BUILD_DIR)/logs/abstract_lef.log $(FLOW_DIR)/abstract.tcl
+	ABSTRACT_SOURCE=8_final ABSTRACT_NAME=$(LEVEL) ABSTRACT_VIEW=lef $(OPENROAD) -log $(BUILD_DIR)/logs/abstract_lef.log $(FLOW_DIR)/abstract.tcl
 $(BUILD_DIR)/$(LEVEL)_%.lib: $(BUILD_DIR)/abstract.sum
-	ABSTRACT_VIEW=$* $(OPENROAD) -log $(BUILD_DIR)/logs/abstract_$*.log $(FLOW_DIR)/abstract.tcl
+	ABSTRACT_SOURCE=8_final ABSTRACT_NAME=$(LEVEL) ABSTRACT_VIEW=$* $(OPENROAD) -log $(BUILD_DIR)/logs/abstract_$*.log $(FLOW_DIR)/abstract.tcl
 
-# The top reads the slice through its abstract.
+# The top reads the slice through its views: the early ones up to placement, the final ones after.
 ifeq ($(LEVEL),ecn_switch)
-$(HARDENED_VIEWS): slice-views
-.PHONY: slice-views
-slice-views:
+SLICE_EARLY_VIEWS := build/ecn_slice/ecn_slice_early.lef $(foreach corner,slow typical fast,build/ecn_slice/ecn_slice_early_$(corner).lib)
+SLICE_FINAL_VIEWS := build/ecn_slice/ecn_slice.lef $(foreach corner,slow typical fast,build/ecn_slice/ecn_slice_$(corner).lib)
+$(SLICE_EARLY_VIEWS): slice-early-views
+$(SLICE_FINAL_VIEWS): slice-final-views
+.PHONY: slice-early-views slice-final-views
+slice-early-views:
+	$(MAKE) LEVEL=ecn_slice THREADS=$(THREADS) early-abstract
+slice-final-views:
 	$(MAKE) LEVEL=ecn_slice THREADS=$(THREADS) abstract
+$(foreach stage,1_synth 2_scan 3_floorplan 4_pdn 5_place,$(BUILD_DIR)/$(stage).sum): $(SLICE_EARLY_VIEWS)
+$(foreach stage,6_cts 7_grt 8_route 8_eco 8_final,$(BUILD_DIR)/$(stage).sum): $(SLICE_FINAL_VIEWS)
 endif
 
 # SIGN-OFF
@@ -165,3 +225,10 @@ scan-check:
 
 scan-check-cases:
 	for name in skip_stage enable_tied_low; do tests/scan/run.sh ecn_slice --case $$name; test $$? -eq 1 || exit 1; done
+
+# RELEASE
+# Both levels from the committed files to GDS, sign-off of each, and the project's own checks on the
+# final layouts.
+.PHONY: signoff
+signoff:
+	THREADS=$(THREADS) tests/signoff.sh

@@ -1,7 +1,7 @@
 # TOP SETTINGS
 # The top's own settings file feeds every stage of the top, so it joins their checksums.
 ifeq ($(LEVEL),ecn_switch)
-$(foreach stage,1_synth 2_scan 3_floorplan 4_pdn 5_place,$(BUILD_DIR)/$(stage).sum): flow/top/settings.tcl
+$(foreach stage,1_synth 2_scan 3_floorplan 4_pdn 5_place 6_cts 7_grt,$(BUILD_DIR)/$(stage).sum): flow/top/settings.tcl
 endif
 
 # The layout picture of the placed top is written headless.

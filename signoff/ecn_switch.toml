@@ -2,8 +2,11 @@ include = "signoff/ecn_switch.limits.toml"
 design = "design.json"
 
 # The stage whose database is judged. With -D stage=5_place the placed top is judged while it is the latest.
+# The slice's views are its final ones, from the routed slice. With -D slice_views=_early the early
+# views from the placed slice stand in, as the placed top is built on them.
 [vars]
 stage = "8_final"
+slice_views = ""
 
 [files]
 synth = "build/ecn_switch/1_synth.v"
@@ -41,9 +44,9 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x
 
 [[macro]]
 name = "ecn_slice"
-lef = "build/ecn_slice/ecn_slice.lef"
+lef = "build/ecn_slice/ecn_slice$slice_views.lef"
 gds = "build/ecn_slice/8_final.gds"
-lib = { slow = "build/ecn_slice/ecn_slice_slow.lib", typical = "build/ecn_slice/ecn_slice_typical.lib", fast = "build/ecn_slice/ecn_slice_fast.lib" }
+lib = { slow = "build/ecn_slice/ecn_slice${slice_views}_slow.lib", typical = "build/ecn_slice/ecn_slice${slice_views}_typical.lib", fast = "build/ecn_slice/ecn_slice${slice_views}_fast.lib" }
 
 # SCAN
 [[inserted]]

@@ -39,7 +39,8 @@ signoff_only() {
 
 signoff_early() {
     local config=$1 database=$2 out=$3
-    signoff run "$config" --early "$database" -j "$THREADS" --out "$out" > "$out.log" 2>&1
+    shift 3
+    signoff run "$config" --early "$database" -j "$THREADS" --out "$out" "$@" > "$out.log" 2>&1
     cat "$out.log"
     verdict_ok "$out.log"
 }
@@ -53,12 +54,12 @@ step "four-state reset check" tests/xprop/run.sh
 
 # SLICE FLOW THROUGH PLACEMENT
 step "slice flow to placement" make place LEVEL=ecn_slice THREADS="$THREADS"
-step "slice abstract" make abstract LEVEL=ecn_slice THREADS="$THREADS"
+step "slice early views" make early-abstract LEVEL=ecn_slice THREADS="$THREADS"
 step "top synthesis" make synth LEVEL=ecn_switch THREADS="$THREADS"
 
 # EARLY SIGN-OFF
 step "slice early" signoff_early signoff/ecn_slice.toml build/ecn_slice/5_place.odb build/check/ecn_slice-early
-step "top early" signoff_early signoff/ecn_switch.toml build/ecn_switch/1_synth.v build/check/ecn_switch-early
+step "top early" signoff_early signoff/ecn_switch.toml build/ecn_switch/1_synth.v build/check/ecn_switch-early -D slice_views=_early
 
 # FLOORPLAN TARGETS
 step "slice floorplan check" make check-floorplan LEVEL=ecn_slice THREADS="$THREADS"

@@ -219,7 +219,8 @@ proc clock_port {iterm} {
 }
 
 # next scan stage after a net: a scan output port, a scan flop's SCD, or a slice's scan_in pin, found
-# directly or behind buffers and inverters that repair put on the net
+# directly or behind buffers and inverters that repair put on the net, and behind the gate that holds
+# a scan output low in functional mode
 proc scan_successor {net} {
     set frontier [list $net]
     for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
@@ -243,6 +244,10 @@ proc scan_successor {net} {
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
                 set master [$inst getMaster]
+                if {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                    lappend further [[$inst findITerm X] getNet]
+                    continue
+                }
                 if {[$iterm isInputSignal] && ![$master isBlock] && [$master findMTerm CLK] eq "NULL"} {
                     set outputs [lmap other [$inst getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]
                     set inputs [lmap other [$inst getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]

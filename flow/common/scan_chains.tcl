@@ -1,7 +1,9 @@
 # Stitches the given scan flops into one chain for each scan input, by location. The flops are split
 # into strips from west to east, one a chain, and each chain runs south down the west half of its strip
 # and back north up the east half, so that both of its ends lie near the scan pins on the north edge.
-proc stitch_scan_chains {flops enable_port in_ports out_ports band_um} {
+# Each scan output leaves through an AND gate with the test mode, because the interface holds the scan
+# outputs low in functional mode.
+proc stitch_scan_chains {flops enable_port mode_port in_ports out_ports band_um} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set band [expr {round($band_um * $dbu)}]
@@ -75,7 +77,17 @@ proc stitch_scan_chains {flops enable_port in_ports out_ports band_um} {
             $out_term disconnect
             odb::dbNet_destroy $tied
         }
-        $out_term connect $previous
+        regexp {\[(\d+)\]} [$out_term getName] -> bit
+        set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_gate] scan_out_gate_$bit]
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect [[$block findBTerm $mode_port] getNet]
+        set out_net [odb::dbNet_create $block [$out_term getName]]
+        [$gate findITerm X] connect $out_net
+        $out_term connect $out_net
+        set pin [lindex [$out_term getBPins] 0]
+        set pin_box [$pin getBBox]
+        $gate setLocation [$pin_box xMin] [$pin_box yMin]
+        $gate setPlacementStatus PLACED
         puts "scan chain $chain: [llength $order] flops, [[lindex $order 0 0] getName] to [[lindex $order end 0] getName]"
     }
 }

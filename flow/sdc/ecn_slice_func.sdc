@@ -6,6 +6,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 # TEST CONTROLS
 # Functional mode holds the scan enable low. Its paths are timed in the shift mode, where it is high.
 set_case_analysis 0 [get_ports scan_en]
+# Functional mode holds test mode low, which also holds the scan outputs low.
+set_case_analysis 0 [get_ports test_mode]
 
 # DERATES
 set_timing_derate -early 0.95

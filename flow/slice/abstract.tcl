@@ -8,7 +8,7 @@ set_thread_count $::env(THREADS)
 if {$view eq "lef"} {
     read_libraries ecn_slice slow
     read_db $build/$::env(ABSTRACT_SOURCE).odb
-    write_abstract_lef -bloat_occupied_layers $build/ecn_slice.lef
+    write_abstract_lef -bloat_occupied_layers $build/$::env(ABSTRACT_NAME).lef
     exit
 }
 
@@ -19,7 +19,22 @@ read_db $build/$::env(ABSTRACT_SOURCE).odb
 set abstract_views 1
 read_sdc flow/sdc/ecn_slice_func.sdc
 source flow/common/layers.tcl
-estimate_parasitics -placement
+
+# PARASITICS
+# A routed slice is extracted with the kit's rules and its cut resistances, and its capacitance is
+# scaled to the corner as sign-off scales it. A placed one is estimated.
+if {[scan $::env(ABSTRACT_SOURCE) %d] >= 8} {
+    foreach {cut ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    adjust_rc -res_factor 1.0 -cc_factor $corner_capacitance($view) -gndc_factor $corner_capacitance($view)
+    write_spef $build/abstract_$view.spef
+    read_spef $build/abstract_$view.spef
+} else {
+    estimate_parasitics -placement
+}
 
 # Before the clock tree (stages 5 and lower) the clock is ideal. Once it is built the view carries
 # the slice's own latency, which the top's tree balances against, and no source latency.
@@ -27,4 +42,4 @@ if {[scan $::env(ABSTRACT_SOURCE) %d] >= 6} {
     set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ecn_slice_$view -cell_name ecn_slice $build/ecn_slice_$view.lib
+write_timing_model -library_name $::env(ABSTRACT_NAME)_$view -cell_name ecn_slice $build/$::env(ABSTRACT_NAME)_$view.lib

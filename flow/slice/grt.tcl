@@ -3,7 +3,7 @@ source flow/common/libraries.tcl
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
-read_libraries ecn_slice {slow fast}
+read_libraries ecn_slice {slow typical fast}
 read_db $build/6_cts.odb
 set ::clock_tree_built 1
 read_sdc flow/sdc/ecn_slice_func.sdc
@@ -29,7 +29,9 @@ tee -quiet -file $before {report_worst_slack -max -digits 3}
 tee -quiet -append -file $before {report_tns -digits 3}
 tee -quiet -append -file $before {report_worst_slack -min -digits 3}
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100 -max_utilization $place_max_utilization -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/7_grt_congestion_repair.rpt
@@ -49,10 +51,14 @@ global_route -end_incremental -congestion_report_file $build/reports/7_grt_conge
 # nets are routed again.
 repair_antennas $antenna_diode -iterations $grt_antenna_iterations
 
-# The diodes load the long nets round the SRAMs, so their slew is repaired once more.
+# The diodes load the long nets round the SRAMs, so their slew is repaired once more. The test
+# controls are left free, because repair skips a net that case analysis holds constant, and
+# sign-off still judges its slew.
 estimate_parasitics -global_routing
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/7_grt_congestion_repair.rpt
 check_placement -verbose

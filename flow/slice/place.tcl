@@ -198,7 +198,7 @@ for {set chain 0} {$chain < $scan_chains(ecn_slice)} {incr chain} {
     lappend scan_ins scan_in\[$chain\]
     lappend scan_outs scan_out\[$chain\]
 }
-stitch_scan_chains $flops scan_en $scan_ins $scan_outs $scan_band_um
+stitch_scan_chains $flops scan_en test_mode $scan_ins $scan_outs $scan_band_um
 
 # REPAIR
 # The cells held at the channel mouths still stand on one point each, where the buffering of their

@@ -4,7 +4,7 @@ source flow/common/libraries.tcl
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
-read_libraries ecn_switch slow
+read_libraries ecn_switch slow early
 read_db $build/2_scan.odb
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -5,7 +5,7 @@ source flow/common/scan_chains.tcl
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
-read_libraries ecn_switch slow
+read_libraries ecn_switch slow early
 read_db $build/4_pdn.odb
 # The flow times and repairs with the scan enable and test mode free, so that both nets get a buffer
 # tree. Sign-off's modes hold them by case analysis.
@@ -73,7 +73,7 @@ foreach inst [$block getInsts] {
 foreach {clock chains} [list clk_core $top_core_chains clk_fabric $top_fabric_chains] {
     set inputs [lmap bit $chains {string cat "scan_in\[$bit\]"}]
     set outputs [lmap bit $chains {string cat "scan_out\[$bit\]"}]
-    stitch_scan_chains $domain_flops($clock) scan_en $inputs $outputs $scan_band_um
+    stitch_scan_chains $domain_flops($clock) scan_en test_mode $inputs $outputs $scan_band_um
 }
 
 # REPAIR

@@ -3,7 +3,7 @@ source flow/common/libraries.tcl
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
-read_libraries ecn_switch slow
+read_libraries ecn_switch slow early
 read_verilog $build/1_synth.v
 link_design ecn_switch
 

@@ -31,3 +31,12 @@ set top_max_wire_um 800
 # SCAN
 set top_core_chains {16 17 18}   ;# scan_in and scan_out bits of the top's clk_core chains
 set top_fabric_chains {19}       ;# and of its clk_fabric chain
+
+# CLOCK TREE
+set top_cts_buffer_distance_um 150
+
+# GLOBAL ROUTE
+set top_grt_layer_adjustment(Metal2) 0.65
+set top_grt_layer_adjustment(Metal3) 0.5
+set top_grt_layer_adjustment(Metal4) 0.15
+set top_grt_layer_adjustment(Metal5) 0.15

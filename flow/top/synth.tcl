@@ -15,7 +15,7 @@ foreach macro [concat $macros($top) $macros(ecn_slice)] {
     lappend stat_libs -liberty $sram_dir/lib/${macro}_$sram_corner(slow).lib
 }
 foreach block $hardened($top) {
-    read_liberty -lib build/$block/${block}_slow.lib
+    read_liberty -lib build/$block/${block}_early_slow.lib
 }
 
 # ELABORATION

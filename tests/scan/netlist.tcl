@@ -200,6 +200,8 @@ proc trace_chain {var index block_lengths} {
         } elseif {[string match sg13g2_inv_* $type]} {
             set invert [expr {!$invert}]
             set net [dict get $pins A]
+        } elseif {[string match sg13g2_and2_* $type] && [buffered_port netlist [dict get $pins B]] eq "test_mode"} {
+            set net [dict get $pins A]
         } elseif {[dict exists $block_lengths $type] && [regexp {^scan_out\[(\d+)\]$} $pin -> bit]} {
             if {[info exists netlist(chain,$name/$bit)]} {
                 return [dict create length $length invert $invert flops $flops error "$name/$pin is met twice"]
@@ -220,6 +222,26 @@ proc trace_chain {var index block_lengths} {
         }
     }
     return [dict create length $length invert $invert flops $flops error "does not end within $limit cells"]
+}
+
+# The input port that drives a net through buffers alone, or an empty string.
+proc buffered_port {var net} {
+    upvar 1 $var netlist
+    set inputs [port_bits netlist input]
+    for {set step 0} {$step < 100} {incr step} {
+        if {$net in $inputs} {
+            return $net
+        }
+        if {![info exists netlist(driver,$net)] || [llength $netlist(driver,$net)] != 2} {
+            return ""
+        }
+        set driver [lindex $netlist(driver,$net) 0]
+        if {[lsort [dict keys $netlist(pins,$driver)]] ne {A X}} {
+            return ""
+        }
+        set net [dict get $netlist(pins,$driver) A]
+    }
+    return ""
 }
 
 # Traces every bit of scan_out. Returns a list of chain dicts (index added), and marks in each chain's

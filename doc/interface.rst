@@ -225,7 +225,7 @@ Throughput. With every receive port saturated by 64-byte unicast frames and
 every transmit port ready, the node forwards one frame every 10 cycles or
 fewer, summed over all ports.
 
-Queue index. The top has ``PRIORITIES`` queues per port (parameter, 4 by
+Queue index. The top has ``PRIORITIES`` queues per port (parameter, 2 by
 default, 2 to 8 accepted). A frame with priority code point ``pcp`` goes to
 queue ``(pcp * PRIORITIES) / 8`` (integer division). Queue ``PRIORITIES-1`` is
 the highest.

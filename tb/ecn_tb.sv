@@ -410,6 +410,26 @@ module ecn_tb;
     return address;
   endfunction
 
+  // A fresh host whose two table candidates both lie in banks 0 and 1.
+  function automatic logic [47:0] low_bank_host(int port, int number);
+    logic [47:0] address;
+    do begin
+      address = fresh_host(port, number);
+      number++;
+    end while (first_candidate(address) / 512 > 1 || second_candidate(address) / 512 > 1);
+    return address;
+  endfunction
+
+  // A fresh host whose second candidate has the given index bit set.
+  function automatic logic [47:0] index_host(int port, int number, int bit_index);
+    logic [47:0] address;
+    do begin
+      address = fresh_host(port, number);
+      number++;
+    end while (((second_candidate(address) >> bit_index) & 1) == 0);
+    return address;
+  endfunction
+
   initial begin
     feed_on = 1'b0;
     feed_kind = FEED_RANDOM;
@@ -786,6 +806,31 @@ module ecn_tb;
       drain(8000, "port pairs");
     end
 
+    // every address bit set once, learned on ports 2 to 7 and looked up
+    // from both ring ports and from one port of each other slice
+    begin
+      logic [47:0] walker[$];
+      int walker_port[$];
+      for (int b = 0; b < 48; b++) begin
+        logic [47:0] address;
+        int home;
+        home = 2 + b % 6;
+        address = host(home, 40) | (48'd1 << b);
+        if (b == 40 || address inside {walker}) continue;
+        if (model.entries[first_candidate(address)][63] && model.entries[second_candidate(address)][63]) continue;
+        walker.push_back(address);
+        walker_port.push_back(home);
+        send(make_frame(home, BROADCAST, address, 64));
+      end
+      drain(8000, "address bits learned");
+      foreach (walker[i]) begin
+        for (int s = 0; s < PORTS; s++) begin
+          if (s != walker_port[i] && (s < 2 || s % 2 == i % 2)) send(make_frame(s, walker[i], host(s), 64));
+        end
+      end
+      drain(8000, "address bits");
+    end
+
     // group addresses flood, a group source is not learned
     send(make_frame(3, 48'h01005E000001, host(3), 90));
     send(make_frame(4, BROADCAST, 48'h03EC000000AA, 70));
@@ -907,22 +952,28 @@ module ecn_tb;
   endtask
 
   // RUN 3: LATENCY
-  task automatic test_latency();
+  task automatic probe(int slice, int bank, int target, int address, output int latency);
     logic [31:0] value;
+    reg_write(REG_PROBE_CTRL, 32'h80000000 | (32'(address) << 6) | (32'(target) << 4) | (32'(bank) << 2) | 32'(slice));
+    poll_clear(REG_PROBE_CTRL, "latency probe");
+    reg_read(REG_PROBE_RESULT, value);
+    if (!value[31]) fail($sformatf("probe slice %0d bank %0d target %0d: result not valid", slice, bank, target));
+    latency = value[7:0];
+  endtask
+
+  task automatic test_latency();
     int latency;
     int worst;
-    watchdog_cycles = 20000;
+    int table_waits;
+    int traffic_waits;
+    watchdog_cycles = 30000;
     start_switch(1'b0);
     worst = 0;
     for (int s = 0; s < 4; s++) begin
       for (int b = 0; b < 4; b++) begin
         for (int t = 0; t < 3; t++) begin
-          reg_write(REG_PROBE_CTRL, 32'h80000000 | (32'((s * 12 + b * 3 + t) * 37 % 512) << 6) | (32'(t) << 4) | (32'(b) << 2) | 32'(s));
-          poll_clear(REG_PROBE_CTRL, "latency probe");
-          reg_read(REG_PROBE_RESULT, value);
-          latency = value[7:0];
+          probe(s, b, t, (s * 12 + b * 3 + t) * 37 % 512, latency);
           $display("LATENCY slice %0d bank %0d target %0d cycles %0d", s, b, t, latency);
-          if (!value[31]) fail($sformatf("probe slice %0d bank %0d target %0d: result not valid", s, b, t));
           if (latency > 9) fail($sformatf("probe slice %0d bank %0d target %0d: %0d cycles", s, b, t, latency));
           // the pipeline has seven registers, so less is no measurement
           if (latency < 7) fail($sformatf("probe slice %0d bank %0d target %0d: %0d cycles is below the pipeline", s, b, t, latency));
@@ -931,6 +982,53 @@ module ecn_tb;
       end
     end
     $display("FIGURE latency_max_cycles %0d", worst);
+
+    // A flush takes table slots only, so a buffer probe right after a table
+    // probe still meets no contention.
+    table_waits = 0;
+    for (int s = 0; s < 4; s++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (!ring_status[2]) begin
+          reg_write(REG_FLUSH, 1);
+          wait_status(2, 1'b1, 100, "flush order");
+        end
+        probe(s, b, 2, 64 + 16 * s + b, latency);
+        if (latency > 7) table_waits++;
+        probe(s, b, (s + b) % 2, 128 + 16 * s + b, latency);
+        if (latency != 7) fail($sformatf("buffer probe slice %0d bank %0d during a flush: %0d cycles", s, b, latency));
+      end
+    end
+    wait_flush_done("flush under probes");
+    $display("table probes during a flush: %0d of 16 waited", table_waits);
+
+    // Short frames between ports 0 to 5 keep banks 0 and 1 busy, because
+    // their words and table entries all lie there. Probes from the idle
+    // slice 3 must meet that traffic in banks 0 and 1 and none in 2 and 3.
+    discard_frames();
+    for (int p = 0; p < 6; p++) begin
+      feed_host[p] = low_bank_host(p, 300 + 16 * p);
+      send(make_frame(p, BROADCAST, feed_host[p], 16));
+    end
+    drain(3000, "low bank hosts");
+    feed_kind = FEED_RANDOM;
+    feed_ports = 8'h3F;
+    feed_targets = 8'h3F;
+    feed_min = 14;
+    feed_max = 16;
+    feed_on = 1'b1;
+    cycles(200);
+    traffic_waits = 0;
+    for (int i = 0; i < 48; i++) begin
+      probe(3, i % 4, 0, 19 * i, latency);
+      if (i % 4 >= 2 && latency != 7) fail($sformatf("probe into idle bank %0d: %0d cycles", i % 4, latency));
+      if (i % 4 < 2 && latency > 7) traffic_waits++;
+    end
+    feed_on = 1'b0;
+    drain(4000, "probe traffic");
+    $display("probes into banks 0 and 1 under traffic: %0d of 24 waited", traffic_waits);
+    if (traffic_waits == 0) fail("no probe into banks 0 and 1 met their traffic");
+    check_counters();
+    check_free("latency");
   endtask
 
   // RUN 4: WORKLOAD
@@ -1097,6 +1195,8 @@ module ecn_tb;
   endtask
 
   // RUN 7: FLUSH
+  localparam int RING_SOURCES = 384;    // ring-learned entries in the loaded bank
+
   task automatic test_flush();
     logic [47:0] dynamic_ring[2];
     logic [47:0] static_ring[2];
@@ -1104,7 +1204,7 @@ module ecn_tb;
     logic [47:0] newcomer;
     ecn_frame long_frame;
     int flushes_before;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 60000;
     start_switch();
     learn_hosts(8'hFC);
     dynamic_ring[0] = host(0, 48);
@@ -1176,6 +1276,48 @@ module ecn_tb;
     expect_absent(newcomer, "learn across a flush without traffic");
     send(make_frame(5, newcomer, host(5), 64));
     drain(3000, "after quiet flush");
+
+    // A flush while short frames keep the table of one bank busy. Every host
+    // has its first candidate in that bank and an entry written by software,
+    // static for the ring ports, so the traffic stays unicast across the
+    // flush. The ring ports first teach RING_SOURCES sources, each in an
+    // empty first candidate of its own, which the flush must clear as well.
+    for (int bank = 0; bank < 4; bank++) begin
+      bit [511:0] taken;
+      int number;
+      for (int p = 0; p < PORTS; p++) begin
+        feed_host[p] = bank_host(p, 400 + 64 * bank + 8 * p, bank);
+        table_write(first_candidate(feed_host[p]), make_entry(feed_host[p], p, 0, 0, 0, p < 2, p < 2));
+      end
+      taken = '0;
+      number = 0;
+      for (int i = 0; i < RING_SOURCES; i++) begin
+        logic [47:0] source;
+        do begin
+          source = host(i % 2, 4096 + 8192 * bank + number);
+          number++;
+        end while (first_candidate(source) / 512 != bank || model.entries[first_candidate(source)][63] ||
+                   taken[first_candidate(source) % 512]);
+        taken[first_candidate(source) % 512] = 1'b1;
+        send(make_frame(i % 2, feed_host[2 + i % 6], source, 14));
+      end
+      drain(12000, "ring sources");
+      feed_kind = FEED_RANDOM;
+      feed_ports = 8'hFF;
+      feed_targets = 8'hFF;
+      feed_min = 14;
+      feed_max = 16;
+      feed_on = 1'b1;
+      cycles(300);
+      flushes_before = flush_orders;
+      reg_write(REG_FLUSH, 1);
+      while (flush_orders == flushes_before) cycles(1);
+      wait_flush_done($sformatf("flush with the table load on bank %0d", bank));
+      $display("flush with the table load on bank %0d took %0d cycles", bank, last_flush_cycles);
+      feed_on = 1'b0;
+      drain(4000, "table load on one bank");
+    end
+    check_counters();
     check_free("flush");
   endtask
 
@@ -1193,6 +1335,11 @@ module ecn_tb;
     end
     drain(6000, "length limit");
     for (int p = 0; p < PORTS; p += 3) expect_absent(host(p, 104 + p), "cut frame");
+
+    // more than the whole buffer after those discards, so that every cell
+    // that they returned is taken again
+    for (int i = 0; i < 40; i++) send(make_frame(i % PORTS, host((i + 1 + i / PORTS) % PORTS), host(i % PORTS), 1200 + 7 * i));
+    drain(8000, "buffer turnover");
 
     // an over-long frame
     send(make_frame(2, host(3), host(2, 96), 2100));
@@ -1217,6 +1364,14 @@ module ecn_tb;
     wait_sources(3000);
     send(make_frame(3, host(5), host(3), 80));
     drain(3000, "after the unterminated frame");
+
+    // runts on every port, each port going on with a good frame
+    for (int p = 0; p < PORTS; p++) begin
+      send(make_frame(p, host((p + 3) % PORTS), host(p, 120 + p), 13));
+      send(make_frame(p, host((p + 5) % PORTS), host(p, 128 + p), 1 + p));
+      send(make_frame(p, host((p + 3) % PORTS), host(p), 64));
+    end
+    drain(3000, "runts");
 
     // none of the dropped frames taught its source
     send(make_frame(6, host(4, 99), host(6), 64));
@@ -1400,7 +1555,7 @@ module ecn_tb;
         '{REG_PROBE_CTRL, 32'h00007FFF, 32'h0}};
     logic [11:0] read_only[] = '{REG_ID, REG_STATUS, REG_FREE_CELLS, REG_FREE_DESCS, REG_PROBE_RESULT, 12'h08C};
     logic [11:0] unmapped[] = '{12'h038, 12'h03C, 12'h04C, 12'h058, 12'h07C, 12'h0A0, 12'h400, 12'hFFC};
-    watchdog_cycles = 30000;
+    watchdog_cycles = 60000;
     start_switch(1'b0);
 
     // reset values
@@ -1523,6 +1678,15 @@ module ecn_tb;
     end
     drain(3000, "second candidates");
 
+    // every index bit of the second candidate, from every slice
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      logic [47:0] target;
+      target = index_host(6, 272 + 8 * bit_index, bit_index);
+      table_write(second_candidate(target), make_entry(target, 6, 0, 0, 0, 0, 1));
+      for (int p = 0; p < PORTS; p++) if (p != 6) send(make_frame(p, target, host(p), 64 + bit_index));
+    end
+    drain(4000, "second candidate index bits");
+
     // learning into the second candidate when the first holds a static entry
     for (int slice = 0; slice < 4; slice++) begin
       logic [47:0] mover;
@@ -1591,6 +1755,10 @@ module ecn_tb;
     // the four reads take less than one period, so the banks agree within one pass
     if (oldest - youngest > 1) fail($sformatf("entries written together aged %0d to %0d passes in different banks", youngest, oldest));
     expect_entry(first_candidate(fixed), "static entry after aging");
+
+    // traffic while aging passes run back to back
+    for (int i = 0; i < 32; i++) send(make_frame(i % PORTS, host((i + 3) % PORTS), host(i % PORTS), 64 + i));
+    drain(3000, "traffic during aging");
     reg_write(REG_AGE_PERIOD, 0);
     model.entries[first_candidate(old)] = '0;
     table_read(model.find(learned), entry);
@@ -1619,6 +1787,26 @@ module ecn_tb;
     cycles(50);
     send_wait(make_frame(2, homed, host(2), 100));
     drain(3000, "primary again");
+
+    // learning on one port of a slice leaves the entries of the other port alone
+    for (int p = 0; p < PORTS; p++) begin
+      logic [47:0] quiet;
+      int index;
+      quiet = fresh_host(p, 304 + 4 * p);
+      send_wait(make_frame(p, host((p + 2) % PORTS), quiet, 64));
+      drain(3000, "quiet host");
+      index = model.find(quiet);
+      table_write(index, make_entry(quiet, (p + 4) % PORTS, 0, 0, 0, 0, 1));
+      for (int i = 0; i < 3; i++) send(make_frame(p ^ 1, host((p + 4 + i) % PORTS), host(p ^ 1), 64 + i));
+      drain(3000, "the other port of the slice");
+      expect_entry(index, "static entry while the other port of its slice learns");
+
+      // nor do runts on the port itself
+      send(make_frame(p, host((p + 2) % PORTS), host(p, 320 + p), 13));
+      send(make_frame(p, host((p + 2) % PORTS), host(p, 328 + p), 6));
+      drain(3000, "runts after the quiet host");
+      expect_entry(index, "static entry after runts on its port");
+    end
     check_counters();
     check_free("registers");
   endtask

@@ -1,5 +1,8 @@
 LEVEL ?= ecn_slice
 THREADS ?= 4
+# The slice's stages record their thread count, so the top builds the slice's views with the count
+# that the slice was built with.
+SLICE_THREADS ?= $(THREADS)
 
 SHELL := /bin/bash
 PYTHON_EXE ?= python3
@@ -81,7 +84,7 @@ $(BUILD_DIR)/5_place.sum: $(BUILD_DIR)/4_pdn.odb $(FLOW_DIR)/place.tcl $(SETTING
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_place.sum
 	$(OPENROAD) -log $(BUILD_DIR)/logs/5_place.log $(FLOW_DIR)/place.tcl
 
-$(BUILD_DIR)/6_cts.sum: $(BUILD_DIR)/5_place.odb $(FLOW_DIR)/cts.tcl $(SETTINGS) $(SDC) FORCE
+$(BUILD_DIR)/6_cts.sum: $(BUILD_DIR)/5_place.odb $(FLOW_DIR)/cts.tcl $(wildcard $(FLOW_DIR)/clock_tree.tcl) $(SETTINGS) $(SDC) FORCE
 	$(checksum)
 $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/6_cts.sum
 	$(OPENROAD) -log $(BUILD_DIR)/logs/6_cts.log $(FLOW_DIR)/cts.tcl
@@ -111,6 +114,13 @@ $(BUILD_DIR)/8_final.sum: $(BUILD_DIR)/$(FINAL_SOURCE).odb flow/common/final.tcl
 $(BUILD_DIR)/8_final.odb: $(BUILD_DIR)/8_final.sum
 	$(OPENROAD) -log $(BUILD_DIR)/logs/8_final.log flow/common/final.tcl
 $(BUILD_DIR)/8_final.v $(BUILD_DIR)/8_final.def: $(BUILD_DIR)/8_final.odb
+
+# Parasitics of the final database at each corner, for the flat timing run.
+FINAL_SPEF := $(foreach corner,slow typical fast,$(BUILD_DIR)/8_final_$(corner).spef)
+.PHONY: spef
+spef: $(FINAL_SPEF)
+$(FINAL_SPEF) &: $(BUILD_DIR)/8_final.odb flow/common/extract.tcl
+	EXTRACT_STAGE=8_final $(OPENROAD) -log $(BUILD_DIR)/logs/8_final_extract.log flow/common/extract.tcl
 
 # GDS
 # Each cell's own layout: the kit's standard cells and SRAMs, and at the top the routed slice.
@@ -164,9 +174,9 @@ $(SLICE_EARLY_VIEWS): slice-early-views
 $(SLICE_FINAL_VIEWS): slice-final-views
 .PHONY: slice-early-views slice-final-views
 slice-early-views:
-	$(MAKE) LEVEL=ecn_slice THREADS=$(THREADS) early-abstract
+	$(MAKE) LEVEL=ecn_slice THREADS=$(SLICE_THREADS) early-abstract
 slice-final-views:
-	$(MAKE) LEVEL=ecn_slice THREADS=$(THREADS) abstract
+	$(MAKE) LEVEL=ecn_slice THREADS=$(SLICE_THREADS) abstract
 $(foreach stage,1_synth 2_scan 3_floorplan 4_pdn 5_place,$(BUILD_DIR)/$(stage).sum): $(SLICE_EARLY_VIEWS)
 $(foreach stage,6_cts 7_grt 8_route 8_eco 8_final,$(BUILD_DIR)/$(stage).sum): $(SLICE_FINAL_VIEWS)
 endif
@@ -225,6 +235,14 @@ scan-check:
 
 scan-check-cases:
 	for name in skip_stage enable_tied_low; do tests/scan/run.sh ecn_slice --case $$name; test $$? -eq 1 || exit 1; done
+
+# FLAT TIMING
+# Both levels' final netlists and parasitics in one timing session per mode and corner.
+.PHONY: flat-timing
+flat-timing:
+	$(MAKE) LEVEL=ecn_slice THREADS=$(THREADS) spef
+	$(MAKE) LEVEL=ecn_switch THREADS=$(THREADS) spef
+	tests/flat/run.sh
 
 # RELEASE
 # Both levels from the committed files to GDS, sign-off of each, and the project's own checks on the

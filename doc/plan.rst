@@ -473,7 +473,19 @@ where the crossbar band meets it.
 Clock tree
 ~~~~~~~~~~
 
-``clk_core`` runs east along the crossbar band. The top's tree balances the
+In the slice, ``clk_core`` enters by a root buffer at its pin. Its trunk
+crosses the port band to the strip and runs down the strip to the foot of
+the SRAM column, so no clock net crosses an SRAM. The sinks are split into
+regions (the port band, the strip, the logic below the column, each lower
+channel behind its mouth buffer, and each clock gate), and each region hangs
+off the nearest trunk buffer by a tap of its own with its own tree. After the
+trees are built, the early taps are delayed by chains of ``buf_4`` until each
+region's mean register arrival meets the latest one at both corners. A gate
+is thereby clocked early by its own tree's latency. Each SRAM also gets a tap,
+delayed to 0.1 ns ahead of the registers, because the tree builder left the
+SRAMs about 0.5 ns early, which their inputs would have lost.
+
+In the top, ``clk_core`` runs east along the crossbar band. The top's tree balances the
 four slices' clock pins against the insertion delay stated by the slice
 abstract, so the boundary hops see the same skew in every position.
 ``clk_fabric`` only reaches the AHB slave and its side of the handshake.
@@ -530,8 +542,30 @@ The first synthesis of the full RTL replaced the estimates of 20 um2 a cell
 RTL freeze
 ----------
 
-At freeze the outlines are redone from the first synthesis of each level
-and then fixed. The slice outline, S, the band and the channels are derived
-again with the measured cell areas, and the outline joins the
-specification's limits. Freeze has not been declared, and every size in this
-plan is an estimate until it is.
+The RTL is frozen as of commit b4a68a9, the last commit that changed a file
+under ``rtl/``. From here on an RTL change needs a reason from a report, a
+review or a failing test, and is recorded with it. The outlines below are
+derived from that RTL's synthesis and are fixed.
+
+==========================  ==========================  ==========================
+figure                      slice                       top
+==========================  ==========================  ==========================
+cells at synthesis          21,284                      29,295 (29,289 standard
+                                                        cells, 2 SRAMs, 4 slices)
+cell area at synthesis      445,965 um2 after scan      875,243 um2 with its SRAMs
+                            replacement
+die                         1,100 x 1,693.44 um,        L polygon, S = 4,248.72 um,
+                            1,862,798 um2               13.54 mm2
+core margin                 10 um                       4 um
+utilization                 53% of the core at          20% of the rows at
+                            placement                   placement
+channels                    53.5 um between SRAMs       50 um between slices
+==========================  ==========================  ==========================
+
+The slice core of 1,804,036 um2 is the cell area with 8% for repair, plus
+the three SRAMs, at 53%. At the fixed width of 1,100 um this sets the
+height. The top's L follows from the slice as in Floorplan. The south strip
+of 128.52 um, a slice of 1,693.44 um and the band of 302.40 um, each on the
+row grid, make half of S, so S = 4,248.72 um, and the bottom row needs only
+3,500 um of the width. The top's rows are only
+20% used, so its size is set by the slices, not by its own logic.

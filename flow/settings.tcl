@@ -36,6 +36,7 @@ set synth_abc_script {+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c}
 set scan_chains(ecn_slice) 4
 set scan_band_um 40.0
 set scan_out_gate sg13g2_and2_1
+set scan_out_buffer sg13g2_buf_4
 
 # FLOORPLAN
 set slice_utilization 0.53

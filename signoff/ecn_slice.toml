@@ -57,7 +57,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones before the floorplan, and the chains are stitched after global placement"
 
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the slice takes its reset already synchronized by the top, so test mode selects nothing inside it, and the pin is kept so that every slice position sees the same test ports"

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the landing checks: sign-off groups lock, design, bench and mutants on both
+# Runs the landing checks: sign-off groups lock, design, bench, coverage and mutants on both
 # levels, the slice flow through placement, the early sign-off of every
 # level, the floorplan check and its bad cases, and the four-state reset
 # check. Prints one line per step and a closing count.
@@ -48,8 +48,8 @@ signoff_early() {
 mkdir -p build/check
 
 # FUNCTION
-step "top: lock, design, bench, mutants" signoff_only signoff/ecn_switch.toml lock,design,bench,mutants build/check/ecn_switch-function
-step "slice: lock, design, bench, mutants" signoff_only signoff/ecn_slice.toml lock,design,bench,mutants build/check/ecn_slice-function
+step "top: lock, design, bench, coverage, mutants" signoff_only signoff/ecn_switch.toml lock,design,bench,coverage,mutants build/check/ecn_switch-function
+step "slice: lock, design, bench, coverage, mutants" signoff_only signoff/ecn_slice.toml lock,design,bench,coverage,mutants build/check/ecn_slice-function
 step "four-state reset check" tests/xprop/run.sh
 
 # SLICE FLOW THROUGH PLACEMENT

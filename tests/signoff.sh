@@ -50,7 +50,7 @@ step "top floorplan check" make check-floorplan LEVEL=ecn_switch THREADS="$THREA
 step "top scan shift" env STAGE=8_final tests/scan/run.sh ecn_switch
 
 # BOTH LEVELS
-step "flat timing" tests/flat/run.sh
+step "flat timing" make flat-timing THREADS="$THREADS"
 step "four-state reset check" tests/xprop/run.sh
 
 echo "signoff summary:"

@@ -12,6 +12,7 @@ read_sdc flow/sdc/${level}_func.sdc
 source flow/common/layers.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+set eco_port_buffer sg13g2_buf_4
 
 # EXTRACTED PARASITICS
 # From the session that extracted the routed database.
@@ -25,14 +26,103 @@ tee -quiet -append -file $before {report_tns -digits 3}
 tee -quiet -append -file $before {report_worst_slack -min -digits 3}
 tee -quiet -append -file $before {report_check_types -max_slew -max_capacitance -violators}
 
-# CELLS BEFORE THE REPAIR
-# Each cell's master and place, so that only new, resized or moved cells lose their wires and may
-# move in legalization.
+# NETS BEFORE THE REPAIR
+# Each cell's master and place, and each net's pins, so that only new, resized or moved cells may
+# move in legalization, and only nets whose pins changed lose their wires.
 remove_fillers
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return [lsort $pins]
+}
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
+set nets_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set nets_before [$net getName] [net_pins $net]
+    }
+}
+
+# PORT BUFFERS
+# Every output port that switches leaves through a buffer. A port that a logic gate drives (the
+# gates that hold the scan outputs low, in databases stitched before they had their buffer) gets one
+# beside the gate.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set gate [$driver getInst]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_port_buffer] port_buffer_[$gate getName]]
+    set inner [odb::dbNet_create $block [$net getName]_gated]
+    $driver disconnect
+    $driver connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "eco: port [$bterm getName] gets a buffer after [$gate getName]"
+}
+
+# OVERLOADED DRIVERS
+# A driver over its capacitance limit, or one whose load sees too slow a slew, takes the next larger
+# drive of its own function. Sign-off's extraction puts the long port nets about 18% over the
+# estimate that repair worked on.
+proc next_drive {master} {
+    if {![regexp {^(.*)_([0-9]+)$} $master -> function drive]} {
+        return ""
+    }
+    set best ""
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            if {[regexp "^[string map {. \\.} $function]_(\[0-9\]+)\$" [$candidate getName] -> size] && $size > $drive
+                && ($best eq "" || $size < [lindex $best 1])} {
+                set best [list [$candidate getName] $size]
+            }
+        }
+    }
+    return [lindex $best 0]
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+tee -quiet -variable overloads {report_check_types -max_capacitance -max_slew -violators}
+set upsized [dict create]
+foreach line [split $overloads \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} {
+        continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set iterm [$inst findITerm $pin]
+    if {![$iterm isOutputSignal]} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+    }
+    set larger [next_drive [[$inst getMaster] getName]]
+    if {$larger ne "" && ![dict exists $upsized [$inst getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $larger]
+        dict set upsized [$inst getName] $larger
+    }
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "eco: [dict size $upsized] overloaded drivers upsized"
 
 # REPAIR
 # Setup is repaired by sizing alone. New buffers on a routed slice land wherever a row has room,
@@ -48,7 +138,7 @@ set_case_analysis 0 [get_ports scan_en]
 set unchanged {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]
         && [$inst getPlacementStatus] eq "PLACED"} {
         lappend unchanged $inst
     }
@@ -63,17 +153,14 @@ foreach inst $unchanged {
 
 # WIRES OF THE CHANGED NETS
 set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr changed
-        }
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+        odb::dbWire_destroy [$net getWire]
+        incr changed
     }
 }
 puts "eco: $changed nets lose their wires"

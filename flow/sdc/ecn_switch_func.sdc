@@ -51,11 +51,24 @@ set_output_delay {*}$fabric -max 11.0 [get_ports {ahb_hrdata[*] ahb_hreadyout ah
 set_output_delay {*}$fabric -min 0.0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 
 # SCAN PINS
-# The scan pins carry nothing in functional mode. Half a core period keeps them constrained.
-set_input_delay {*}$core -max 4.167 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 4.167 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+# The scan pins carry nothing in functional mode. Half a period of the chain's own clock keeps them
+# constrained. Chain 19 runs on clk_fabric.
+set core_chains {}
+for {set chain 0} {$chain < 19} {incr chain} {
+    lappend core_chains $chain
+}
+set core_scan_inputs [get_ports [lmap chain $core_chains {string cat "scan_in\[$chain\]"}]]
+set core_scan_outputs [get_ports [lmap chain $core_chains {string cat "scan_out\[$chain\]"}]]
+set fabric_scan_input [get_ports {scan_in[19]}]
+set fabric_scan_output [get_ports {scan_out[19]}]
+set_input_delay {*}$core -max 4.167 $core_scan_inputs
+set_input_delay {*}$core -min 0.0 $core_scan_inputs
+set_output_delay {*}$core -max 4.167 $core_scan_outputs
+set_output_delay {*}$core -min 0.0 $core_scan_outputs
+set_input_delay {*}$fabric -max 10.0 $fabric_scan_input
+set_input_delay {*}$fabric -min 0.0 $fabric_scan_input
+set_output_delay {*}$fabric -max 10.0 $fabric_scan_output
+set_output_delay {*}$fabric -min 0.0 $fabric_scan_output
 
 # RESETS
 # Both resets are outside pins that assert asynchronously, each released through its own synchronizer,

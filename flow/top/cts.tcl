@@ -24,11 +24,21 @@ read_sdc flow/sdc/ecn_switch_func.sdc
 source flow/common/layers.tcl
 set_dont_use $dont_use_cells
 
-# CLOCK TREE
-# The slices' clock pins are sinks whose Liberty views state the slice's own insertion delay, so the
-# tree reaches them earlier by that much and their flops line up with the top's. The SRAMs join the
-# slices on the macro tree, ahead of the top's flops, which gives their read data the time that
-# their address paths do not need.
+# SLICE CLOCK PINS
+# The slices leave the tree builder's sinks. Given them, it balanced their insertion delay by a chain
+# of 45 buffers in front of the register tree (9 ns of latency). They get clock paths of their own
+# below, balanced against the registers.
+set block [ord::get_db_block]
+set slice_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ecn_slice"} {
+        set pin [$inst findITerm clk_core]
+        $pin disconnect
+        lappend slice_pins $pin
+    }
+}
+
+# REGISTER TREE
 estimate_parasitics -placement
 clock_tree_synthesis \
     -buf_list $cts_buffers \
@@ -39,6 +49,110 @@ clock_tree_synthesis \
     -distance_between_buffers $top_cts_buffer_distance_um \
     -apply_ndr none \
     -repair_clock_nets
+detailed_placement -max_displacement {1200 1200}
+
+# SLICE CLOCK PATHS
+# The register tree hangs off a tap buffer at the port, and each slice off a path of trunk buffers
+# from the port to its clock pin.
+source flow/slice/clock_tree.tcl
+set port_net [$block findNet clk_core]
+set tree_roots [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set port_point [clock_driver_point $port_net]
+set register_tap_net [clock_buffer clock_tap_registers $clock_tap_buffer $port_net $port_point]
+foreach iterm $tree_roots {
+    $iterm disconnect
+    $iterm connect $register_tap_net
+}
+set taps [list [$block findInst clock_tap_registers]]
+foreach pin $slice_pins {
+    set slice [[$pin getInst] getName]
+    set point [iterm_center $pin]
+    set net [clock_path clock_path_$slice $port_net [list [list [lindex $point 0] [lindex $port_point 1]] $point] clock_tap_$slice]
+    $pin connect $net
+    lappend taps [$block findInst clock_tap_$slice]
+}
+detailed_placement -max_displacement {1200 1200}
+
+# SLICE BALANCE
+# Each slice's registers must meet the top's at every corner, so the slice's clock pin is due at the
+# top registers' mean arrival less the slice's own latency, which its view states as the range of
+# its clock tree paths. Whichever side is early gets buf_4 delay buffers in front of its tap.
+proc view_latency {corner} {
+    set handle [open build/ecn_slice/ecn_slice_$corner.lib]
+    set text [read $handle]
+    close $handle
+    set values [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text]
+    if {[llength $values] != 4} {
+        error "build/ecn_slice/ecn_slice_$corner.lib states no clock tree path range"
+    }
+    return [expr {([lindex $values 1] + [lindex $values 3]) / 2.0}]
+}
+set slice_latency [dict create]
+foreach corner $::loaded_corners {
+    dict set slice_latency $corner [view_latency $corner]
+}
+puts "slice latency from its views: [arrival_text $slice_latency]"
+
+set stage [dict create slow 0.125 typical 0.08 fast 0.055]
+for {set round 0} {$round < 5} {incr round} {
+    estimate_parasitics -placement
+    set means [tap_arrivals $taps]
+    set registers [dict get $means clock_tap_registers]
+    puts "clock round $round: registers [arrival_text $registers]"
+
+    # The slowest slice sets how far the registers must be delayed first.
+    set register_need 0
+    foreach tap [lrange $taps 1 end] {
+        dict for {corner mean} [dict get $means [$tap getName]] {
+            set late [expr {$mean + [dict get $slice_latency $corner] - [dict get $registers $corner]}]
+            set register_need [expr {max($register_need, int(ceil($late / [dict get $stage $corner])))}]
+        }
+    }
+    set register_chain [llength [tap_delays [lindex $taps 0]]]
+    if {$register_need > 0} {
+        set_tap_delay [lindex $taps 0] [expr {$register_chain + $register_need}]
+        detailed_placement -max_displacement {1200 1200}
+        continue
+    }
+
+    set changed 0
+    foreach tap [lrange $taps 1 end] {
+        set name [$tap getName]
+        set chain [llength [tap_delays $tap]]
+        set best $chain
+        set best_error ""
+        for {set count 0} {$count <= $clock_delay_limit} {incr count} {
+            set error 0.0
+            dict for {corner mean} [dict get $means $name] {
+                set due [expr {[dict get $registers $corner] - [dict get $slice_latency $corner]}]
+                set shifted [expr {$mean + ($count - $chain) * [dict get $stage $corner]}]
+                set error [expr {max($error, abs($due - $shifted))}]
+            }
+            if {$best_error eq "" || $error < $best_error} {
+                set best $count
+                set best_error $error
+            }
+        }
+        puts [format "clock tap %-22s %s, %d delay buffers, %d wanted, %.3f ns off" $name [arrival_text [dict get $means $name]] $chain $best $best_error]
+        if {$best != $chain} {
+            set_tap_delay $tap $best
+            set changed 1
+        }
+    }
+    detailed_placement -max_displacement {1200 1200}
+    if {!$changed} {
+        break
+    }
+}
+
+# SRAM CLOCKS
+# The link SRAM's read data feeds the queue manager's answer in the same cycle. The tree builder
+# clocked both SRAMs about 0.3 ns after the registers (-0.85 ns on that path). Each takes its clock
+# from higher up its branch instead, ahead of the registers by the lead given, which its address
+# paths can spare.
+source flow/common/macro_clocks.tcl
+estimate_parasitics -placement
+clock_macros_ahead $macros(ecn_switch) $top_sram_clock_lead_ns clock_tap_*
 detailed_placement -max_displacement {1200 1200}
 
 # CONSTRAINTS ON THE BUILT TREE

@@ -34,9 +34,13 @@ set top_fabric_chains {19}       ;# and of its clk_fabric chain
 
 # CLOCK TREE
 set top_cts_buffer_distance_um 150
+set top_sram_clock_lead_ns 0.7   ;# SRAM clock ahead of the registers' mean arrival
 
 # GLOBAL ROUTE
-set top_grt_layer_adjustment(Metal2) 0.65
-set top_grt_layer_adjustment(Metal3) 0.5
-set top_grt_layer_adjustment(Metal4) 0.15
-set top_grt_layer_adjustment(Metal5) 0.15
+# Every top wire between a slice and the crossbar climbs the 50 um channels and crosses the band, so
+# the router keeps most of each layer. Derating Metal2 and Metal3 by 0.65 and 0.5 left overflow that
+# fifteen extra rounds did not clear.
+set top_grt_layer_adjustment(Metal2) 0.3
+set top_grt_layer_adjustment(Metal3) 0.2
+set top_grt_layer_adjustment(Metal4) 0.05
+set top_grt_layer_adjustment(Metal5) 0.05

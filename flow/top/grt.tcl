@@ -55,6 +55,88 @@ puts "diodes at the slice edges: $diodes"
 global_connect
 detailed_placement -max_displacement {1200 1200}
 
+# NETS ACROSS THE SLICES
+# No layer that the top routes on crosses a slice, and the router searches only near a net's own
+# bounding box. A net whose driver and loads lie on opposite sides of a slice, all within the
+# slice's height (or width), therefore has no way round it and overflows every tile across the
+# slice (59 nets and 3,245 of 4,067 overflowing tiles in the first global route). Each such net
+# gets a buffer just past the slice's nearer corner, and the buffer drives the loads on the far
+# side, so that both parts can be routed as an L round the slice.
+proc side_of {slice point axis} {
+    lassign $point x y
+    set low [expr {$axis eq "x" ? [$slice xMin] : [$slice yMin]}]
+    set high [expr {$axis eq "x" ? [$slice xMax] : [$slice yMax]}]
+    set value [expr {$axis eq "x" ? $x : $y}]
+    return [expr {$value < $low ? -1 : ($value > $high ? 1 : 0)}]
+}
+proc pin_point {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set slice_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "ecn_slice" ? [$inst getBBox] : [continue]}}]
+set crossing_master [[ord::get_db] findMaster $top_crossing_buffer]
+set margin [expr {round($top_crossing_offset_um * [$block getDbUnitsPerMicron])}]
+set crossings 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getBTerms]] > 0} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+        continue
+    }
+    set from [pin_point $driver]
+    foreach slice $slice_boxes {
+        foreach {axis other} {x y y x} {
+            set driver_side [side_of $slice $from $axis]
+            if {$driver_side == 0 || [side_of $slice $from $other] != 0} {
+                continue
+            }
+            set far {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+                    continue
+                }
+                set to [pin_point $iterm]
+                if {[side_of $slice $to $axis] == -$driver_side && [side_of $slice $to $other] == 0} {
+                    lappend far $iterm
+                }
+            }
+            if {![llength $far]} {
+                continue
+            }
+            # waypoint beyond the nearer end of the slice, on the driver's side
+            lassign $from x y
+            if {$axis eq "x"} {
+                set below [expr {$y - [$slice yMin]}]
+                set above [expr {[$slice yMax] - $y}]
+                set y [expr {$below < $above ? [$slice yMin] - $margin : [$slice yMax] + $margin}]
+                set x [expr {$driver_side < 0 ? [$slice xMin] - $margin : [$slice xMax] + $margin}]
+            } else {
+                set left [expr {$x - [$slice xMin]}]
+                set right [expr {[$slice xMax] - $x}]
+                set x [expr {$left < $right ? [$slice xMin] - $margin : [$slice xMax] + $margin}]
+                set y [expr {$driver_side < 0 ? [$slice yMin] - $margin : [$slice yMax] + $margin}]
+            }
+            set buffer [odb::dbInst_create $block $crossing_master slice_crossing_$crossings]
+            set branch [odb::dbNet_create $block slice_crossing_${crossings}_out]
+            $branch setSigType [$net getSigType]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $branch
+            foreach iterm $far {
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            incr crossings
+        }
+    }
+}
+puts "nets across the slices: $crossings buffered past a slice corner"
+global_connect
+detailed_placement -max_displacement {1200 1200}
+
 # GLOBAL ROUTE
 file delete -force $build/reports/7_grt_congestion.rpt $build/reports/7_grt_congestion_repair.rpt
 global_route -congestion_report_file $build/reports/7_grt_congestion.rpt -verbose

@@ -37,6 +37,8 @@ set top_cts_buffer_distance_um 150
 set top_sram_clock_lead_ns 0.7   ;# SRAM clock ahead of the registers' mean arrival
 
 # GLOBAL ROUTE
+set top_crossing_buffer sg13g2_buf_8
+set top_crossing_offset_um 15.0  ;# waypoint buffers stand this far past a slice's corner
 # Every top wire between a slice and the crossbar climbs the 50 um channels and crosses the band, so
 # the router keeps most of each layer. Derating Metal2 and Metal3 by 0.65 and 0.5 left overflow that
 # fifteen extra rounds did not clear.

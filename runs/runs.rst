@@ -71,8 +71,43 @@ with ideal clocks. A dash means the figure does not exist at that stage.
      - \-
      - 29,295 cells at synthesis, 47,767 placed, rows 20.0% used
 
+   * - slice-3
+     - 472f549
+     - ``ecn_slice``
+     - GDS, sign-off trial
+     - -0.588 (extracted)
+     - -16.3
+     - +0.037
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 555,090 um2 of cells
+   * - slice-4
+     - 1324274
+     - ``ecn_slice``
+     - GDS, sign-off
+     - +0.048 (sign-off)
+     - 0.00
+     - +0.058
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 541,627 um2 of cells, 1.80 mm2 core
+   * - top-4
+     - 75ff435
+     - ``ecn_switch``
+     - global route, overflow
+     - -1.361 (after the tree)
+     - -12.6
+     - +0.039
+     - 2,434
+     - \-
+     - 47,770 cells placed, 4,840 hold buffers added
+
 Records: slice-1 and top-1 (the trial placement of both levels), bench-1
 (the testbench on the RTL, with the latency record in ``latency.txt``),
 bench-2 (the sustained workload, from 12.30 to 8.70 cycles a frame),
 slice-2 (a routable slice floorplan, clock tree and global route), top-2
-(logic depth and size of the top) and top-3 (the top at its trial target).
+(logic depth and size of the top), top-3 (the top at its trial target),
+slice-3 (the first detailed route, GDS and sign-off trial of the slice),
+slice-4 (the slice's clock trunk and its sign-off) and top-4 (the top's
+clock tree and its global route overflow). Sign-off's own figures of the
+slice are in ``signoff.csv``.

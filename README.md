@@ -14,67 +14,92 @@ register port on its own 50 MHz clock.
 The placed top (run top-3): four slice instances in the L, with the
 management CPU's notch to the northeast. The power grid hides most cells.
 
-**This design is not signed off.** Both levels are placed and the slice is
-globally routed; GDS and the full sign-off have not run yet.
+**This design is not signed off.** The slice is routed, has a GDS, and its
+own sign-off passes every check but two nets over their electrical limits
+and the mutant bar (run slice-4). The top has its clock tree, but its global
+route still overflows, so it has no detailed route, GDS or timing sign-off
+(run top-4).
+
+## RTL freeze
+
+The RTL is frozen as of commit b4a68a9. An RTL change from here on needs a
+reason from a report, a review or a failing test. The derived outlines are
+in `doc/plan.rst` (RTL freeze):
+
+| level | cells at synthesis | die | core margin | channels |
+|---|---|---|---|---|
+| `ecn_slice` | 21,284 | 1,100 x 1,693.44 um (1,862,798 um2), 53% used at placement | 10 um | 53.5 um between SRAMs |
+| `ecn_switch` | 29,295 (29,289 standard cells, 2 SRAMs, 4 slices) | L polygon, S = 4,248.72 um, 13.54 mm2 | 4 um | 50 um between slices |
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice -0.381 ns at global route; top -0.16 ns at placement (trial target -0.42) | slice-2 472f549, top-3 b4a68a9 |
-| hold at fast, 50 ps | >= 0 | slice +0.046 ns at global route; top not measured | slice-2 472f549 |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.048 ns at sign-off, every mode and corner; top -1.361 ns after its tree (not routed) | slice-4 1324274, top-4 75ff435 |
+| hold at fast, 50 ps | >= 0 | slice +0.058 ns at sign-off; top +0.039 ns after its tree | slice-4, top-4 |
 | lookup and buffer-read latency, every slice and bank | <= 9 cycles | 7 for all 16 pairs and 3 targets | bench-2 b4a68a9 (runs/latency.txt) |
-| sustained forwarding, 64-byte frames, all ports | <= 10 cycles per frame | 8.98 | bench-2 b4a68a9 |
-| ring-learned flush under traffic | <= 1,500 cycles | 561 | bench-2 b4a68a9 |
-| slice utilization | 53% | 53.0% at placement | slice-2 472f549 |
-| slice cells | 16,000 planned, 32,000 ceiling | 21,335 | slice-1 ccfab29 |
-| top cells (own logic) | 15,000 planned, 30,000 ceiling (45,000 at synthesis) | 29,295 at synthesis | top-3 b4a68a9 |
-| outline | L, northeast quarter notched | L polygon, S = 4,263.84 um, 13.64 mm2 | top-1 2330ed9 |
-| channels between partitions | <= 50 um | 50 um | top-1 2330ed9 |
-| pin edges, macro orientation, utilization | as planned | floorplan check passes | slice-2, top-3 |
-| global route overflow, slice | 0 | 0 | slice-2 472f549 |
-| static IR drop | 1.5% per level | not measured | |
-| flat timing, every mode | met | not run | |
-| testbench, mutants | 85% of 30, 70% of 20 in control | top 24 of 30, slice 22 of 30 (misses, listed) | make check b4a68a9 |
-| four-state reset check | no unknown control output | passes | tests/xprop |
-| scan shift through every chain | every chain shifts | passes on the placed slice and top | tests/scan, 00b3f5c |
+| sustained forwarding, 64-byte frames, all ports | <= 10 cycles per frame | 8.98 | bench-2, and sign-off of slice-4 |
+| ring-learned flush under traffic | <= 1,500 cycles | 561; 1,174 to 1,200 under the heavier flush load of ad9d4be | bench-2, ad9d4be |
+| slice utilization | 53% | 53.1% at placement | slice-4 |
+| slice cells | 16,000 planned, 32,000 ceiling | 21,284 at synthesis | slice-4 |
+| top cells (own logic) | 15,000 planned, 30,000 ceiling (45,000 at synthesis) | 29,295 at synthesis, 47,770 placed | top-4 |
+| outline | L, northeast quarter notched | L polygon, S = 4,248.72 um, 13.54 mm2 | top-4 |
+| channels between partitions | <= 50 um | 50 um | top-4 |
+| pin edges, macro orientation, utilization | as planned | floorplan check passes | make check |
+| slice route | no overflow, no marker | overflow 0, 0 router markers, DRC and LVS pass | slice-4 |
+| top route | no overflow | 2,434 overflowing tiles at global route | top-4 |
+| static IR drop | 1.5% per level | slice passes sign-off's ir check; top not measured | slice-4 |
+| slice power on the workload | | 44.5 mW | slice-4 |
+| flat timing, every mode | met | not run with both levels' parasitics (top not routed) | top-4 |
+| testbench, coverage | 90% of lines and branches | top 97.4% / 96.0%, slice 98.9% / 98.4% | ad9d4be |
+| mutants | 85% of 30, 70% of 20 in control | top 25 of 30 and 17 of 20, slice 24 of 30 and 20 of 20 (misses, listed) | ad9d4be |
+| four-state reset check | no unknown control output | passes | make check |
+| scan shift through every chain | every chain shifts | passes on the routed slice (4 chains) and the placed top | tests/scan |
 | protocol models of the queue manager | no error | both pass (2.84 and 2.41 million states) | make model, b4a68a9 |
 
 Open items stand in `signoff/pending`. The runs and their records are in
-`runs/` (`runs/runs.rst` has the table). The slice and top are placed and
-the slice is globally routed; clock tree and routing of the top, detailed
-routing, GDS and the sign-off checks beyond lock, design, bench, mutants and
-the early checks have not run.
+`runs/` (`runs/runs.rst` has the table, `runs/signoff.csv` sign-off's own
+figures of the slice).
 
 ## Tools
 
 The project needs, on the path: `signoff` (the sign-off command, which
 judges every level; only SIGNOFF PASS is signed off), Yosys with
 `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog 13, KLayout,
-and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's
-`rumur`.
+and the IHP SG13G2 kit in `$PDK_ROOT`. The GDS stage needs KLayout's Python
+module (`$PYTHON_EXE`), and the flat timing check the `sta` binary. `make
+model` also needs Debian's `rumur`.
 
 ## Test command
 
     make check THREADS=8
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the four-state
-reset check, the slice flow through placement and its abstract, the top's
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state
+reset check, the slice flow through placement and its early views, the top's
 synthesis, `signoff run --early` on both levels, and the floorplan check with
 its bad cases. `.ci/run` calls it on a clean checkout.
 
 ## Building
 
-    make place LEVEL=ecn_slice THREADS=4     # synthesis to placement of the slice
-    make abstract LEVEL=ecn_slice            # slice LEF and one Liberty view per corner
-    make place LEVEL=ecn_switch THREADS=4    # the top, on the slice abstract
-    make grt LEVEL=ecn_slice THREADS=4       # the slice's clock tree and global route
+    make gds abstract spef LEVEL=ecn_slice THREADS=4   # slice to GDS, its views and parasitics
+    make place LEVEL=ecn_switch THREADS=6 SLICE_THREADS=4
+    make grt LEVEL=ecn_switch THREADS=6 SLICE_THREADS=4
     make model                               # Murphi models of the queue manager
     make xprop                               # four-state reset check
     make scan-check LEVEL=ecn_slice          # scan shift through every chain
+    make flat-timing                         # both levels' final netlists and parasitics
+    make signoff THREADS=8                   # both levels to GDS, sign-off and the own checks
 
 Each stage writes a database under `build/<level>/` and reruns only when the
-content of its inputs changes.
+content of its inputs changes, thread count included. The slice's stages are
+synthesis, scan, floorplan, power grid, placement, clock tree, global route,
+detailed route, ECO on the extracted database, final database and GDS. The
+top places against the slice's early views (from its placed database) and
+takes the routed slice's views from its clock tree on.
+
+`make signoff` has not been run end to end: the top stops at global route
+(run top-4), and the slice of run slice-4 was built by its stage scripts at
+four threads rather than by one clean `make`.
 
 ## Documents
 

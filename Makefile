@@ -104,10 +104,19 @@ $(BUILD_DIR)/8_eco.sum: $(BUILD_DIR)/8_route.odb flow/common/extract.tcl flow/co
 	$(checksum)
 $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.sum
 	EXTRACT_STAGE=8_route $(OPENROAD) -log $(BUILD_DIR)/logs/8_route_extract.log flow/common/extract.tcl
-	$(OPENROAD) -log $(BUILD_DIR)/logs/8_eco.log flow/common/eco.tcl
+	ECO_SOURCE=8_route ECO_TARGET=8_eco $(OPENROAD) -log $(BUILD_DIR)/logs/8_eco.log flow/common/eco.tcl
 
-# The final database comes from the ECO stage. FINAL_SOURCE = 8_route takes the routed one as it is.
-FINAL_SOURCE ?= 8_eco
+# A second round on the rerouted database, because the reroute of the first can take a net over
+# its limit.
+$(BUILD_DIR)/8_eco2.sum: $(BUILD_DIR)/8_eco.odb flow/common/extract.tcl flow/common/eco.tcl $(SETTINGS) $(SDC) FORCE
+	$(checksum)
+$(BUILD_DIR)/8_eco2.odb: $(BUILD_DIR)/8_eco2.sum
+	EXTRACT_STAGE=8_eco $(OPENROAD) -log $(BUILD_DIR)/logs/8_eco_extract.log flow/common/extract.tcl
+	ECO_SOURCE=8_eco ECO_TARGET=8_eco2 $(OPENROAD) -log $(BUILD_DIR)/logs/8_eco2.log flow/common/eco.tcl
+
+# The final database comes from the last ECO round. FINAL_SOURCE = 8_route takes the routed one as
+# it is.
+FINAL_SOURCE ?= 8_eco2
 export FINAL_SOURCE
 $(BUILD_DIR)/8_final.sum: $(BUILD_DIR)/$(FINAL_SOURCE).odb flow/common/final.tcl $(SETTINGS) FORCE
 	$(checksum)
@@ -178,7 +187,7 @@ slice-early-views:
 slice-final-views:
 	$(MAKE) LEVEL=ecn_slice THREADS=$(SLICE_THREADS) abstract
 $(foreach stage,1_synth 2_scan 3_floorplan 4_pdn 5_place,$(BUILD_DIR)/$(stage).sum): $(SLICE_EARLY_VIEWS)
-$(foreach stage,6_cts 7_grt 8_route 8_eco 8_final,$(BUILD_DIR)/$(stage).sum): $(SLICE_FINAL_VIEWS)
+$(foreach stage,6_cts 7_grt 8_route 8_eco 8_eco2 8_final,$(BUILD_DIR)/$(stage).sum): $(SLICE_FINAL_VIEWS)
 endif
 
 # SIGN-OFF

@@ -115,3 +115,15 @@ threads had rewritten the slice's stage checksums; the placement that this
 slice grew from is the one of 06:04.
 
 .. image:: ecn_slice_final.png
+
+Second ECO round
+----------------
+
+A second round on the rerouted database (``8_eco2``, 09:4x) read the
+extraction of the first round's result. It buffered the ``o21ai_1`` that
+drives ``u_bank.head_wdata[59]`` (the function has no larger drive), upsized
+``input13233`` and rerouted four nets with no router marker. The final
+database, GDS, views and parasitics were written from it at 10:02. Its
+sign-off run was started at 10:02 and had not finished when this record was
+written, so the two electrical rows in ``signoff/pending`` still quote the
+first round.

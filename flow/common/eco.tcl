@@ -5,7 +5,10 @@ set level $::env(LEVEL)
 set_thread_count $::env(THREADS)
 
 read_libraries $level {slow typical fast}
-read_db $build/8_route.odb
+# A round reads the database and parasitics of the stage before it and writes its own.
+set source $::env(ECO_SOURCE)
+set target $::env(ECO_TARGET)
+read_db $build/$source.odb
 set flow_test_controls_free 1
 set ::clock_tree_built 1
 read_sdc flow/sdc/${level}_func.sdc
@@ -16,11 +19,11 @@ set eco_port_buffer sg13g2_buf_4
 
 # EXTRACTED PARASITICS
 # From the session that extracted the routed database.
-read_spef -corner slow $build/8_route_slow.spef
-read_spef -corner typical $build/8_route_typical.spef
-read_spef -corner fast $build/8_route_fast.spef
+read_spef -corner slow $build/${source}_slow.spef
+read_spef -corner typical $build/${source}_typical.spef
+read_spef -corner fast $build/${source}_fast.spef
 
-set before $build/reports/8_eco_before.txt
+set before $build/reports/${target}_before.txt
 tee -quiet -file $before {report_worst_slack -max -digits 3}
 tee -quiet -append -file $before {report_tns -digits 3}
 tee -quiet -append -file $before {report_worst_slack -min -digits 3}
@@ -76,7 +79,7 @@ foreach bterm [$block getBTerms] {
 
 # OVERLOADED DRIVERS
 # A driver over its capacitance limit, or one whose load sees too slow a slew, takes the next larger
-# drive of its own function. Sign-off's extraction puts the long port nets about 18% over the
+# drive of its own function, or a buffer where its function has none. Sign-off's extraction puts the long port nets about 18% over the
 # estimate that repair worked on.
 proc next_drive {master} {
     if {![regexp {^(.*)_([0-9]+)$} $master -> function drive]} {
@@ -115,14 +118,31 @@ foreach line [split $overloads \n] {
         }
         set inst [$driver getInst]
     }
+    if {[dict exists $upsized [$inst getName]]} {
+        continue
+    }
     set larger [next_drive [[$inst getMaster] getName]]
-    if {$larger ne "" && ![dict exists $upsized [$inst getName]]} {
+    if {$larger ne ""} {
         $inst swapMaster [[ord::get_db] findMaster $larger]
         dict set upsized [$inst getName] $larger
+        continue
     }
+
+    # A gate with no larger drive gets a buffer beside it, which takes over its net.
+    set output [$inst getFirstOutput]
+    set net [$output getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_port_buffer] eco_drive_[dict size $upsized]]
+    set inner [odb::dbNet_create $block eco_drive_[dict size $upsized]_in]
+    $output disconnect
+    $output connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    dict set upsized [$inst getName] buffered
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-puts "eco: [dict size $upsized] overloaded drivers upsized"
+puts "eco: [dict size $upsized] overloaded drivers upsized or buffered"
 
 # REPAIR
 # Setup is repaired by sizing alone. New buffers on a routed slice land wherever a row has room,
@@ -167,29 +187,29 @@ puts "eco: $changed nets lose their wires"
 global_route -end_incremental
 
 # DETAILED ROUTE AND FILL
-detailed_route -output_drc $build/reports/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/reports/${target}_drc.rpt -droute_end_iter 64 -verbose 1
 set round 0
 while {[check_antennas] && $round < 3} {
     repair_antennas $antenna_diode -iterations 1
-    detailed_route -output_drc $build/reports/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $build/reports/${target}_drc.rpt -droute_end_iter 64 -verbose 1
     incr round
 }
-check_antennas -report_file $build/reports/8_eco_antennas.txt
+check_antennas -report_file $build/reports/${target}_antennas.txt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
 # REPORTS
 set markers 0
-if {[file exists $build/reports/8_eco_drc.rpt]} {
-    set drc [open $build/reports/8_eco_drc.rpt]
+if {[file exists $build/reports/${target}_drc.rpt]} {
+    set drc [open $build/reports/${target}_drc.rpt]
     set markers [regexp -all -line {^violation type} [read $drc]]
     close $drc
 }
-set summary [open $build/reports/8_eco_summary.txt w]
+set summary [open $build/reports/${target}_summary.txt w]
 puts $summary "nets rerouted $changed"
 puts $summary "router markers $markers"
 puts $summary "antenna rounds $round"
 close $summary
 
-write_db $build/8_eco.odb
+write_db $build/$target.odb

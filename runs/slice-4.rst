@@ -124,6 +124,10 @@ extraction of the first round's result. It buffered the ``o21ai_1`` that
 drives ``u_bank.head_wdata[59]`` (the function has no larger drive), upsized
 ``input13233`` and rerouted four nets with no router marker. The final
 database, GDS, views and parasitics were written from it at 10:02. Its
-sign-off run was started at 10:02 and had not finished when this record was
-written, so the two electrical rows in ``signoff/pending`` still quote the
-first round.
+sign-off run (``signoff run signoff/ecn_slice.toml -j 8 --record``, started
+10:02) gave SIGNOFF FAIL only on the four pending electrical rows, each
+reporting that nothing fails under it any more: slew and capacitance pass in
+both modes at every corner. Slack: setup +0.048 ns, hold +0.058 ns; power
+44.49 mW; cell area 541,675 um2; DRC, LVS, IR, gate-level simulation and
+coverage pass. The four rows were removed, which leaves the mutant bar
+(24 of 30) as the slice's only open item.

@@ -118,10 +118,11 @@ $(BUILD_DIR)/8_eco2.odb: $(BUILD_DIR)/8_eco2.sum
 # it is.
 FINAL_SOURCE ?= 8_eco2
 export FINAL_SOURCE
-$(BUILD_DIR)/8_final.sum: $(BUILD_DIR)/$(FINAL_SOURCE).odb flow/common/final.tcl $(SETTINGS) FORCE
+$(BUILD_DIR)/8_final.sum: $(BUILD_DIR)/$(FINAL_SOURCE).odb flow/common/final.tcl flow/common/final_db.tcl $(SETTINGS) FORCE
 	$(checksum)
 $(BUILD_DIR)/8_final.odb: $(BUILD_DIR)/8_final.sum
 	$(OPENROAD) -log $(BUILD_DIR)/logs/8_final.log flow/common/final.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/logs/8_final_db.log flow/common/final_db.tcl
 $(BUILD_DIR)/8_final.v $(BUILD_DIR)/8_final.def: $(BUILD_DIR)/8_final.odb
 
 # Parasitics of the final database at each corner, for the flat timing run.

@@ -19,6 +19,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+source flow/slice/clock_tree.tcl
+set clock_trunk_step_um $top_clock_trunk_step_um
 set flow_test_controls_free 1
 read_sdc flow/sdc/ecn_switch_func.sdc
 source flow/common/layers.tcl
@@ -38,6 +40,25 @@ foreach inst [$block getInsts] {
     }
 }
 
+# SRAM CLOCK PINS
+# Given the SRAMs, the tree builder built them a tree of their own and put eight delay buffers
+# (1.0 ns at the slow corner) in front of every register to balance it (run top-4), which the
+# slices then had to match. The SRAMs leave its sinks too and hang on the register tree after it.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $macros(ecn_switch)} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "clk_core"} {
+                $iterm disconnect
+                lappend sram_pins $iterm
+            }
+        }
+    }
+}
+if {[llength $sram_pins] != 2} {
+    error "expected the clock pins of two SRAMs on clk_core, found [llength $sram_pins]"
+}
+
 # REGISTER TREE
 estimate_parasitics -placement
 clock_tree_synthesis \
@@ -51,10 +72,32 @@ clock_tree_synthesis \
     -repair_clock_nets
 detailed_placement -max_displacement {1200 1200}
 
+# Each SRAM joins the output of the nearest leaf buffer of the ungated register tree; the SRAM
+# clock step below then moves it higher up that branch.
+foreach pin $sram_pins {
+    lassign [iterm_center $pin] x y
+    set best ""
+    foreach inst [$block getInsts] {
+        if {![regexp {^clkbuf_leaf_\d+_clk_core(_regs)?$} [$inst getName]]} {
+            continue
+        }
+        lassign [inst_center $inst] inst_x inst_y
+        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no leaf buffer of the register tree for [[$pin getInst] getName]"
+    }
+    $pin connect [[$best findITerm X] getNet]
+    puts "clock of [[$pin getInst] getName] taken from leaf [$best getName]"
+}
+
 # SLICE CLOCK PATHS
 # The register tree hangs off a tap buffer at the port, and each slice off a path of trunk buffers
 # from the port to its clock pin.
-source flow/slice/clock_tree.tcl
 set port_net [$block findNet clk_core]
 set tree_roots [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 set port_point [clock_driver_point $port_net]
@@ -153,6 +196,62 @@ for {set round 0} {$round < 5} {incr round} {
 source flow/common/macro_clocks.tcl
 estimate_parasitics -placement
 clock_macros_ahead $macros(ecn_switch) $top_sram_clock_lead_ns clock_tap_*
+detailed_placement -max_displacement {1200 1200}
+
+# CLOCK FANOUT
+# The tree builder gave the first buffer of each crossbar clock gate's branch 16 loads (40 nets,
+# run top-5), and the library allows 8 on clocks too. Such a buffer gets copies beside it, driven
+# by its own input, each taking up to 8 of its loads in order along x, so that no level is added.
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] <= $limit} {
+            continue
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            error "clock net [$net getName] has [llength $loads] loads and its driver [$inst getName] is no buffer"
+        }
+        set loads [lsort -integer -index 0 [lmap iterm $loads {list [lindex [iterm_center $iterm] 0] $iterm}]]
+        set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+        set size [expr {int(ceil([llength $loads] / double($groups)))}]
+        for {set group 1} {$group < $groups} {incr group} {
+            set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            set name [$inst getName]_split$group
+            set clone [odb::dbInst_create $block [$inst getMaster] $name]
+            set output [odb::dbNet_create $block ${name}_out]
+            $output setSigType CLOCK
+            [$clone findITerm A] connect [$input getNet]
+            [$clone findITerm X] connect $output
+            set xs {}
+            set ys {}
+            foreach member $members {
+                set iterm [lindex $member 1]
+                lassign [iterm_center $iterm] x y
+                lappend xs $x
+                lappend ys $y
+                $iterm disconnect
+                $iterm connect $output
+            }
+            $clone setLocation [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] + [lindex [inst_center $inst] 0]) / 2}] \
+                [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] + [lindex [inst_center $inst] 1]) / 2}]
+            $clone setPlacementStatus PLACED
+            incr split
+        }
+    }
+    puts "clock buffers copied for fanout over $limit: $split"
+}
+split_clock_fanout 8
 detailed_placement -max_displacement {1200 1200}
 
 # CONSTRAINTS ON THE BUILT TREE

@@ -212,7 +212,7 @@ foreach layer [[$db getTech] getLayers] {
 # in the northwest quadrant, so that its port edge faces the same crossbar band. The channel is
 # rounded down to whole sites, so that it never exceeds its limit.
 set slice0_x [snap $top_west_margin_um $site_um]
-set slice0_y [snap_up $half $row_um]
+set slice0_y [snap_up [expr {$half + $top_slice0_lift_um}] $row_um]
 set channel [expr {floor($top_slice_gap_um / $site_um + 1e-6) * $site_um}]
 set slice_place {}
 for {set s 1} {$s <= 3} {incr s} {
@@ -282,18 +282,19 @@ proc fence {name boxes insts} {
 
 # TOP BLOCK
 # The crossbar holds the band east of slice 0, which passes the inner corner and runs under the
-# notch along the port edges of the bottom row. If it needs more, it takes the foot of the column
-# east of slice 0. Above it the queue manager lies between its two SRAMs, whose pin edges face it,
+# notch along the port edges of the bottom row, and the foot of the column east of slice 0 up to
+# slice 0's port edge. If it needs more, it takes more of the column. Above it the queue manager lies between its two SRAMs, whose pin edges face it,
 # then the core registers and the AHB-Lite slave beside their pins on the notch. The ring manager
 # lies in the band under slice 0, next to its port edge.
-set band_h [expr {$slice0_y - $band_y0 - $top_slice_halo_um}]
+set band_h [expr {$half - $band_y0 - $top_slice_halo_um}]
 set xbar_w [expr {$side - $top_core_margin_um - $column_x0}]
 set xbar_needed [expr {[info exists member_area(crossbar)] ? $member_area(crossbar) / $top_unit_density : 0.0}]
-set xbar_foot [snap_up [expr {max(0.0, $xbar_needed - $xbar_w * $band_h) / $column_w}] $row_um]
+set xbar_lifted [expr {$column_w * ($slice0_y - $half)}]
+set xbar_foot [snap_up [expr {max(0.0, $xbar_needed - $xbar_w * $band_h - $xbar_lifted) / $column_w}] $row_um]
 if {[info exists members(crossbar)]} {
     fence crossbar [list \
-        [list $column_x0 [expr {$band_y0 + $top_slice_halo_um}] [expr {$column_x0 + $xbar_w}] $slice0_y] \
-        [list $column_x0 $slice0_y $column_x1 [expr {$slice0_y + $xbar_foot}]]] $members(crossbar)
+        [list $column_x0 [expr {$band_y0 + $top_slice_halo_um}] [expr {$column_x0 + $xbar_w}] $half] \
+        [list $column_x0 $half $column_x1 [expr {$slice0_y + $xbar_foot}]]] $members(crossbar)
 }
 
 # The free list SRAM is mirrored so that its pins face up into the queue manager, and the

@@ -6,11 +6,22 @@
 set top_abc_script {+strash;&get -n;&dch;&nf;&put;topo;stime -c;upsize -c;dnsize -c}
 
 # FLOORPLAN
-set top_west_margin_um 100.0   ;# streams of ports 0 and 1 climb here
+# Streams of ports 0 and 1 climb the west margin, past their first stations. At 100 um those
+# stations stood in fences 43 um wide and 945 um tall, and the margin's vertical tracks ran out
+# there: their nets went round by the band, the channel and the south strip (6 mm of route for a
+# net of 260 um, 14 ns of slew, global route of run top-5). The outline, set by its height, has
+# 700 um to spare across, so the margin takes 100 um of it.
+set top_west_margin_um 200.0
 set top_south_strip_um 60.0    ;# least height of the MAC stream stations under the bottom row
 set top_north_strip_um 60.0    ;# least height of the second station of ports 0 and 1
 set top_slice_gap_um 50.0      ;# plain channel between neighbouring slices
-set top_band_um 300.0          ;# crossbar band between the bottom row and slice 0
+set top_band_um 300.0          ;# crossbar band under the notch; with the strips it sizes the outline
+# Slice 0 stands this far above the notch's floor, in the height that the north strip left over
+# (427 um, of which its stations use 170). The outline stays as frozen. Every wire from the port
+# edges of slices 0 and 1 to the crossbar passes between the two slices' east corners: 1,358 nets
+# crossed x = 1,205 um there, and the 300 um between them, about 1,070 tracks after derating,
+# gave 1,700 of the 2,434 overflowing tiles (global route of run top-4).
+set top_slice0_lift_um 200.0
 set top_core_margin_um 4.0
 set top_slice_halo_um 10.0
 set top_sram_halo_um 15.0
@@ -33,8 +44,13 @@ set top_core_chains {16 17 18}   ;# scan_in and scan_out bits of the top's clk_c
 set top_fabric_chains {19}       ;# and of its clk_fabric chain
 
 # CLOCK TREE
-set top_cts_buffer_distance_um 150
-set top_sram_clock_lead_ns 0.7   ;# SRAM clock ahead of the registers' mean arrival
+# Buffers every 150 um gave the register tree 7 buffers a level at the top of its H-tree and 5.7 ns
+# of latency at the slow corner (run top-4). With the 5% derate on both clock paths, each
+# nanosecond that a slice's path and the registers' path do not share costs 0.1 ns of slack.
+# A Metal5 stretch of 300 um adds a few picoseconds of wire delay to a buf_8.
+set top_cts_buffer_distance_um 300
+set top_clock_trunk_step_um 300  ;# trunk buffer step of the slices' clock paths
+set top_sram_clock_lead_ns 1.4   ;# SRAM clock ahead of the registers' mean arrival: the link SRAM's read (6.8 ns slow) missed by 0.67 ns at 0.7 (run top-5)
 
 # GLOBAL ROUTE
 set top_crossing_buffer sg13g2_buf_8

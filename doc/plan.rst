@@ -386,7 +386,8 @@ Channels and margins
 
 * Plain channels between partitions are 50 um, the specification's
   maximum. No stream crosses one.
-* The west margin is 100 um and is not a channel. Streams run vertically on
+* The west margin was planned at 100 um and is 200 um from run top-5 on
+  (see below). It is not a channel. Streams run vertically on
   Metal2 and Metal4. A 50 um passage has about 124 usable tracks on those two
   layers, so the 100 um margin has about 248, against 162 wires for ports 0
   and 1 (81 each), which is 65%.
@@ -416,10 +417,19 @@ by the count used for the west margin. Counting Metal1 as a third layer gives
 65%, but Metal1 carries the cell rails and the stations' own wiring in the
 band.
 
-This is an open point of the floorplan. The first global route of the top
-must settle it before freeze, either by a higher band (which raises S by the
-same amount) or by fewer wires across the band. The management path alone
-is 290 of the 1,220 wires for accesses that are rare and slow.
+This was an open point of the floorplan. The global route of run top-4 (S
+fixed at RTL freeze) overflowed on 2,434 tiles, 1,700 of them between the
+east corners of slices 0 and 1, where 1,358 nets crossed x = 1,205 um.
+Since S is set by the height and the north strip above slice 0 had 427 um
+of which its stations use 170, run top-5 raised slice 0 by 200 um without
+changing the outline: the band is 500 um high west of the column and 300 um
+under the notch, and the crossbar's fence takes the column's foot up to
+slice 0's port edge. In the same run the west margin went from 100 to
+200 um, out of the 700 um that the bottom row leaves spare across: with the
+first stations of ports 0 and 1 in fences 43 um wide, the margin's vertical
+tracks ran out beside them and their own nets went round by the band (6 mm
+of route for a net of 260 um). Global route of run top-5 ends with no
+overflow.
 
 Wire budget per hop
 ~~~~~~~~~~~~~~~~~~~

@@ -16,6 +16,7 @@ source flow/common/layers.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set eco_port_buffer sg13g2_buf_4
+set eco_surplus_hold_margin_ns 0.1   ;# hold slack left after a surplus hold buffer goes
 
 # EXTRACTED PARASITICS
 # From the session that extracted the routed database.
@@ -149,6 +150,11 @@ puts "eco: [dict size $upsized] overloaded drivers upsized or buffered"
 # which around the SRAM channels is far from their nets, and made the first trial worse (-0.59 to
 # -1.05 ns). Hold buffers go in beside their loads.
 global_route -start_incremental
+source flow/common/surplus_hold.tcl
+unset_case_analysis [get_ports scan_en]
+set surplus [remove_surplus_hold_buffers $eco_surplus_hold_margin_ns]
+set_case_analysis 0 [get_ports scan_en]
+puts "eco: [llength $surplus] surplus hold buffers removed"
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $cts_hold_margin_ns

@@ -101,6 +101,16 @@ with ideal clocks. A dash means the figure does not exist at that stage.
      - 2,434
      - \-
      - 47,770 cells placed, 4,840 hold buffers added
+   * - top-5
+     - ad50f9d
+     - ``ecn_switch``
+     - detailed route, GDS, sign-off (no ECO round)
+     - -0.849 (sign-off, extracted)
+     - -67.39
+     - -0.269 at slow, -0.154 at fast (sign-off)
+     - 0
+     - 0 router markers; 1 antenna net
+     - L of 13.54 mm2 (S = 4,248.72 um), rows 20.0% used at placement
 
 Records: slice-1 and top-1 (the trial placement of both levels), bench-1
 (the testbench on the RTL, with the latency record in ``latency.txt``),
@@ -108,6 +118,8 @@ bench-2 (the sustained workload, from 12.30 to 8.70 cycles a frame),
 slice-2 (a routable slice floorplan, clock tree and global route), top-2
 (logic depth and size of the top), top-3 (the top at its trial target),
 slice-3 (the first detailed route, GDS and sign-off trial of the slice),
-slice-4 (the slice's clock trunk and its sign-off) and top-4 (the top's
-clock tree and its global route overflow). Sign-off's own figures of the
+slice-4 (the slice's clock trunk and its sign-off), top-4 (the top's
+clock tree and its global route overflow) and top-5 (the top's floorplan
+inside the frozen outline, its first detailed route, sign-off and flat
+timing). Sign-off's own figures of the
 slice are in ``signoff.csv``.

@@ -92,3 +92,96 @@ hold unchanged at +0.018 ns.
 
 Electrical items left after global route: 8 drivers over the fanout of 8
 (repair's own buffers) and one SRAM data input at its slew limit.
+
+Detailed route
+--------------
+
+``flow/common/route.tcl`` at eight threads, 17:36 to 18:49: the first pass
+ended with 0 router markers after 7 iterations (40,443 violations after the
+first); three antenna rounds, each a detailed route of its own, left one net
+over the ratio (ANT-0002, 1 net). Fill and power connection followed::
+
+    router markers 0
+    antenna rounds 3
+
+ECO round
+---------
+
+The ECO round (``flow/common/eco.tcl`` on the extraction of ``8_route``,
+18:51) buffered or upsized 2 overloaded drivers and then stopped at
+``global_route -start_incremental`` with ``GRT-0703`` (no segment of the
+routing reaches a pin position). The cause was not found in this run. The
+final database, GDS and parasitics were therefore written from the detailed
+route itself (``FINAL_SOURCE=8_route``, 18:50, ``flow/common/final.tcl`` and
+``final_db.tcl``, ``gds.py``, ``extract.tcl``), and the removal of surplus
+hold buffers has not run on a routed top.
+
+The final database is now read afresh from the final DEF
+(``flow/common/final_db.tcl``), so it holds only the slice's final master;
+sign-off's ``macros`` item, which compared the early LEF in run top-4, now
+passes.
+
+Sign-off
+--------
+
+``signoff run signoff/ecn_switch.toml -j 6 --record`` from 18:51 on that
+database. Passing: lock, design, size, structure, placement, equiv, crossings
+(with the slices' scan outputs listed as static in the functional mode),
+grid, bench, coverage, gatesim and rtl. Routing, parasitics, corners, sdc,
+exceptions, power, macros, ir and lvs failed only on their rows in
+``signoff/pending`` from run top-4, which said that the top was not routed;
+those rows are removed. Missing, each with its row in ``signoff/pending``::
+
+    antenna      1 net, u_tx_station0.head[5], ratio 209.13 (at most 200)
+    electrical   2 pins, u_ring.splice_valid/Q 308.6 fF (at most 300)
+    slack        setup/func/slow -0.849 ns (u_slice2/xreq_bank[1] to a crossbar clock gate), 248 endpoints
+                 hold/func/slow -0.269 ns, typ -0.181 ns (u_rx_north0.out_valid to u_slice0/rx0_valid)
+                 hold/func/fast -0.154 ns (a station scan path), removal/func/fast -0.006 ns
+    clocks       port_skew/func/slow 1.299 ns (at most 0.5), 502 of 785 port registers
+                 slew/func/typ 399.5 ps (at most 150), 13 pins at station 7
+    constrained  scan_out[0] to [15] unconstrained in both modes
+    mutants      25 of 30 (open, bar 85%)
+
+The drc item had not finished when this record was written.
+
+Flat timing
+-----------
+
+``tests/flat/run.sh`` (19:18, 163 s), both levels' ``8_final`` netlists and
+extracted parasitics, each slice instance with its own::
+
+    flat: func slow, setup WNS -1.246 TNS -123.026 ns, 348 violating
+    flat: func typical, hold WNS -0.265 TNS -7.745 ns, 191 violating
+    flat: func fast, hold WNS -0.204 TNS -7.836 ns, 211 violating
+    flat: shift slow, setup WNS 3.794 TNS 0.000 ns, 0 violating
+    flat: FAIL
+
+Boundary paths at the slow corner (setup)::
+
+    u_slice0  output  -0.601  u_slice0/u_bank.bret_dst[1] -> u_crossbar.u_return.out_payload[214]
+    u_slice1  output  -0.323  u_slice1/u_client.xreq_bank[0] -> u_crossbar.u_request.g_source[3]...
+    u_slice2  output  -0.873  u_slice2/u_client.xreq_bank[1] -> u_crossbar.u_request.g_source[3]...
+    u_slice3  output  -0.646  u_slice3/u_client.xreq_bank[1] -> u_crossbar.u_request.out_payload[305]
+
+Flat setup is 0.4 ns worse than sign-off's top-level figure, which reads the
+slices through their views.
+
+Diagnosis and next steps
+------------------------
+
+- Slice-to-crossbar setup and slice-input hold at the slow corner share one
+  cause: the slices' clock paths and the register tree share only the port
+  buffer, so the 5% derate acts on about 5 ns of clock path on each side.
+  A trunk shared by the slice taps and the register tree's roots, and a
+  register tree whose latency is near the slices' own, would cut that.
+- Port registers: the top needs the slice's step that draws port registers
+  to the mean arrival.
+- The ECO's incremental global route on the routed top (GRT-0703) must be
+  mended before its repair can run.
+
+Picture
+-------
+
+``runs/ecn_switch_final.png`` (``make picture`` on ``8_final.odb``): the L
+outline with the four slices and two SRAMs; standard cells are below the
+picture's resolution.

@@ -10,7 +10,6 @@ set_thread_count $::env(THREADS)
 
 read_libraries $level slow
 read_def $build/8_final.def
-global_connect
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [[$inst getMaster] getLib] eq "NULL"} {

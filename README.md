@@ -15,10 +15,13 @@ The placed top (run top-3): four slice instances in the L, with the
 management CPU's notch to the northeast. The power grid hides most cells.
 
 **This design is not signed off.** The slice is routed, has a GDS, and its
-own sign-off passes every check but two nets over their electrical limits
-and the mutant bar (run slice-4). The top has its clock tree, but its global
-route still overflows, so it has no detailed route, GDS or timing sign-off
-(run top-4).
+own sign-off passes every check but the mutant bar (run slice-4). The top is
+routed with no router marker and has a GDS (run top-5); its sign-off misses
+setup (-0.849 ns), hold (-0.269 ns at slow, -0.154 ns at fast), port-register
+skew, clock slew, one antenna net, two pins over capacitance and sixteen
+unconstrained scan outputs, and its ECO round stopped on an error. Flat
+timing with both levels' parasitics fails (-1.246 ns setup). Every miss is
+listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -35,8 +38,8 @@ in `doc/plan.rst` (RTL freeze):
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.048 ns at sign-off, every mode and corner; top -1.361 ns after its tree (not routed) | slice-4 1324274, top-4 75ff435 |
-| hold at fast, 50 ps | >= 0 | slice +0.058 ns at sign-off; top +0.039 ns after its tree | slice-4, top-4 |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.048 ns at sign-off, every mode and corner; top -0.849 ns at sign-off (routed, no ECO round); flat -1.246 ns | slice-4 1324274, top-5 ad50f9d |
+| hold at fast, 50 ps | >= 0 | slice +0.058 ns at sign-off; top -0.154 ns at fast and -0.269 ns at slow at sign-off; flat -0.204 ns at fast | slice-4, top-5 |
 | lookup and buffer-read latency, every slice and bank | <= 9 cycles | 7 for all 16 pairs and 3 targets | bench-2 b4a68a9 (runs/latency.txt) |
 | sustained forwarding, 64-byte frames, all ports | <= 10 cycles per frame | 8.98 | bench-2, and sign-off of slice-4 |
 | ring-learned flush under traffic | <= 1,500 cycles | 561; 1,174 to 1,200 under the heavier flush load of ad9d4be | bench-2, ad9d4be |
@@ -47,10 +50,10 @@ in `doc/plan.rst` (RTL freeze):
 | channels between partitions | <= 50 um | 50 um | top-4 |
 | pin edges, macro orientation, utilization | as planned | floorplan check passes | make check |
 | slice route | no overflow, no marker | overflow 0, 0 router markers, DRC and LVS pass | slice-4 |
-| top route | no overflow | 2,434 overflowing tiles at global route | top-4 |
-| static IR drop | 1.5% per level | slice passes sign-off's ir check; top not measured | slice-4 |
+| top route | no overflow | overflow 0 at global route, 0 router markers, 1 antenna net at sign-off | top-5 |
+| static IR drop | 1.5% per level | both levels pass sign-off's ir check | slice-4, top-5 |
 | slice power on the workload | | 44.5 mW | slice-4 |
-| flat timing, every mode | met | not run with both levels' parasitics (top not routed) | top-4 |
+| flat timing, every mode | met | setup -1.246 ns at slow, hold -0.265 ns at typical and -0.204 ns at fast (tests/flat/run.sh on both final netlists and parasitics) | top-5 |
 | testbench, coverage | 90% of lines and branches | top 97.4% / 96.0%, slice 98.9% / 98.4% | ad9d4be |
 | mutants | 85% of 30, 70% of 20 in control | top 25 of 30 and 17 of 20, slice 24 of 30 and 20 of 20 (misses, listed) | ad9d4be |
 | four-state reset check | no unknown control output | passes | make check |
@@ -97,8 +100,10 @@ detailed route, ECO on the extracted database, final database and GDS. The
 top places against the slice's early views (from its placed database) and
 takes the routed slice's views from its clock tree on.
 
-`make signoff` has not been run end to end: the top stops at global route
-(run top-4), and the slice of run slice-4 was built by its stage scripts at
+`make signoff` has not been run end to end: the top of run top-5 was built
+by its stage scripts (six threads to global route, eight for detailed route)
+with its final database written from the detailed route because the ECO
+round stopped, and the slice of run slice-4 was built by its stage scripts at
 four threads rather than by one clean `make`.
 
 ## Documents

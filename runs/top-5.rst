@@ -142,7 +142,11 @@ those rows are removed. Missing, each with its row in ``signoff/pending``::
     constrained  scan_out[0] to [15] unconstrained in both modes
     mutants      25 of 30 (open, bar 85%)
 
-The drc item had not finished when this record was written.
+The drc item (4,302 s, the slices and SRAMs as black boxes, the slice's
+own drc having passed) passes, as its only failing line was the pending row
+from run top-4. The run ended at 20:05 with SIGNOFF FAIL and wrote the top's
+figures to ``runs/signoff.csv``: power 251.3 mW (each slice counted with its
+own 44.49 mW), wire length 7.73 m, 50,617 timed endpoints.
 
 Flat timing
 -----------

@@ -19,7 +19,8 @@ own sign-off passes every check but the mutant bar (run slice-4). The top is
 routed with no router marker and has a GDS (run top-5); its sign-off misses
 setup (-0.849 ns), hold (-0.269 ns at slow, -0.154 ns at fast), port-register
 skew, clock slew, one antenna net, two pins over capacitance and sixteen
-unconstrained scan outputs, and its ECO round stopped on an error. Flat
+unconstrained scan outputs, and its ECO round stopped on an error. Its DRC,
+LVS, IR drop and power checks pass. Flat
 timing with both levels' parasitics fails (-1.246 ns setup). Every miss is
 listed in `signoff/pending`.
 

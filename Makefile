@@ -84,7 +84,7 @@ $(BUILD_DIR)/5_place.sum: $(BUILD_DIR)/4_pdn.odb $(FLOW_DIR)/place.tcl $(SETTING
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_place.sum
 	$(OPENROAD) -log $(BUILD_DIR)/logs/5_place.log $(FLOW_DIR)/place.tcl
 
-$(BUILD_DIR)/6_cts.sum: $(BUILD_DIR)/5_place.odb $(FLOW_DIR)/cts.tcl $(wildcard $(FLOW_DIR)/clock_tree.tcl) $(SETTINGS) $(SDC) FORCE
+$(BUILD_DIR)/6_cts.sum: $(BUILD_DIR)/5_place.odb $(FLOW_DIR)/cts.tcl $(sort $(wildcard $(FLOW_DIR)/clock_tree.tcl) flow/slice/clock_tree.tcl) $(SETTINGS) $(SDC) FORCE
 	$(checksum)
 $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/6_cts.sum
 	$(OPENROAD) -log $(BUILD_DIR)/logs/6_cts.log $(FLOW_DIR)/cts.tcl

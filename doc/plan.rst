@@ -495,10 +495,30 @@ is thereby clocked early by its own tree's latency. Each SRAM also gets a tap,
 delayed to 0.1 ns ahead of the registers, because the tree builder left the
 SRAMs about 0.5 ns early, which their inputs would have lost.
 
-In the top, ``clk_core`` runs east along the crossbar band. The top's tree balances the
-four slices' clock pins against the insertion delay stated by the slice
-abstract, so the boundary hops see the same skew in every position.
-``clk_fabric`` only reaches the AHB slave and its side of the handshake.
+The top's tree is built the same way. A spine of ``buf_16`` buffers, one
+every 500 um, leaves the ``clk_core`` pin and runs east along the port's own
+row, which lies in the channel between slice 0 and slice 1 and then in the
+crossbar band. Points that the spine cannot reach straight up or down, past a
+slice or an SRAM, are reached by corridors: uprights at the free x positions
+(the west margin, the channels between slices, east of slice 3 and east of
+slice 0), each one trunk shared by every point that uses it. The top's
+registers and gates are split into regions by module, and a module wider or
+taller than 700 um (the crossbar, the queue manager, the core registers) into
+tiles of that span. Each region's path ends in hub buffers of at most eight
+loads, and each hub drives the region's register tap and one tap for each of
+up to seven of its clock gates, each with its own tree. Each slice and each
+SRAM has a path and a tap of its own.
+
+Balancing runs in two steps. First the taps of each hub are brought to the
+latest of them, so that gated and free registers of a region meet. Then the
+hubs, the slices and the SRAMs are brought to one target: a slice's clock pin
+is due its own latency before the registers' mean arrival, as its timing
+view states it (2.915 ns at the slow corner), and an SRAM 1.4 ns ahead. The
+slices set the target, so the regions carry chains of 3 to 26 ``buf_4``.
+The slice paths share the spine with the register hubs up to their branch,
+which cuts the derate that slice-to-top paths pay on unshared clock paths.
+``clk_fabric`` only reaches the AHB slave and its side of the handshake, and
+gets the tree builder's own tree.
 
 Power and layers
 ~~~~~~~~~~~~~~~~

@@ -18,6 +18,11 @@ read_libraries ecn_slice $view
 read_db $build/$::env(ABSTRACT_SOURCE).odb
 set abstract_views 1
 read_sdc flow/sdc/ecn_slice_func.sdc
+# The functional SDC holds test_mode low, which ties the scan outputs low through their AND gates, so
+# a view written under it has no arc to scan_out and the top's scan outputs had no start point in
+# either mode. The view is written with test_mode free: it then carries the clock-to-output arcs of the
+# scan outputs, and the top's own case analysis on test_mode decides which arcs count in each mode.
+unset_case_analysis [get_ports test_mode]
 source flow/common/layers.tcl
 
 # PARASITICS

@@ -20,48 +20,231 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 source flow/slice/clock_tree.tcl
+source flow/top/clock_tree.tcl
 set clock_trunk_step_um $top_clock_trunk_step_um
+set clock_trunk_buffer $top_clock_trunk_buffer
 set flow_test_controls_free 1
 read_sdc flow/sdc/ecn_switch_func.sdc
 source flow/common/layers.tcl
 set_dont_use $dont_use_cells
 
-# SLICE CLOCK PINS
-# The slices leave the tree builder's sinks. Given them, it balanced their insertion delay by a chain
-# of 45 buffers in front of the register tree (9 ns of latency). They get clock paths of their own
-# below, balanced against the registers.
+# SINKS
+# Every sink leaves clk_core: the slices' and the SRAMs' clock pins, the clock gates and the registers.
+# Given them all (run top-4), the tree builder built one H-tree over the whole L, balanced the slices
+# by a chain of 45 buffers and the SRAMs by 1.0 ns of delay before every register; with the SRAMs
+# and slices taken out (run top-5) its tree still spread the port registers over 1.3 ns at the slow
+# corner, and shared only the port buffer with the slices. The tree is now built as the slice's is:
+# a spine from the port, a tap for each region's registers, each gate, each SRAM and each slice,
+# the tree builder below each tap alone, and delay buffers in front of the taps to balance them.
 set block [ord::get_db_block]
+set port_net [$block findNet clk_core]
 set slice_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "ecn_slice"} {
-        set pin [$inst findITerm clk_core]
-        $pin disconnect
-        lappend slice_pins $pin
+set sram_pins {}
+set gate_pins {}
+set register_pins {}
+foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq "ecn_slice"} {
+        lappend slice_pins $iterm
+    } elseif {[$master getName] in $macros(ecn_switch)} {
+        lappend sram_pins $iterm
+    } elseif {[string match *lgcp* [$master getName]]} {
+        lappend gate_pins $iterm
+    } else {
+        lappend register_pins $iterm
+    }
+}
+if {[llength $slice_pins] != 4 || [llength $sram_pins] != 2} {
+    error "expected the clock pins of four slices and two SRAMs on clk_core, found [llength $slice_pins] and [llength $sram_pins]"
+}
+foreach iterm [concat $slice_pins $sram_pins $gate_pins $register_pins] {
+    $iterm disconnect
+}
+puts "clk_core sinks: [llength $register_pins] registers, [llength $gate_pins] gates, 2 SRAMs, 4 slices"
+
+# REGIONS
+# The registers and gates of one module form a region; a module whose sinks spread wider or taller
+# than the region span is cut into tiles of that span, and a region of fewer sinks than the least
+# joins the nearest larger one within the reach given.
+proc sink_module {iterm} {
+    return [lindex [split [[$iterm getInst] getName] .] 0]
+}
+set span [microns_to_dbu $top_clock_region_um]
+set modules [dict create]
+foreach iterm [concat $register_pins $gate_pins] {
+    dict lappend modules [sink_module $iterm] $iterm
+}
+set regions [dict create]
+dict for {module sinks} $modules {
+    set xs [lmap iterm $sinks {lindex [iterm_center $iterm] 0}]
+    set ys [lmap iterm $sinks {lindex [iterm_center $iterm] 1}]
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set columns [expr {max(1, int(ceil(([tcl::mathfunc::max {*}$xs] - $x0 + 1) / double($span))))}]
+    set rows [expr {max(1, int(ceil(([tcl::mathfunc::max {*}$ys] - $y0 + 1) / double($span))))}]
+    set width [expr {([tcl::mathfunc::max {*}$xs] - $x0 + 1) / double($columns)}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - $y0 + 1) / double($rows)}]
+    foreach iterm $sinks {
+        lassign [iterm_center $iterm] x y
+        set name [regsub -all {[^A-Za-z0-9]+} $module _]
+        if {$columns * $rows > 1} {
+            append name _[expr {int(($x - $x0) / $width)}]_[expr {int(($y - $y0) / $height)}]
+        }
+        dict lappend regions $name $iterm
+    }
+}
+set reach [microns_to_dbu $top_clock_region_reach_um]
+foreach name [lsort [dict keys $regions]] {
+    set sinks [dict get $regions $name]
+    if {[llength $sinks] >= $top_clock_region_least} {
+        continue
+    }
+    lassign [sinks_center $sinks] x y
+    set best ""
+    dict for {other members} $regions {
+        if {$other eq $name || [llength $members] < $top_clock_region_least} {
+            continue
+        }
+        lassign [sinks_center $members] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$distance <= $reach && ($best eq "" || $distance < $best_distance)} {
+            set best $other
+            set best_distance $distance
+        }
+    }
+    if {$best ne ""} {
+        dict lappend regions $best {*}$sinks
+        dict unset regions $name
+        puts "clock region $name ([llength $sinks] sinks) joins $best"
     }
 }
 
-# SRAM CLOCK PINS
-# Given the SRAMs, the tree builder built them a tree of their own and put eight delay buffers
-# (1.0 ns at the slow corner) in front of every register to balance it (run top-4), which the
-# slices then had to match. The SRAMs leave its sinks too and hang on the register tree after it.
-set sram_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $macros(ecn_switch)} {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "clk_core"} {
-                $iterm disconnect
-                lappend sram_pins $iterm
-            }
+# SPINE AND CORRIDORS
+set boxes [clock_obstacles $top_clock_obstacle_margin_um]
+set candidates [corridor_candidates $boxes]
+lassign [clock_driver_point $port_net] port_x spine_y
+set ends {}
+dict for {name sinks} $regions {
+    dict set ends $name [sinks_center $sinks]
+}
+foreach iterm [concat $slice_pins $sram_pins] {
+    dict set ends [[$iterm getInst] getName] [pin_approach $iterm $top_clock_pin_approach_um]
+}
+set routes [dict create]
+set spine_end $port_x
+set corridors [dict create]
+dict for {name point} $ends {
+    set route [spine_route $point $spine_y $boxes $candidates]
+    dict set routes $name $route
+    lassign $route corridor corners
+    lassign [lindex $corners 0] x y
+    if {$corridor eq ""} {
+        set spine_end [expr {max($spine_end, $x)}]
+    } else {
+        set spine_end [expr {max($spine_end, $x)}]
+        if {![dict exists $corridors $corridor] || abs($y - $spine_y) > abs([lindex [dict get $corridors $corridor] 1] - $spine_y)} {
+            dict set corridors $corridor [list $x $y]
         }
     }
 }
-if {[llength $sram_pins] != 2} {
-    error "expected the clock pins of two SRAMs on clk_core, found [llength $sram_pins]"
+if {[segment_blocked [list $port_x $spine_y] [list $spine_end $spine_y] $boxes]} {
+    error "the clock spine from the port east to [expr {$spine_end / 1000.0}] um crosses an obstacle"
+}
+set spine [clock_path clock_trunk_spine $port_net [list [list $spine_end $spine_y]]]
+dict for {corridor end} $corridors {
+    lassign $end x y
+    set node [nearest_trunk_net clock_trunk_spine [list $x $spine_y]]
+    clock_path clock_trunk_corridor_$corridor $node [list [list $x $spine_y] $end]
+    puts [format "clock corridor %s from the spine to (%.1f, %.1f)" $corridor [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+proc route_start {route spine_y} {
+    lassign $route corridor corners
+    if {$corridor eq ""} {
+        return [nearest_trunk_net clock_trunk_spine [list [lindex $corners 0 0] $spine_y]]
+    }
+    return [nearest_trunk_net clock_trunk_corridor_$corridor [lindex $corners 0]]
 }
 
-# REGISTER TREE
+# TAPS
+# Each region's path from the spine ends in hub buffers. The first hub drives the region's tap, whose
+# registers get a tree of their own, and each hub one tap for each of up to seven of the region's
+# gates, whose output gets a tree of its own, so that no hub drives more than eight. Each slice and
+# SRAM has a path of its own that ends in its tap.
+set hubs {}
+set hub_groups {}
+set tree_nets {}
+set zero [dict create slow 0.0 typical 0.0 fast 0.0]
+dict for {name sinks} $regions {
+    set route [dict get $routes $name]
+    set end_net [clock_path clock_trunk_$name [route_start $route $spine_y] [lindex $route 1]]
+    set point [lindex $route 1 end]
+    set registers {}
+    set gates {}
+    foreach iterm $sinks {
+        if {[string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
+            lappend gates $iterm
+        } else {
+            lappend registers $iterm
+        }
+    }
+    set loads [expr {[llength $registers] ? [list registers] : {}}]
+    lappend loads {*}$gates
+    set hub_index 0
+    for {set first 0} {$first < [llength $loads]} {incr first 7} {
+        set hub_name clock_tap_${name}_hub$hub_index
+        set hub_net [clock_buffer $hub_name $clock_tap_buffer $end_net $point]
+        lappend hubs [$block findInst $hub_name]
+        set group {}
+        foreach load [lrange $loads $first [expr {$first + 6}]] {
+            if {$load eq "registers"} {
+                set tap_net [clock_buffer clock_tap_$name $clock_tap_buffer $hub_net [sinks_center $registers]]
+                foreach iterm $registers {
+                    $iterm connect $tap_net
+                }
+                lappend group [list [$block findInst clock_tap_$name] $zero]
+                lappend tree_nets [$tap_net getName]
+                continue
+            }
+            set gate_name clock_tap_${name}_gate[llength $tree_nets]
+            lassign [iterm_center $load] x y
+            $load connect [clock_buffer $gate_name $clock_tap_buffer $hub_net [list $x [expr {$y + [microns_to_dbu 6]}]]]
+            lappend group [list [$block findInst $gate_name] $zero]
+            lappend tree_nets [[[[$load getInst] findITerm GCLK] getNet] getName]
+        }
+        lappend hub_groups $group
+        incr hub_index
+    }
+}
+set block_taps {}
+foreach iterm [concat $slice_pins $sram_pins] {
+    set inst_name [[$iterm getInst] getName]
+    set name [regsub -all {[^A-Za-z0-9]+} $inst_name _]
+    set route [dict get $routes $inst_name]
+    set net [clock_path clock_trunk_$name [route_start $route $spine_y] [lindex $route 1] clock_tap_$name]
+    $iterm connect $net
+    lappend block_taps [list [$block findInst clock_tap_$name] $iterm]
+}
+
+# The fabric clock's registers and gates get the tree builder's own tree.
+set fabric_net [$block findNet clk_fabric]
+lappend tree_nets [$fabric_net getName]
+foreach iterm [$fabric_net getITerms] {
+    if {[$iterm isInputSignal] && [string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
+        lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+    }
+}
+detailed_placement -max_displacement {1200 1200}
+
+# BRANCH TREES
+# The tree builder splits its net list at spaces and looks each name up as it is, so the list goes to
+# it as plain text: a Tcl list would escape the brackets in the gates' net names once more.
+# Liberty's fanout limit of 8 holds for clock nets too, so the leaf clusters take 8 sinks at most.
 estimate_parasitics -placement
 clock_tree_synthesis \
+    -clk_nets [join [lsort -unique $tree_nets] " "] \
     -buf_list $cts_buffers \
     -root_buf $cts_root_buffer \
     -sink_clustering_enable \
@@ -71,55 +254,18 @@ clock_tree_synthesis \
     -apply_ndr none \
     -repair_clock_nets
 detailed_placement -max_displacement {1200 1200}
-
-# Each SRAM joins the output of the nearest leaf buffer of the ungated register tree; the SRAM
-# clock step below then moves it higher up that branch.
-foreach pin $sram_pins {
-    lassign [iterm_center $pin] x y
-    set best ""
-    foreach inst [$block getInsts] {
-        if {![regexp {^clkbuf_leaf_\d+_clk_core(_regs)?$} [$inst getName]]} {
-            continue
-        }
-        lassign [inst_center $inst] inst_x inst_y
-        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "no leaf buffer of the register tree for [[$pin getInst] getName]"
-    }
-    $pin connect [[$best findITerm X] getNet]
-    puts "clock of [[$pin getInst] getName] taken from leaf [$best getName]"
-}
-
-# SLICE CLOCK PATHS
-# The register tree hangs off a tap buffer at the port, and each slice off a path of trunk buffers
-# from the port to its clock pin.
-set port_net [$block findNet clk_core]
-set tree_roots [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-set port_point [clock_driver_point $port_net]
-set register_tap_net [clock_buffer clock_tap_registers $clock_tap_buffer $port_net $port_point]
-foreach iterm $tree_roots {
-    $iterm disconnect
-    $iterm connect $register_tap_net
-}
-set taps [list [$block findInst clock_tap_registers]]
-foreach pin $slice_pins {
-    set slice [[$pin getInst] getName]
-    set point [iterm_center $pin]
-    set net [clock_path clock_path_$slice $port_net [list [list [lindex $point 0] [lindex $port_point 1]] $point] clock_tap_$slice]
-    $pin connect $net
-    lappend taps [$block findInst clock_tap_$slice]
-}
+# The tree builder gave the first buffer of each crossbar clock gate's branch 16 loads (40 nets,
+# run top-5), and a hub or a spine buffer can drive more than 8 taps; the library allows 8 on clocks
+# too.
+split_clock_fanout 8
 detailed_placement -max_displacement {1200 1200}
 
-# SLICE BALANCE
-# Each slice's registers must meet the top's at every corner, so the slice's clock pin is due at the
-# top registers' mean arrival less the slice's own latency, which its view states as the range of
-# its clock tree paths. Whichever side is early gets buf_4 delay buffers in front of its tap.
+# BALANCE
+# First each hub's taps are brought to the latest of them, so that gated and free registers of a
+# region meet; then the hubs, the slices and the SRAMs to one target. A slice's clock pin is due
+# its own latency, which its view states as the range of its clock tree paths, before the
+# registers' mean arrival; an SRAM is due its lead before it, scaled to each corner by the
+# registers' latency there.
 proc view_latency {corner} {
     set handle [open build/ecn_slice/ecn_slice_$corner.lib]
     set text [read $handle]
@@ -135,124 +281,26 @@ foreach corner $::loaded_corners {
     dict set slice_latency $corner [view_latency $corner]
 }
 puts "slice latency from its views: [arrival_text $slice_latency]"
+balance_groups $hub_groups $clock_balance_rounds "clock hub"
 
-set stage [dict create slow 0.125 typical 0.08 fast 0.055]
-for {set round 0} {$round < 5} {incr round} {
-    estimate_parasitics -placement
-    set means [tap_arrivals $taps]
-    set registers [dict get $means clock_tap_registers]
-    puts "clock round $round: registers [arrival_text $registers]"
-
-    # The slowest slice sets how far the registers must be delayed first.
-    set register_need 0
-    foreach tap [lrange $taps 1 end] {
-        dict for {corner mean} [dict get $means [$tap getName]] {
-            set late [expr {$mean + [dict get $slice_latency $corner] - [dict get $registers $corner]}]
-            set register_need [expr {max($register_need, int(ceil($late / [dict get $stage $corner])))}]
-        }
-    }
-    set register_chain [llength [tap_delays [lindex $taps 0]]]
-    if {$register_need > 0} {
-        set_tap_delay [lindex $taps 0] [expr {$register_chain + $register_need}]
-        detailed_placement -max_displacement {1200 1200}
-        continue
-    }
-
-    set changed 0
-    foreach tap [lrange $taps 1 end] {
-        set name [$tap getName]
-        set chain [llength [tap_delays $tap]]
-        set best $chain
-        set best_error ""
-        for {set count 0} {$count <= $clock_delay_limit} {incr count} {
-            set error 0.0
-            dict for {corner mean} [dict get $means $name] {
-                set due [expr {[dict get $registers $corner] - [dict get $slice_latency $corner]}]
-                set shifted [expr {$mean + ($count - $chain) * [dict get $stage $corner]}]
-                set error [expr {max($error, abs($due - $shifted))}]
-            }
-            if {$best_error eq "" || $error < $best_error} {
-                set best $count
-                set best_error $error
-            }
-        }
-        puts [format "clock tap %-22s %s, %d delay buffers, %d wanted, %.3f ns off" $name [arrival_text [dict get $means $name]] $chain $best $best_error]
-        if {$best != $chain} {
-            set_tap_delay $tap $best
-            set changed 1
-        }
-    }
-    detailed_placement -max_displacement {1200 1200}
-    if {!$changed} {
-        break
-    }
-}
-
-# SRAM CLOCKS
-# The link SRAM's read data feeds the queue manager's answer in the same cycle. The tree builder
-# clocked both SRAMs about 0.3 ns after the registers (-0.85 ns on that path). Each takes its clock
-# from higher up its branch instead, ahead of the registers by the lead given, which its address
-# paths can spare.
-source flow/common/macro_clocks.tcl
 estimate_parasitics -placement
-clock_macros_ahead $macros(ecn_switch) $top_sram_clock_lead_ns clock_tap_*
-detailed_placement -max_displacement {1200 1200}
-
-# CLOCK FANOUT
-# The tree builder gave the first buffer of each crossbar clock gate's branch 16 loads (40 nets,
-# run top-5), and the library allows 8 on clocks too. Such a buffer gets copies beside it, driven
-# by its own input, each taking up to 8 of its loads in order along x, so that no level is added.
-proc split_clock_fanout {limit} {
-    set block [ord::get_db_block]
-    set split 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            continue
-        }
-        set inst [$driver getInst]
-        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-        if {[llength $loads] <= $limit} {
-            continue
-        }
-        set input [$inst findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-            error "clock net [$net getName] has [llength $loads] loads and its driver [$inst getName] is no buffer"
-        }
-        set loads [lsort -integer -index 0 [lmap iterm $loads {list [lindex [iterm_center $iterm] 0] $iterm}]]
-        set groups [expr {int(ceil([llength $loads] / double($limit)))}]
-        set size [expr {int(ceil([llength $loads] / double($groups)))}]
-        for {set group 1} {$group < $groups} {incr group} {
-            set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-            set name [$inst getName]_split$group
-            set clone [odb::dbInst_create $block [$inst getMaster] $name]
-            set output [odb::dbNet_create $block ${name}_out]
-            $output setSigType CLOCK
-            [$clone findITerm A] connect [$input getNet]
-            [$clone findITerm X] connect $output
-            set xs {}
-            set ys {}
-            foreach member $members {
-                set iterm [lindex $member 1]
-                lassign [iterm_center $iterm] x y
-                lappend xs $x
-                lappend ys $y
-                $iterm disconnect
-                $iterm connect $output
-            }
-            $clone setLocation [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] + [lindex [inst_center $inst] 0]) / 2}] \
-                [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] + [lindex [inst_center $inst] 1]) / 2}]
-            $clone setPlacementStatus PLACED
-            incr split
-        }
-    }
-    puts "clock buffers copied for fanout over $limit: $split"
+set hub_means [tap_arrivals $hubs]
+set scale [dict create]
+foreach corner $::loaded_corners {
+    set values [lmap hub $hubs {dict get $hub_means [$hub getName] $corner}]
+    dict set scale $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
-split_clock_fanout 8
-detailed_placement -max_displacement {1200 1200}
+set scale [dict map {corner mean} $scale {expr {$mean / [dict get $scale slow]}}]
+set top_group [lmap hub $hubs {list $hub [dict create slow 0.0 typical 0.0 fast 0.0]}]
+foreach entry $block_taps {
+    lassign $entry tap iterm
+    if {[[[$iterm getInst] getMaster] getName] eq "ecn_slice"} {
+        lappend top_group [list $tap $slice_latency]
+    } else {
+        lappend top_group [list $tap [dict map {corner factor} $scale {expr {$top_sram_clock_lead_ns * $factor}}]]
+    }
+}
+balance_groups [list $top_group] $clock_balance_rounds "clock top"
 
 # CONSTRAINTS ON THE BUILT TREE
 set ::clock_tree_built 1

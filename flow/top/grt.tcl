@@ -142,13 +142,17 @@ file delete -force $build/reports/7_grt_congestion.rpt $build/reports/7_grt_cong
 global_route -congestion_report_file $build/reports/7_grt_congestion.rpt -verbose
 
 # REPAIR WITH ROUTED PARASITICS
+# Sign-off's extraction put the long nets from the ring manager to the slices 18% over the global
+# route's estimate, and two of their drivers 3% over their capacitance limit (run top-5), so this
+# repair keeps 25% in hand.
+set top_grt_cap_margin 25
 estimate_parasitics -global_routing
 set before $build/reports/7_grt_before_repair.txt
 tee -quiet -file $before {report_worst_slack -max -digits 3}
 tee -quiet -append -file $before {report_tns -digits 3}
 tee -quiet -append -file $before {report_worst_slack -min -digits 3}
 global_route -start_incremental
-repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
+repair_design -slew_margin $place_slew_margin -cap_margin $top_grt_cap_margin
 repair_timing -setup -repair_tns 100 -max_utilization $place_max_utilization
 repair_timing -hold -hold_margin $cts_hold_margin_ns -max_utilization $place_max_utilization
 detailed_placement -max_displacement {1200 1200}

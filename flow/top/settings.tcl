@@ -44,13 +44,7 @@ set top_core_chains {16 17 18}   ;# scan_in and scan_out bits of the top's clk_c
 set top_fabric_chains {19}       ;# and of its clk_fabric chain
 
 # CLOCK TREE
-# Buffers every 150 um gave the register tree 7 buffers a level at the top of its H-tree and 5.7 ns
-# of latency at the slow corner (run top-4). With the 5% derate on both clock paths, each
-# nanosecond that a slice's path and the registers' path do not share costs 0.1 ns of slack.
-# A Metal5 stretch of 300 um adds a few picoseconds of wire delay to a buf_8.
-set top_cts_buffer_distance_um 300
-set top_clock_trunk_step_um 300  ;# trunk buffer step of the slices' clock paths
-set top_sram_clock_lead_ns 1.4   ;# SRAM clock ahead of the registers' mean arrival: the link SRAM's read (6.8 ns slow) missed by 0.67 ns at 0.7 (run top-5)
+# The clock tree's settings stand in flow/top/clock_tree.tcl, which only the clock tree stage reads.
 
 # GLOBAL ROUTE
 set top_crossing_buffer sg13g2_buf_8

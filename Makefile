@@ -250,8 +250,8 @@ scan-check-cases:
 # Both levels' final netlists and parasitics in one timing session per mode and corner.
 .PHONY: flat-timing
 flat-timing:
-	$(MAKE) LEVEL=ecn_slice THREADS=$(THREADS) spef
-	$(MAKE) LEVEL=ecn_switch THREADS=$(THREADS) spef
+	$(MAKE) LEVEL=ecn_slice THREADS=$(SLICE_THREADS) spef
+	$(MAKE) LEVEL=ecn_switch THREADS=$(THREADS) SLICE_THREADS=$(SLICE_THREADS) spef
 	tests/flat/run.sh
 
 # RELEASE

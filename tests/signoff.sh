@@ -5,6 +5,8 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
+# The slice's results repeat only at the thread count that it was closed with.
+SLICE_THREADS=${SLICE_THREADS:-4}
 export TMPDIR=${TMPDIR:-/tmp}
 
 passed=0
@@ -37,20 +39,20 @@ signoff_full() {
 mkdir -p build/release
 
 # SLICE
-step "slice flow to GDS" make gds LEVEL=ecn_slice THREADS="$THREADS"
-step "slice final views" make abstract LEVEL=ecn_slice THREADS="$THREADS"
+step "slice flow to GDS" make gds LEVEL=ecn_slice THREADS="$SLICE_THREADS"
+step "slice final views" make abstract LEVEL=ecn_slice THREADS="$SLICE_THREADS"
 step "slice sign-off" signoff_full signoff/ecn_slice.toml build/release/ecn_slice.log
-step "slice floorplan check" make check-floorplan LEVEL=ecn_slice THREADS="$THREADS" CHECK_DESIGN=build/ecn_slice/8_final.odb
+step "slice floorplan check" make check-floorplan LEVEL=ecn_slice THREADS="$SLICE_THREADS" CHECK_DESIGN=build/ecn_slice/8_final.odb
 step "slice scan shift" env STAGE=8_final tests/scan/run.sh ecn_slice
 
 # TOP
-step "top flow to GDS" make gds LEVEL=ecn_switch THREADS="$THREADS"
+step "top flow to GDS" make gds LEVEL=ecn_switch THREADS="$THREADS" SLICE_THREADS="$SLICE_THREADS"
 step "top sign-off" signoff_full signoff/ecn_switch.toml build/release/ecn_switch.log
-step "top floorplan check" make check-floorplan LEVEL=ecn_switch THREADS="$THREADS" CHECK_DESIGN=build/ecn_switch/8_final.odb
+step "top floorplan check" make check-floorplan LEVEL=ecn_switch THREADS="$THREADS" SLICE_THREADS="$SLICE_THREADS" CHECK_DESIGN=build/ecn_switch/8_final.odb
 step "top scan shift" env STAGE=8_final tests/scan/run.sh ecn_switch
 
 # BOTH LEVELS
-step "flat timing" make flat-timing THREADS="$THREADS"
+step "flat timing" make flat-timing THREADS="$THREADS" SLICE_THREADS="$SLICE_THREADS"
 step "four-state reset check" tests/xprop/run.sh
 
 echo "signoff summary:"

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Each bad case must make the floorplan check fail, on every item that its expect file names.
+# Each bad case must make the floorplan check fail, on every item that its expect file names, and
+# where a fail line gives some text after the item, that item's line must contain it.
 set -u
 cd "$(dirname "$0")/../.."
 out=build/check/floorplan_cases
@@ -28,6 +29,11 @@ for case in tests/cases/floorplan/*/; do
             problem="$problem; $item did not fail"
         fi
     done
+    while read -r keyword item text; do
+        if [ "$keyword" = fail ] && [ -n "$text" ] && ! grep "^FAIL $item:" "$log" | grep -qF -- "$text"; then
+            problem="$problem; $item did not name $text"
+        fi
+    done < "$case/expect"
 
     if [ -n "$problem" ]; then
         echo "case $name: WRONG: ${problem#; } (see $log)"

@@ -181,15 +181,19 @@ foreach inst [concat $slices $srams] {
     }
 }
 result halos [expr {[llength $missing] == 0 && [llength [concat $slices $srams]] > 0}] \
-    [expr {[llength $missing] ? "no halo on [join $missing {, }]" : "every macro has a halo"}]
+    [expr {[llength $missing] ? "no halo on [join $missing {, }]" :
+        ([llength [concat $slices $srams]] ? "every macro has a halo" : "no macros found")}]
 result keepouts [expr {[llength $crowded] == 0}] \
     [expr {[llength $crowded] ? "rows reach into the halo of [join $crowded {, }]" : "no row under a macro or its halo"}]
 
 # SCAN CHAINS
 # A chain is followed from its scan input through scan flops (and buffers), and through a slice
 # from its scan_in pin to the matching scan_out pin, until it reaches a scan output port.
+
+# A routed clock tree is 20 to 30 cells deep (trunk, tap delays and leaf buffers), so the walk back
+# to the clock port is bounded only against a loop.
 proc clock_port {iterm} {
-    for {set depth 0} {$depth < 16} {incr depth} {
+    for {set depth 0} {$depth < 256} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} {
             return ""
@@ -219,11 +223,12 @@ proc clock_port {iterm} {
 }
 
 # next scan stage after a net: a scan output port, a scan flop's SCD, or a slice's scan_in pin, found
-# directly or behind buffers and inverters that repair put on the net, and behind the gate that holds
-# a scan output low in functional mode
+# directly or behind the buffers, inverters and delay cells that repair and hold fixing put on the net,
+# and behind the gate that holds a scan output low in functional mode
 proc scan_successor {net} {
     set frontier [list $net]
-    for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set seen [dict create $net 1]
+    for {set depth 0} {$depth < 64 && [llength $frontier]} {incr depth} {
         set further {}
         foreach net $frontier {
             foreach out [$net getBTerms] {
@@ -244,16 +249,19 @@ proc scan_successor {net} {
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
                 set master [$inst getMaster]
+                set next NULL
                 if {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
-                    lappend further [[$inst findITerm X] getNet]
-                    continue
-                }
-                if {[$iterm isInputSignal] && ![$master isBlock] && [$master findMTerm CLK] eq "NULL"} {
+                    set next [[$inst findITerm X] getNet]
+                } elseif {[$iterm isInputSignal] && ![$master isBlock] && [$master findMTerm CLK] eq "NULL"} {
                     set outputs [lmap other [$inst getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]
                     set inputs [lmap other [$inst getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
-                    if {[llength $outputs] == 1 && [llength $inputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
-                        lappend further [[lindex $outputs 0] getNet]
+                    if {[llength $outputs] == 1 && [llength $inputs] == 1} {
+                        set next [[lindex $outputs 0] getNet]
                     }
+                }
+                if {$next ne "NULL" && ![dict exists $seen $next]} {
+                    dict set seen $next 1
+                    lappend further $next
                 }
             }
         }
@@ -325,6 +333,8 @@ proc check_chains {expected} {
         set clocks [lsort -unique $clocks]
         if {$end in {open loop}} {
             lappend problems "$name is not stitched ($end after $flops flops)"
+        } elseif {"" in $clocks} {
+            lappend problems "$name has flops whose clock reaches no port"
         } elseif {[llength $through] == 0 && [llength $clocks] != 1} {
             lappend problems "$name to $end has [llength $clocks] clocks ($clocks)"
         } elseif {$last ne "" && [first_sync_stage $last]} {
@@ -343,7 +353,7 @@ proc check_chains {expected} {
 
 # LAYERS
 proc check_layers {} {
-    global block signal_top supply_top
+    global block tech signal_top supply_top
     set signal_limit [level_of $signal_top]
     set supply_limit [level_of $supply_top]
     set high_pins {}
@@ -364,33 +374,90 @@ proc check_layers {} {
             }
         }
     }
+
+    # Supply stripes and rings
+    set supply_shapes 0
     set high_wires 0
-    set high_signal 0
     foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            foreach swire [$net getSWires] {
-                foreach box [$swire getWires] {
-                    if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $supply_limit} {
-                        incr high_wires
-                    }
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    continue
                 }
-            }
-        } elseif {[$net getWire] ne "NULL"} {
-            foreach shape [odb::getWireShapes [$net getWire]] {
-                if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $signal_limit} {
-                    incr high_signal
+                incr supply_shapes
+                if {[[$box getTechLayer] getRoutingLevel] > $supply_limit} {
+                    incr high_wires
                 }
             }
         }
     }
+
+    # A routed signal net is read back with the wire decoder. Each opcode that starts a path or places
+    # a via sets the layer that the wire continues on, so those opcodes give every layer the net uses.
+    set layer_opcodes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
+    set decoder [odb::dbWireDecoder]
+    set routed 0
+    set high_nets {}
+    set highest 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net_level 0
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} {
+                    set net_level [expr {max($net_level, [[$box getTechLayer] getRoutingLevel])}]
+                }
+            }
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            $decoder begin $wire
+            while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+                if {$opcode in $layer_opcodes} {
+                    set net_level [expr {max($net_level, [[$decoder getLayer] getRoutingLevel])}]
+                }
+            }
+        }
+        if {$net_level == 0} {
+            continue
+        }
+        incr routed
+        set highest [expr {max($highest, $net_level)}]
+        if {$net_level > $signal_limit} {
+            lappend high_nets [$net getName]
+        }
+    }
+    odb::delete_dbWireDecoder $decoder
+
+    # A placed database holds the router's layer limit but no wires, and a routed one read back from
+    # DEF holds wires but no limit. With neither, the layers are unknown and the item fails.
     set max_layer [$block getMaxRoutingLayer]
+    set known [expr {$routed > 0 || $max_layer > 0}]
+    set signal_ok [expr {$known && [llength $high_pins] == 0 && [llength $high_nets] == 0 && $max_layer <= $signal_limit}]
+    if {$routed} {
+        set wires [format "%d of %d routed signal nets above it, highest %s" [llength $high_nets] $routed \
+            [[$tech findRoutingLayer $highest] getName]]
+        if {[llength $high_nets]} {
+            append wires " ([join [lrange $high_nets 0 4] {, }])"
+        }
+    } else {
+        set wires "no signal routing"
+    }
+    result signal_layers $signal_ok \
+        [format "signal pins above %s: %d, %s, routing layer limit %s" $signal_top [llength $high_pins] $wires \
+            [expr {$max_layer > 0 ? "level $max_layer" : "not stored"}]]
+
     set supply_pins [lsort -unique $supply_pins]
-    result signal_layers [expr {[llength $high_pins] == 0 && $high_signal == 0 && $max_layer <= $signal_limit}] \
-        [format "signal pins above %s: %d, signal wires above it: %d, routing layer limit %s" \
-            $signal_top [llength $high_pins] $high_signal [expr {$max_layer > 0 ? "level $max_layer" : "not stored"}]]
-    result supply_layers [expr {$supply_pins eq [list $supply_top] && $high_wires == 0}] \
-        [format "supply pins on %s (expected %s), wires above their layers: %d" \
-            [expr {$supply_pins eq "" ? "nothing" : [join $supply_pins {, }]}] $supply_top $high_wires]
+    result supply_layers [expr {$supply_pins eq [list $supply_top] && $supply_shapes > 0 && $high_wires == 0}] \
+        [format "supply pins on %s (expected %s), %s" \
+            [expr {$supply_pins eq "" ? "nothing" : [join $supply_pins {, }]}] $supply_top \
+            [expr {$supply_shapes ? "$high_wires of $supply_shapes grid shapes above it" : "no supply grid"}]]
 }
 
 # SLICE
@@ -448,7 +515,8 @@ if {$level eq "ecn_slice"} {
         set gaps_ok [expr {$gaps_ok && $gap >= $gap_min && $gap <= $gap_max}]
     }
     result sram_column $gaps_ok [format "one column at x %s, gaps %s um (allowed %.0f to %.0f)" \
-        [join $xs {, }] [join $gaps {, }] $gap_min $gap_max]
+        [expr {[llength $xs] ? [join $xs {, }] : "none"}] [expr {[llength $gaps] ? [join $gaps {, }] : "none"}] \
+        $gap_min $gap_max]
 
     check_chains $scan_chains(ecn_slice)
     check_layers
@@ -575,9 +643,13 @@ if {$level eq "ecn_switch"} {
             [llength $srams] [expr {[llength $wrong] ? "; [join $wrong {; }]" : ""}]]
 
     # Channels between neighbouring slices
+    # Fill, decap, tap and antenna cells are not counted, since the routed database fills every
+    # channel with them.
     set top_cells {}
     foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+        set master [$inst getMaster]
+        if {![$master isBlock] && [$inst isPlaced] &&
+            [$master getType] ni {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}} {
             lappend top_cells $inst
         }
     }
@@ -647,7 +719,9 @@ if {$level eq "ecn_switch"} {
         }
     }
     result channels [expr {[llength $wide] == 0 && [llength $channels] > 0}] \
-        [format "plain channels %s um, limit %.0f um" [join $channels {, }] $top_channel_max_um]
+        [format "plain channels %s, limit %.0f um" \
+            [expr {[llength $channels] ? "[join $channels {, }] um" : "none found between neighbouring slices"}] \
+            $top_channel_max_um]
 
     # Top logic stays out of the slices.
     set inside {}

@@ -111,6 +111,26 @@ with ideal clocks. A dash means the figure does not exist at that stage.
      - 0
      - 0 router markers; 1 antenna net
      - L of 13.54 mm2 (S = 4,248.72 um), rows 20.0% used at placement
+   * - slice-5
+     - b9ce914
+     - ``ecn_slice``
+     - GDS, sign-off (rebuilt from an empty build folder)
+     - +0.017 (sign-off)
+     - 0.00
+     - +0.069
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 541,956 um2 of cells, 1.80 mm2 core
+   * - top-6
+     - b9ce914
+     - ``ecn_switch``
+     - GDS, two ECO rounds, sign-off
+     - -0.057 (sign-off, 3 endpoints); flat -0.077
+     - -0.088
+     - passes at every corner (sign-off); flat +0.050
+     - 0
+     - 0 router markers, no antenna net
+     - L of 13.54 mm2, 49% of the core at global route
 
 Records: slice-1 and top-1 (the trial placement of both levels), bench-1
 (the testbench on the RTL, with the latency record in ``latency.txt``),
@@ -119,7 +139,8 @@ slice-2 (a routable slice floorplan, clock tree and global route), top-2
 (logic depth and size of the top), top-3 (the top at its trial target),
 slice-3 (the first detailed route, GDS and sign-off trial of the slice),
 slice-4 (the slice's clock trunk and its sign-off), top-4 (the top's
-clock tree and its global route overflow) and top-5 (the top's floorplan
+clock tree and its global route overflow), top-5 (the top's floorplan
 inside the frozen outline, its first detailed route, sign-off and flat
-timing). Sign-off's own figures of the
-slice are in ``signoff.csv``.
+timing), slice-5 (the slice rebuilt, and its views with the scan outputs'
+arcs) and top-6 (the top's regional clock tree and its first ECO rounds).
+Sign-off's own figures of both levels are in ``signoff.csv``.

@@ -68,13 +68,6 @@ modes = ["func"]
 reason = "outside pins that assert asynchronously and release through a reset synchronizer in each domain"
 
 [[crossing]]
-scheme = "static"
-from = ["u_slice*.scan_out"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "in the functional mode test_mode holds each slice's scan outputs low through an AND gate inside the slice, so the slice's view gives them no clock; they carry the chains only in the shift mode, whose SDC times them against each chain's clock"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["register_request", "register_acknowledge", "core_ready"]
 reason = "the register port's request, its acknowledge (also the core's busy level) and the core's ready level, each through a two-flop synchronizer"

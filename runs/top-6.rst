@@ -89,3 +89,49 @@ parasitics::
 Setup went from -1.246 ns to -0.077 ns and hold from -0.204 ns to +0.050 ns
 (run top-5). The seven misses all start in slice 0 (``bret_valid`` and
 ``xreq_valid``) and end in the crossbar's return and request registers.
+
+Sign-off
+--------
+
+``signoff run signoff/ecn_switch.toml -j 8 --record`` from 00:07 (commit
+b9ce914; drc took 4,846 s) ended ``SIGNOFF FAIL`` with 22 checks passed,
+drc, lvs, ir, power, routing, macros, gatesim and equiv among them. Hold at
+every corner, removal, antennas, capacitance, clock slew and the
+constrained endpoints (the scan outputs included) now pass, so their pending
+rows from run top-5 are gone, and so is the crossing entry for the slices'
+scan outputs, which their views now time. Left, each in
+``signoff/pending``::
+
+    slack        setup/func/slow -0.057 ns, u_slice0/xreq_valid to u_crossbar.u_request.out_payload[314], 3 endpoints
+    clocks       port_skew/func/slow 0.599 ns (at most 0.5), u_tx_station7.tdata[3] at 4.0 ns, mean 4.599, 60 of 785
+    electrical   slew/func/slow u_qm.u_link.u_macro/A_DIN[14] 0.617 ns (at most 0.595)
+    mutants      25 of 30 (bar 85%)
+    levels       the slice is not PASS (its mutant bar)
+
+The run wrote the top's figures to ``runs/signoff.csv``: power 249.78 mW
+(each slice counted with its own 44.5 mW), wire length 7.36 m.
+
+Diagnosis and next steps
+------------------------
+
+- Port skew: the balance ran on the placement estimate, which takes every
+  clock wire at 2.5 ohm/um. Against the extracted tree, the taps with the
+  longest trunks came out early (station 7 by 0.71 ns, the southern
+  stations by 0.4 to 0.5 ns) and the ring's tap, which has 26 delay buffers
+  and a short trunk, 0.13 ns late. Estimating the same routed tree with the
+  global route's parasitics did not help (station 7 still 0.59 ns off). With
+  a clock wire of 0.8 ohm/um and the same capacitance, every tap's estimate
+  lies within -0.12 and +0.22 ns of the extraction (standard deviation
+  0.093 ns, against 0.190 ns now). The balance should use that value, and
+  an ECO step should trim each tap's chain against the extracted arrivals.
+- Setup: both ECO rounds close setup on the top's own timing of the
+  extracted database (+0.008 ns), and sign-off reads 0.06 ns less on the
+  slice 0 paths. The rounds need a setup margin of about 0.1 ns.
+- The SRAM data pin: the ECO's overloaded-driver step skips every pin of a
+  block, inputs too, so this pin's driver was never upsized.
+
+With the pending rows and the crossing entry brought up to date,
+``signoff run signoff/ecn_switch.toml -j 4 --only
+crossings,antenna,electrical,slack,constrained,clocks`` (01:37, on the same
+database) reads crossings, antenna and constrained PASS and electrical,
+slack and clocks OPEN, each only on its pending row.

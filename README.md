@@ -15,14 +15,15 @@ The placed top (run top-3): four slice instances in the L, with the
 management CPU's notch to the northeast. The power grid hides most cells.
 
 **This design is not signed off.** The slice is routed, has a GDS, and its
-own sign-off passes every check but the mutant bar (run slice-4). The top is
-routed with no router marker and has a GDS (run top-5); its sign-off misses
-setup (-0.849 ns), hold (-0.269 ns at slow, -0.154 ns at fast), port-register
-skew, clock slew, one antenna net, two pins over capacitance and sixteen
-unconstrained scan outputs, and its ECO round stopped on an error. Its DRC,
-LVS, IR drop and power checks pass. Flat
-timing with both levels' parasitics fails (-1.246 ns setup). Every miss is
-listed in `signoff/pending`.
+own sign-off passes every check but the mutant bar (run slice-5). The top is
+routed with no router marker, has a GDS and has been through two ECO rounds
+(run top-6). Its sign-off misses setup by 0.057 ns at 3 endpoints,
+port-register skew at the slow corner (0.599 ns against 0.5 at 60 of 785
+registers) and the slew at one SRAM data pin (0.617 ns against 0.595); hold
+at every corner, antennas, capacitance, clock slew and the constrained
+endpoints now pass. Flat timing with both levels' parasitics misses setup by
+0.077 ns at 7 endpoints and meets hold (+0.050 ns). The mutant bar is open at
+both levels. Every miss is listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -39,31 +40,32 @@ in `doc/plan.rst` (RTL freeze):
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.048 ns at sign-off, every mode and corner; top -0.849 ns at sign-off (routed, no ECO round); flat -1.246 ns | slice-4 1324274, top-5 ad50f9d |
-| hold at fast, 50 ps | >= 0 | slice +0.058 ns at sign-off; top -0.154 ns at fast and -0.269 ns at slow at sign-off; flat -0.204 ns at fast | slice-4, top-5 |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.017 ns at sign-off, every mode and corner; top -0.057 ns at sign-off (3 endpoints, after two ECO rounds); flat -0.077 ns | slice-5, top-6 b9ce914 |
+| hold at fast, 50 ps | >= 0 | slice +0.069 ns at sign-off; top passes at every corner at sign-off; flat +0.050 ns at typical and fast | slice-5, top-6 |
 | lookup and buffer-read latency, every slice and bank | <= 9 cycles | 7 for all 16 pairs and 3 targets | bench-2 b4a68a9 (runs/latency.txt) |
-| sustained forwarding, 64-byte frames, all ports | <= 10 cycles per frame | 8.98 | bench-2, and sign-off of slice-4 |
+| sustained forwarding, 64-byte frames, all ports | <= 10 cycles per frame | 8.98 | bench-2, and sign-off of slice-5 and top-6 |
 | ring-learned flush under traffic | <= 1,500 cycles | 561; 1,174 to 1,200 under the heavier flush load of ad9d4be | bench-2, ad9d4be |
 | slice utilization | 53% | 53.1% at placement | slice-4 |
 | slice cells | 16,000 planned, 32,000 ceiling | 21,284 at synthesis | slice-4 |
 | top cells (own logic) | 15,000 planned, 30,000 ceiling (45,000 at synthesis) | 29,295 at synthesis, 47,770 placed | top-4 |
 | outline | L, northeast quarter notched | L polygon, S = 4,248.72 um, 13.54 mm2 | top-4 |
 | channels between partitions | <= 50 um | 50 um | top-4 |
-| pin edges, macro orientation, utilization | as planned | floorplan check passes | make check |
-| slice route | no overflow, no marker | overflow 0, 0 router markers, DRC and LVS pass | slice-4 |
-| top route | no overflow | overflow 0 at global route, 0 router markers, 1 antenna net at sign-off | top-5 |
-| static IR drop | 1.5% per level | both levels pass sign-off's ir check | slice-4, top-5 |
-| slice power on the workload | | 44.5 mW | slice-4 |
-| flat timing, every mode | met | setup -1.246 ns at slow, hold -0.265 ns at typical and -0.204 ns at fast (tests/flat/run.sh on both final netlists and parasitics) | top-5 |
+| pin edges, macro orientation, utilization | as planned | floorplan check passes on the placed and the routed databases of both levels | make check, top-6 |
+| slice route | no overflow, no marker | overflow 0, 0 router markers, DRC and LVS pass | slice-5 |
+| top route | no overflow | overflow 0 at global route, 0 router markers, no antenna net at sign-off | top-6 |
+| static IR drop | 1.5% per level | both levels pass sign-off's ir check | slice-5, top-6 |
+| slice power on the workload | | 44.5 mW | slice-5 |
+| top power on the workload | | 249.8 mW, each slice counted with its own 44.5 mW | top-6 |
+| flat timing, every mode | met | setup -0.077 ns at slow (7 endpoints), hold +0.050 ns at typical and fast (tests/flat/run.sh on both final netlists and parasitics) | top-6 |
 | testbench, coverage | 90% of lines and branches | top 97.4% / 96.0%, slice 98.9% / 98.4% | ad9d4be |
 | mutants | 85% of 30, 70% of 20 in control | top 25 of 30 and 17 of 20, slice 24 of 30 and 20 of 20 (misses, listed) | ad9d4be |
 | four-state reset check | no unknown control output | passes | make check |
-| scan shift through every chain | every chain shifts | passes on the routed slice (4 chains) and the placed top | tests/scan |
+| scan shift through every chain | every chain shifts | passes on the routed slice (4 chains) and the routed top (20 chains, the slices' included) | tests/scan, top-6 |
 | protocol models of the queue manager | no error | both pass (2.84 and 2.41 million states) | make model, b4a68a9 |
 
 Open items stand in `signoff/pending`. The runs and their records are in
 `runs/` (`runs/runs.rst` has the table, `runs/signoff.csv` sign-off's own
-figures of the slice).
+figures of both levels).
 
 ## Tools
 
@@ -86,8 +88,7 @@ its bad cases. `.ci/run` calls it on a clean checkout.
 ## Building
 
     make gds abstract spef LEVEL=ecn_slice THREADS=4   # slice to GDS, its views and parasitics
-    make place LEVEL=ecn_switch THREADS=6 SLICE_THREADS=4
-    make grt LEVEL=ecn_switch THREADS=6 SLICE_THREADS=4
+    make gds spef LEVEL=ecn_switch THREADS=8 SLICE_THREADS=4   # top to GDS and its parasitics
     make model                               # Murphi models of the queue manager
     make xprop                               # four-state reset check
     make scan-check LEVEL=ecn_slice          # scan shift through every chain
@@ -95,17 +96,20 @@ its bad cases. `.ci/run` calls it on a clean checkout.
     make signoff THREADS=8                   # both levels to GDS, sign-off and the own checks
 
 Each stage writes a database under `build/<level>/` and reruns only when the
-content of its inputs changes, thread count included. The slice's stages are
+content of its inputs changes, thread count included. A target that reads a level's database, such as `check-floorplan`, must
+get the thread count that the level was built with, or the level is built
+again. The slice's stages are
 synthesis, scan, floorplan, power grid, placement, clock tree, global route,
 detailed route, ECO on the extracted database, final database and GDS. The
 top places against the slice's early views (from its placed database) and
 takes the routed slice's views from its clock tree on.
 
-`make signoff` has not been run end to end: the top of run top-5 was built
-by its stage scripts (six threads to global route, eight for detailed route)
-with its final database written from the detailed route because the ECO
-round stopped, and the slice of run slice-4 was built by its stage scripts at
-four threads rather than by one clean `make`.
+`make signoff` has not been run as one command. In runs slice-5 and top-6
+both levels were built by `make` from an empty build folder (the slice at
+four threads, the top at eight with `SLICE_THREADS=4`), and each step of
+`tests/signoff.sh` then ran by itself on the result: sign-off of each level,
+flat timing, the scan shift of every chain, the floorplan check on the final
+databases and the four-state reset check.
 
 ## Documents
 

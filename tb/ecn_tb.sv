@@ -1123,10 +1123,21 @@ module ecn_tb;
     if (irq) fail("irq high after clearing");
   endtask
 
+  // Own test frame padded with zeros to the given length.
+  function automatic ecn_frame long_test_frame(int rx_port, int length);
+    ecn_frame frame;
+    frame = make_test_frame(rx_port, STATION, 0, rx_port);
+    while (frame.data.size() < length) frame.data.push_back(8'h00);
+    return frame;
+  endfunction
+
   // RUN 6: RING CLOSE
   task automatic test_ring_close();
     logic [47:0] ring_host;
     ecn_frame long_frame;
+    ecn_frame frame;
+    int short_lag;
+    int long_lag;
     watchdog_cycles = 30000;
     start_switch();
     close_ring();
@@ -1185,12 +1196,36 @@ module ecn_tb;
     cycles(250);
     ring_loop = 1'b0;
     wait_status(0, 1'b0, 2000, "ring timeout");
-    $display("ring opened %0d cycles after the last own test frame", cycle - model.last_own_test);
-    if (cycle - model.last_own_test < 1500 || cycle - model.last_own_test > 1500 + 64) begin
-      fail($sformatf("ring opened %0d cycles after the last own test frame, RING_TIMEOUT is 1500", cycle - model.last_own_test));
+    short_lag = int'(cycle - model.last_own_test);
+    $display("ring opened %0d cycles after the last own test frame", short_lag);
+    if (short_lag < 1500 || short_lag > 1500 + 64) begin
+      fail($sformatf("ring opened %0d cycles after the last own test frame, RING_TIMEOUT is 1500", short_lag));
     end
     wait_flush_done("flush at timeout");
     reg_expect(REG_IRQ_STATUS, 32'h5);
+    reg_write(REG_IRQ_STATUS, 7);
+
+    // A long own test frame closes the ring, a cut one or one ending in error
+    // does not count. RING_TIMEOUT runs from the end of the frame, so the
+    // opening must keep the lag of the short frames above.
+    long_frame = long_test_frame(1, 1200);
+    send(long_frame);
+    wait_status(0, 1'b1, 2000, "ring close by a long own test frame");
+    send(long_test_frame(1, 2100));
+    frame = long_test_frame(0, 300);
+    frame.bad = 1'b1;
+    send(frame);
+    wait_flush_done("flush at the second close");
+    wait_sources(1500);
+    if (!ring_status[0]) fail("ring opened before RING_TIMEOUT after a long own test frame");
+    wait_status(0, 1'b0, 2000, "ring timeout after a long own test frame");
+    long_lag = int'(cycle - model.last_own_test);
+    $display("ring opened %0d cycles after a long own test frame", long_lag);
+    if (long_lag < short_lag - 4 || long_lag > short_lag + 4) begin
+      fail($sformatf("ring opened %0d cycles after a long own test frame and %0d after a short one", long_lag, short_lag));
+    end
+    wait_flush_done("flush at the second timeout");
+    reg_expect(REG_IRQ_STATUS, 32'h7);
     check_free("ring close");
   endtask
 

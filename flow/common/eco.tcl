@@ -17,6 +17,10 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set eco_port_buffer sg13g2_buf_4
 set eco_surplus_hold_margin_ns 0.1   ;# hold slack left after a surplus hold buffer goes
+# Setup slack that sizing aims for. Sign-off read the top's paths from slice 0 about 0.06 ns worse
+# than the round's own timing on the same parasitics (run top-6: +0.008 here, -0.057 there), where
+# the slice's view and its flat netlist part; the slice's own paths met with none.
+set eco_setup_margin_ns [dict get {ecn_slice 0.0 ecn_switch 0.1} $level]
 
 # EXTRACTED PARASITICS
 # From the session that extracted the routed database.
@@ -108,9 +112,11 @@ foreach line [split $overloads \n] {
     if {$inst eq "NULL"} {
         set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
     }
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    if {$inst eq "NULL"} {
         continue
     }
+    # A load pin's driver is the cell to mend, an SRAM's or a slice's input pin too (run top-6 left
+    # an SRAM data pin at 0.617 ns against 0.595 when block pins were passed over).
     set iterm [$inst findITerm $pin]
     if {![$iterm isOutputSignal]} {
         set driver [[$iterm getNet] getFirstOutput]
@@ -118,6 +124,9 @@ foreach line [split $overloads \n] {
             continue
         }
         set inst [$driver getInst]
+    }
+    if {[[$inst getMaster] isBlock]} {
+        continue
     }
     if {[dict exists $upsized [$inst getName]]} {
         continue
@@ -150,12 +159,21 @@ puts "eco: [dict size $upsized] overloaded drivers upsized or buffered"
 # which around the SRAM channels is far from their nets, and made the first trial worse (-0.59 to
 # -1.05 ns). Hold buffers go in beside their loads.
 global_route -start_incremental
+
+# CLOCK TRIM
+# A level with its own clock step (the top's taps against extraction) runs it here, ahead of the
+# repairs, which then see the new arrivals.
+set clock_step flow/[dict get {ecn_slice slice ecn_switch top} $level]/eco_clock.tcl
+if {[file exists $clock_step]} {
+    source $clock_step
+}
+
 source flow/common/surplus_hold.tcl
 unset_case_analysis [get_ports scan_en]
 set surplus [remove_surplus_hold_buffers $eco_surplus_hold_margin_ns]
 set_case_analysis 0 [get_ports scan_en]
 puts "eco: [llength $surplus] surplus hold buffers removed"
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $cts_hold_margin_ns
 set_case_analysis 0 [get_ports scan_en]

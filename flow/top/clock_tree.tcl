@@ -17,6 +17,155 @@ set top_clock_pin_approach_um 15.0     ;# a slice's or SRAM's tap path ends this
 # SRAM clock ahead of the registers' mean arrival at the slow corner: the link SRAM's read (6.8 ns)
 # missed by 0.67 ns at a lead of 0.7 (run top-5).
 set top_sram_clock_lead_ns 1.4
+# Clock wire in the placement estimate, ohm per um. The platform's 2.5 ohm/um is a thin layer's; the
+# top's trunks run on the upper layers, and against sign-off's extraction of run top-6 a balance on
+# 2.5 put the long trunks 0.4 to 0.7 ns early (station 7's registers at 3.97 ns against a mean of
+# 4.60 at the slow corner). With 0.8 ohm/um and the platform's capacitance the estimate of every tap
+# of that layout came within -0.12 and +0.22 ns of the extraction.
+set top_clock_wire_resistance 0.8e-3
+# Delay of one delay buffer in a tap's chain, as the balance of run top-6 measured it.
+set top_clock_delay_stage [dict create slow 0.126 typical 0.079 fast 0.053]
+# The ECO trims a tap's chain where its extracted arrival is off by more than this.
+set top_clock_trim_threshold_ns 0.08
+
+# CLOCK WIRE ESTIMATE
+proc use_top_clock_wire {} {
+    foreach corner $::loaded_corners {
+        set option [expr {[llength $::loaded_corners] > 1 ? [list -corner $corner] : {}}]
+        set_wire_rc {*}$option -clock -resistance $::top_clock_wire_resistance \
+            -capacitance [expr {1.44812E-04 * $::corner_capacitance($corner)}]
+    }
+}
+
+# SLICE LATENCY
+# A slice's clock pin is due its own latency before the registers' mean arrival. Its view states it
+# as the range of its clock tree paths; the mean of the two ends is taken.
+proc view_latency {corner} {
+    set handle [open build/ecn_slice/ecn_slice_$corner.lib]
+    set text [read $handle]
+    close $handle
+    set values [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text]
+    if {[llength $values] != 4} {
+        error "build/ecn_slice/ecn_slice_$corner.lib states no clock tree path range"
+    }
+    return [expr {([lindex $values 1] + [lindex $values 3]) / 2.0}]
+}
+
+# TOP GROUP
+# The taps that the top balances against each other: every hub, due the common target; each slice,
+# due its view latency before it; each SRAM, due its lead before it, scaled to each corner by the
+# hubs' mean arrival there. Entries {tap offsets}.
+proc top_clock_group {hubs block_taps} {
+    set slice_latency [dict create]
+    foreach corner $::loaded_corners {
+        dict set slice_latency $corner [view_latency $corner]
+    }
+    puts "slice latency from its views: [arrival_text $slice_latency]"
+    set hub_means [tap_arrivals $hubs]
+    set scale [dict create]
+    foreach corner $::loaded_corners {
+        set values [lmap hub $hubs {dict get $hub_means [$hub getName] $corner}]
+        dict set scale $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    set scale [dict map {corner mean} $scale {expr {$mean / [dict get $scale slow]}}]
+    set zero [dict map {corner factor} $scale {expr 0.0}]
+    set group [lmap hub $hubs {list $hub $zero}]
+    foreach tap $block_taps {
+        if {[string match clock_tap_u_slice* [$tap getName]]} {
+            lappend group [list $tap $slice_latency]
+        } else {
+            lappend group [list $tap [dict map {corner factor} $scale {expr {$::top_sram_clock_lead_ns * $factor}}]]
+        }
+    }
+    return $group
+}
+
+# TRIM ON EXTRACTED ARRIVALS
+# The ECO reads each tap's arrival from the extracted parasitics. Every entry of the top group is
+# tried as the target; for each, every tap takes the chain length that brings it nearest at all
+# corners, and the target whose worst error is least wins (fewest changed buffers among equals).
+# Only taps that are off by more than the threshold change.
+proc trim_top_clock {} {
+    set block [ord::get_db_block]
+    set hubs {}
+    set block_taps {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[regexp {^clock_tap_.*_hub[0-9]+$} $name]} {
+            lappend hubs $inst
+        } elseif {[regexp {^clock_tap_u_(slice[0-3]|qm_u_(link|desc)_u_macro)$} $name]} {
+            lappend block_taps $inst
+        }
+    }
+    if {![llength $hubs] || [llength $block_taps] != 6} {
+        error "clock trim: found [llength $hubs] hubs and [llength $block_taps] slice and SRAM taps, expected 6"
+    }
+    set group [top_clock_group $hubs $block_taps]
+    set means [tap_arrivals [lmap entry $group {lindex $entry 0}]]
+    set stage $::top_clock_delay_stage
+    # The arrival of each tap with its chain removed, plus its offset.
+    set bare [dict create]
+    set chains [dict create]
+    foreach entry $group {
+        lassign $entry tap offsets
+        set name [$tap getName]
+        dict set chains $name [llength [tap_delays $tap]]
+        foreach corner $::loaded_corners {
+            dict set bare $name $corner [expr {[dict get $means $name $corner] + [dict get $offsets $corner]
+                - [dict get $chains $name] * [dict get $stage $corner]}]
+        }
+    }
+    set best ""
+    foreach candidate [dict keys $bare] {
+        set target [dict map {corner value} [dict get $bare $candidate] {
+            expr {$value + [dict get $chains $candidate] * [dict get $stage $corner]}
+        }]
+        set worst 0.0
+        set changes 0
+        set plan [dict create]
+        dict for {name arrivals} $bare {
+            set count_best 0
+            set error_best ""
+            for {set count 0} {$count <= $::clock_delay_limit} {incr count} {
+                set error 0.0
+                dict for {corner value} $arrivals {
+                    set error [expr {max($error, abs([dict get $target $corner] - $value - $count * [dict get $stage $corner]))}]
+                }
+                if {$error_best eq "" || $error < $error_best} {
+                    set count_best $count
+                    set error_best $error
+                }
+            }
+            set now 0.0
+            dict for {corner value} $arrivals {
+                set now [expr {max($now, abs([dict get $target $corner] - $value - [dict get $chains $name] * [dict get $stage $corner]))}]
+            }
+            if {$now <= $::top_clock_trim_threshold_ns} {
+                set count_best [dict get $chains $name]
+                set error_best $now
+            }
+            dict set plan $name [list $count_best $error_best $now]
+            set worst [expr {max($worst, $error_best)}]
+            incr changes [expr {abs($count_best - [dict get $chains $name])}]
+        }
+        if {$best eq "" || $worst < [lindex $best 1] - 1e-6 || (abs($worst - [lindex $best 1]) <= 1e-6 && $changes < [lindex $best 2])} {
+            set best [list $candidate $worst $changes $plan]
+        }
+    }
+    lassign $best candidate worst changes plan
+    puts [format "clock trim: target %s, worst error %.3f ns, %d delay buffers added or removed" $candidate $worst $changes]
+    foreach entry $group {
+        set tap [lindex $entry 0]
+        set name [$tap getName]
+        lassign [dict get $plan $name] count error now
+        if {$count != [dict get $chains $name]} {
+            puts [format "clock trim: %-36s %s, %d delay buffers to %d, %.3f ns off to %.3f" $name \
+                [arrival_text [dict get $means $name]] [dict get $chains $name] $count $now $error]
+            set_tap_delay $tap $count
+        }
+    }
+    return $changes
+}
 
 # OBSTACLES
 # Boxes in DBU, {x0 y0 x1 y1}, that no clock path may cross: the slices, the SRAMs and the

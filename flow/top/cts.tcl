@@ -26,6 +26,7 @@ set clock_trunk_buffer $top_clock_trunk_buffer
 set flow_test_controls_free 1
 read_sdc flow/sdc/ecn_switch_func.sdc
 source flow/common/layers.tcl
+use_top_clock_wire
 set_dont_use $dont_use_cells
 
 # SINKS
@@ -262,44 +263,10 @@ detailed_placement -max_displacement {1200 1200}
 
 # BALANCE
 # First each hub's taps are brought to the latest of them, so that gated and free registers of a
-# region meet; then the hubs, the slices and the SRAMs to one target. A slice's clock pin is due
-# its own latency, which its view states as the range of its clock tree paths, before the
-# registers' mean arrival; an SRAM is due its lead before it, scaled to each corner by the
-# registers' latency there.
-proc view_latency {corner} {
-    set handle [open build/ecn_slice/ecn_slice_$corner.lib]
-    set text [read $handle]
-    close $handle
-    set values [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text]
-    if {[llength $values] != 4} {
-        error "build/ecn_slice/ecn_slice_$corner.lib states no clock tree path range"
-    }
-    return [expr {([lindex $values 1] + [lindex $values 3]) / 2.0}]
-}
-set slice_latency [dict create]
-foreach corner $::loaded_corners {
-    dict set slice_latency $corner [view_latency $corner]
-}
-puts "slice latency from its views: [arrival_text $slice_latency]"
+# region meet; then the hubs, the slices and the SRAMs to one target (top_clock_group).
 balance_groups $hub_groups $clock_balance_rounds "clock hub"
-
 estimate_parasitics -placement
-set hub_means [tap_arrivals $hubs]
-set scale [dict create]
-foreach corner $::loaded_corners {
-    set values [lmap hub $hubs {dict get $hub_means [$hub getName] $corner}]
-    dict set scale $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-set scale [dict map {corner mean} $scale {expr {$mean / [dict get $scale slow]}}]
-set top_group [lmap hub $hubs {list $hub [dict create slow 0.0 typical 0.0 fast 0.0]}]
-foreach entry $block_taps {
-    lassign $entry tap iterm
-    if {[[[$iterm getInst] getMaster] getName] eq "ecn_slice"} {
-        lappend top_group [list $tap $slice_latency]
-    } else {
-        lappend top_group [list $tap [dict map {corner factor} $scale {expr {$top_sram_clock_lead_ns * $factor}}]]
-    }
-}
+set top_group [top_clock_group $hubs [lmap entry $block_taps {lindex $entry 0}]]
 balance_groups [list $top_group] $clock_balance_rounds "clock top"
 
 # CONSTRAINTS ON THE BUILT TREE

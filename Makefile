@@ -147,7 +147,8 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
     $(foreach macro,$(GDS_MACROS),$(SRAM_DIR)/lef/$(macro).lef) $(if $(GDS_BLOCKS),build/ecn_slice/ecn_slice.lef)
 GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
     $(foreach macro,$(GDS_MACROS),$(SRAM_DIR)/gds/$(macro).gds) $(GDS_BLOCKS)
-$(BUILD_DIR)/8_final.gds: $(BUILD_DIR)/8_final.def flow/common/gds.py $(GDS_BLOCKS)
+# The DEF has no recipe of its own, so make does not see it change: the GDS follows the database.
+$(BUILD_DIR)/8_final.gds: $(BUILD_DIR)/8_final.def $(BUILD_DIR)/8_final.odb flow/common/gds.py $(GDS_BLOCKS)
 	GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" $(PYTHON_EXE) flow/common/gds.py $(LEVEL) $< $@ \
 	    > $(BUILD_DIR)/logs/8_gds.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/8_gds.log; exit 1; }
 

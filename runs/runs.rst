@@ -131,6 +131,16 @@ with ideal clocks. A dash means the figure does not exist at that stage.
      - 0
      - 0 router markers, no antenna net
      - L of 13.54 mm2, 49% of the core at global route
+   * - top-7
+     - 22bf961
+     - ``ecn_switch``
+     - GDS, two ECO rounds with clock trim, sign-off
+     - -0.039 (sign-off, 1 endpoint); flat -0.039
+     - -0.039
+     - passes at every corner (sign-off, +0.043); flat +0.049
+     - 0
+     - 0 router markers, no antenna net
+     - L of 13.54 mm2, 49% of the core at global route
 
 Records: slice-1 and top-1 (the trial placement of both levels), bench-1
 (the testbench on the RTL, with the latency record in ``latency.txt``),
@@ -142,5 +152,6 @@ slice-4 (the slice's clock trunk and its sign-off), top-4 (the top's
 clock tree and its global route overflow), top-5 (the top's floorplan
 inside the frozen outline, its first detailed route, sign-off and flat
 timing), slice-5 (the slice rebuilt, and its views with the scan outputs'
-arcs) and top-6 (the top's regional clock tree and its first ECO rounds).
+arcs), top-6 (the top's regional clock tree and its first ECO rounds) and top-7
+(the clock balanced on a calibrated wire and trimmed on extraction).
 Sign-off's own figures of both levels are in ``signoff.csv``.

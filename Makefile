@@ -100,7 +100,7 @@ $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/8_route.sum
 	$(OPENROAD) -log $(BUILD_DIR)/logs/8_route.log flow/common/route.tcl
 
 # The ECO stage repairs the routed database on its extracted parasitics and routes the change.
-$(BUILD_DIR)/8_eco.sum: $(BUILD_DIR)/8_route.odb flow/common/extract.tcl flow/common/eco.tcl flow/common/surplus_hold.tcl $(SETTINGS) $(SDC) FORCE
+$(BUILD_DIR)/8_eco.sum: $(BUILD_DIR)/8_route.odb flow/common/extract.tcl flow/common/eco.tcl flow/common/surplus_hold.tcl flow/common/path_sizing.tcl $(SETTINGS) $(SDC) FORCE
 	$(checksum)
 $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.sum
 	EXTRACT_STAGE=8_route $(OPENROAD) -log $(BUILD_DIR)/logs/8_route_extract.log flow/common/extract.tcl
@@ -108,7 +108,7 @@ $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.sum
 
 # A second round on the rerouted database, because the reroute of the first can take a net over
 # its limit.
-$(BUILD_DIR)/8_eco2.sum: $(BUILD_DIR)/8_eco.odb flow/common/extract.tcl flow/common/eco.tcl flow/common/surplus_hold.tcl $(SETTINGS) $(SDC) FORCE
+$(BUILD_DIR)/8_eco2.sum: $(BUILD_DIR)/8_eco.odb flow/common/extract.tcl flow/common/eco.tcl flow/common/surplus_hold.tcl flow/common/path_sizing.tcl $(SETTINGS) $(SDC) FORCE
 	$(checksum)
 $(BUILD_DIR)/8_eco2.odb: $(BUILD_DIR)/8_eco2.sum
 	EXTRACT_STAGE=8_eco $(OPENROAD) -log $(BUILD_DIR)/logs/8_eco_extract.log flow/common/extract.tcl
@@ -236,6 +236,13 @@ PICTURE_STAGE ?= 5_place
 picture: $(BUILD_DIR)/$(PICTURE_STAGE).odb
 	PICTURE_DB=$< PICTURE_PNG=$(BUILD_DIR)/$(LEVEL)_$(PICTURE_STAGE).png QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -exit flow/common/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1
+
+# The final layout is drawn from its GDS by KLayout, with the kit's layer properties: the database
+# picture above shows only outlines at this scale when drawn headless.
+.PHONY: layout-picture
+layout-picture: $(BUILD_DIR)/$(LEVEL)_layout.png
+$(BUILD_DIR)/$(LEVEL)_layout.png: $(BUILD_DIR)/8_final.gds flow/common/picture.py
+	$(PYTHON_EXE) flow/common/picture.py $< $@
 
 # SCAN SHIFT CHECK
 # Shifts a pattern through every chain of a level's stitched netlist. Each bad case must be

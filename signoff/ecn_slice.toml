@@ -57,3 +57,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones before the floorplan, and the chains are stitched after global placement"
 
+# The slice at its own ports, with the top's stations, crossbar and queue manager modelled around it
+[[extra_bench]]
+top = "ecn_slice_tb"
+files = ["tb/slice/ecn_slice_tb.sv"]
+plusargs = ["+test=priority", "+test=forwarding", "+test=errors", "+test=transmit", "+test=table", "+test=ring", "+test=reset"]

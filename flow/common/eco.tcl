@@ -21,6 +21,11 @@ set eco_surplus_hold_margin_ns 0.1   ;# hold slack left after a surplus hold buf
 # than the round's own timing on the same parasitics (run top-6: +0.008 here, -0.057 there), where
 # the slice's view and its flat netlist part; the slice's own paths met with none.
 set eco_setup_margin_ns [dict get {ecn_slice 0.0 ecn_switch 0.1} $level]
+# Weak paths that the repair leaves under the margin are sized up cell by cell at the top
+# (flow/common/path_sizing.tcl). The slice met sign-off's setup without this step (run slice-5,
+# +0.017 ns), and its rounds stay as they were.
+set eco_path_sizing [dict get {ecn_slice 0 ecn_switch 1} $level]
+set eco_path_hold_floor_ns 0.1      ;# hold slack that a cell keeps to be upsized on a setup path
 
 # EXTRACTED PARASITICS
 # From the session that extracted the routed database.
@@ -174,6 +179,11 @@ set surplus [remove_surplus_hold_buffers $eco_surplus_hold_margin_ns]
 set_case_analysis 0 [get_ports scan_en]
 puts "eco: [llength $surplus] surplus hold buffers removed"
 repair_timing -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+if {$eco_path_sizing} {
+    source flow/common/path_sizing.tcl
+    set sized [upsize_weak_paths $eco_setup_margin_ns $eco_path_hold_floor_ns]
+    puts "eco: [llength $sized] cells on paths under the setup margin take the next drive"
+}
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $cts_hold_margin_ns
 set_case_analysis 0 [get_ports scan_en]

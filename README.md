@@ -40,7 +40,7 @@ in `doc/plan.rst` (RTL freeze):
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.017 ns at sign-off, every mode and corner; top -0.039 ns at sign-off (1 endpoint, in the ring manager, after two ECO rounds); flat -0.039 ns (the same endpoint) | slice-5, top-7 22bf961 |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.017 ns at sign-off, every mode and corner; top -0.039 ns at sign-off of top-7 (1 endpoint, in the ring manager); top-8 sizes that path up in its ECO and reads +0.079 ns in the flow's own timing, not yet signed off; flat -0.039 ns (top-7) | slice-5, top-7 22bf961, top-8 |
 | hold at fast, 50 ps | >= 0 | slice +0.069 ns at sign-off; top passes at every corner at sign-off; flat +0.049 ns at fast, +0.088 ns at typical | slice-5, top-7 |
 | lookup and buffer-read latency, every slice and bank | <= 9 cycles | 7 for all 16 pairs and 3 targets | bench-2 b4a68a9 (runs/latency.txt) |
 | sustained forwarding, 64-byte frames, all ports | <= 10 cycles per frame | 8.98 | bench-2, and sign-off of slice-5 and top-7 |
@@ -58,7 +58,7 @@ in `doc/plan.rst` (RTL freeze):
 | top power on the workload | | 249.9 mW, each slice counted with its own 44.5 mW | top-7 |
 | flat timing, every mode | met | setup -0.039 ns at slow (1 endpoint), hold +0.049 ns at fast (tests/flat/run.sh on both final netlists and parasitics) | top-7 |
 | testbench, coverage | 90% of lines and branches | top 97.4% / 96.0%, slice 98.9% / 98.4% | ad9d4be |
-| mutants | 85% of 30, 70% of 20 in control | top 25 of 30 and 17 of 20, slice 25 of 30 and 20 of 20 (misses, listed) | 5417ccb |
+| mutants | 85% of 30, 70% of 20 in control | top 25 of 30 and 17 of 20 (miss, listed); slice 26 of 30 and 20 of 20 with the slice bench of `tb/slice` (an extra bench, which sign-off does not count at a release; the top bench alone catches 25) | 5417ccb; slice bench of this commit |
 | four-state reset check | no unknown control output | passes | make check |
 | scan shift through every chain | every chain shifts | passes on the routed slice (4 chains) and the routed top (20 chains, the slices' included) | tests/scan, top-7 |
 | protocol models of the queue manager | no error | both pass (2.84 and 2.41 million states) | make model, b4a68a9 |
@@ -66,6 +66,16 @@ in `doc/plan.rst` (RTL freeze):
 Open items stand in `signoff/pending`. The runs and their records are in
 `runs/` (`runs/runs.rst` has the table, `runs/signoff.csv` sign-off's own
 figures of both levels).
+
+The slice bench (`tb/slice/ecn_slice_tb.sv`) found that a discard's
+`length` is 64 times the cells held, less one, where the interface names
+the bytes held; the queue manager frees the same number of cells either
+way. The exact comparison stays in that bench behind `+strict_length`, in
+no sign-off run, and fails on the current RTL: the interface or the RTL is
+still to be corrected.
+
+The layout pictures in `runs/` are drawn from the GDS by KLayout
+(`make layout-picture`).
 
 ## Tools
 

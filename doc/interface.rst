@@ -789,9 +789,9 @@ Queue manager requests (``qreq_op``):
      - queue the frame to every port of ``mask``
    * - 3
      - ``discard``
-     - ``cell`` = head, ``cell2`` = last cell, ``length`` = bytes held in
-       the chain (at least 1; 64 for each cell of a frame dropped for lack
-       of cells)
+     - ``cell`` = head, ``cell2`` = last cell, ``length`` = 64 for each
+       cell held in the chain, less one (63 to 2,047), whatever the bytes
+       received
      - return a stored chain that is not queued; ``ceil(length/64)`` cells
        are freed
    * - 4

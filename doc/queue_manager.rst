@@ -280,9 +280,10 @@ ring manager specification.
   ``qrsp_cancel`` bit is high. After that the slice sends none, and a done
   that still waits for a credit is withdrawn.
 * A cancel during a skip walk ends the walk without a done.
-* ``discard`` carries in ``length`` the number of bytes stored in the chain
-  (at least 1), so that the cells freed are ``ceil(length / 64)``. For a
-  frame dropped for lack of cells that is 64 per cell held.
+* ``discard`` carries in ``length`` 64 for each cell held in the chain,
+  less one, so that the cells freed are ``ceil(length / 64)``. It does not
+  carry the bytes received: a frame cut at 2,000 bytes holds 32 cells, and
+  64 x 32 = 2,048 does not fit the 11-bit field, while 2,047 does.
 * The ring manager orders at most one splice until the queue manager has
   started it. The longest descriptor engine operation ahead of a splice is
   an enqueue of seven copies, 21 cycles.

@@ -319,7 +319,7 @@ module ecn_slice_tb;
   bit lookup_place [4 * CELLS];
   bit buffer_known [4][2][CELLS];        // written since reset, so the shadow holds it
   bit table_exact;                       // the shadow of the own bank follows every write
-  bit strict_length;                     // a discard's length must be the bytes held
+  bit strict_length;                     // the interface's former wording: a discard's length is the bytes held
 
   function automatic logic [10:0] hash_first(logic [47:0] a);
     return a[10:0] ^ a[21:11] ^ a[32:22] ^ a[43:33] ^ {a[1:0], 5'b0, a[47:44]};
@@ -958,6 +958,8 @@ module ecn_slice_tb;
     if (frame.kind == KIND_DISCARD && count != (stored + 63) / 64) begin
       fail($sformatf("%s: length %0d frees %0d cells, the frame holds %0d bytes", what, length, count, stored));
     end
+    // The interface: 64 for each cell held, less one.
+    if (length % 64 != 63) fail($sformatf("%s: length %0d is not 64 a cell held, less one", what, length));
     if (frame.kind == KIND_DISCARD && strict_length && length != stored) begin
       fail($sformatf("%s: length %0d, the chain holds %0d bytes", what, length, stored));
     end

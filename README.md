@@ -68,11 +68,16 @@ Open items stand in `signoff/pending`. The runs and their records are in
 figures of both levels).
 
 The slice bench (`tb/slice/ecn_slice_tb.sv`) found that a discard's
-`length` is 64 times the cells held, less one, where the interface names
-the bytes held; the queue manager frees the same number of cells either
-way. The exact comparison stays in that bench behind `+strict_length`, in
-no sign-off run, and fails on the current RTL: the interface or the RTL is
-still to be corrected.
+`length` is 64 times the cells held, less one, where the interface named
+the bytes held (64 a cell for a frame short of cells). The interface and
+the queue manager's notes now state the slice's value: a frame cut at
+2,000 bytes holds 32 cells, and 64 x 32 = 2,048 does not fit the 11-bit
+`length`, while 2,047 does; the queue manager frees `ceil(length / 64)`
+cells either way. The bench checks the corrected value in every run; the
+check passes on the RTL and was seen to fail on a scratch copy of the
+receive port that sends 64 a cell (35 errors in the errors run). Its
+check of the former wording stays behind `+strict_length`, in no sign-off
+run, and fails on the current RTL as it did before.
 
 The layout pictures in `runs/` are drawn from the GDS by KLayout
 (`make layout-picture`).

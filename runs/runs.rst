@@ -142,14 +142,14 @@ with ideal clocks. A dash means the figure does not exist at that stage.
      - 0 router markers, no antenna net
      - L of 13.54 mm2, 49% of the core at global route
    * - top-8
-     - (this commit)
+     - f7e1bfc (signed off at 2e7ef87)
      - ``ecn_switch``
-     - GDS, two ECO rounds with path sizing; not yet signed off
-     - +0.079 (flow's own timing on the final extraction); sign-off not run
+     - GDS, two ECO rounds with path sizing, sign-off
+     - +0.079 (sign-off, every mode and corner met); flat +0.017
      - 0.000
-     - +0.049 (flow's own timing)
+     - +0.043 (sign-off, fast); flat +0.049
      - 0
-     - 0 router markers, one antenna round in the first ECO
+     - 0 router markers, one antenna round in the first ECO; DRC, LVS and levels pass at sign-off
      - L of 13.54 mm2
 
 Records: slice-1 and top-1 (the trial placement of both levels), bench-1
@@ -164,5 +164,5 @@ inside the frozen outline, its first detailed route, sign-off and flat
 timing), slice-5 (the slice rebuilt, and its views with the scan outputs'
 arcs), top-6 (the top's regional clock tree and its first ECO rounds) and top-7
 (the clock balanced on a calibrated wire and trimmed on extraction) and top-8
-(sizing of weak paths in the ECO).
+(sizing of weak paths in the ECO, and the sign-off that meets timing).
 Sign-off's own figures of both levels are in ``signoff.csv``.

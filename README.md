@@ -9,21 +9,24 @@ AXI4-Stream ports from the MACs share one 32 KB frame buffer and a
 ring manager that watches the ring on ports 0 and 1, and an AHB-Lite
 register port on its own 50 MHz clock.
 
-![placed top](runs/ecn_switch_place.png)
+![routed top](runs/ecn_switch_final.png)
 
-The placed top (run top-3): four slice instances in the L, with the
-management CPU's notch to the northeast. The power grid hides most cells.
+The routed top of run top-8, drawn from its GDS by KLayout: four slice
+instances (three SRAMs each) in the L, the queue
+manager's two SRAMs in the north arm, and the management CPU's notch to
+the northeast.
 
-**This design is not signed off.** The slice is routed, has a GDS, and its
-own sign-off passes every check but the mutant bar (slice-5 database, signed
-off again on the bench of commit 5417ccb). The top is routed with no router
-marker, has a GDS and has been through two ECO rounds, which also trim its
-clock taps against extraction (run top-7). Its sign-off misses setup by 0.039
-ns at one endpoint inside the ring manager; port-register skew, every slew,
-hold at every corner, antennas and the paths from the slices now pass. Flat
-timing with both levels' parasitics reads the same single miss (-0.039 ns)
-and meets hold (+0.049 ns). The mutant bar is open at both levels (25 of 30
-against 26). Every miss is listed in `signoff/pending`.
+**This design is not signed off.** The slice signs off PASS (run slice-5's
+database, signed off at commit f7e1bfc). The top (run top-8, commit
+f7e1bfc) is routed with no router marker, has a GDS, and went through two
+ECO rounds that trim its clock taps against extraction and size up the
+weak cells of paths under a 0.1 ns margin. Its sign-off (commit 2e7ef87)
+ends `SIGNOFF OPEN` with 29 checks passed, drc, lvs, levels, slack, ir and
+power among them, and one open: the mutant bar. Setup is met at +0.079 ns (slow), hold at +0.043 ns
+(fast). Flat timing with both levels' parasitics passes (setup +0.017 ns,
+hold +0.049 ns). The top's mutant bar is open (25 of 30 against 26), and at
+a release the slice's bar counts the top bench alone (25 of 30). Every miss
+is listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -40,27 +43,27 @@ in `doc/plan.rst` (RTL freeze):
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.017 ns at sign-off, every mode and corner; top -0.039 ns at sign-off of top-7 (1 endpoint, in the ring manager); top-8 sizes that path up in its ECO and reads +0.079 ns in the flow's own timing, not yet signed off; flat -0.039 ns (top-7) | slice-5, top-7 22bf961, top-8 |
-| hold at fast, 50 ps | >= 0 | slice +0.069 ns at sign-off; top passes at every corner at sign-off; flat +0.049 ns at fast, +0.088 ns at typical | slice-5, top-7 |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.017 ns at sign-off, every mode and corner; top +0.079 ns at sign-off (slice 0 to the crossbar's request stage), every mode and corner; flat +0.017 ns | slice-5 f7e1bfc, top-8 2e7ef87 |
+| hold at fast, 50 ps | >= 0 | slice +0.069 ns at sign-off; top +0.043 ns at fast, +0.088 ns at typical at sign-off; flat +0.049 ns at fast, +0.088 ns at typical | slice-5, top-8 |
 | lookup and buffer-read latency, every slice and bank | <= 9 cycles | 7 for all 16 pairs and 3 targets | bench-2 b4a68a9 (runs/latency.txt) |
-| sustained forwarding, 64-byte frames, all ports | <= 10 cycles per frame | 8.98 | bench-2, and sign-off of slice-5 and top-7 |
+| sustained forwarding, 64-byte frames, all ports | <= 10 cycles per frame | 8.98 | bench-2, and sign-off of slice-5 and top-8 |
 | ring-learned flush under traffic | <= 1,500 cycles | 561; 1,174 to 1,200 under the heavier flush load of ad9d4be | bench-2, ad9d4be |
 | slice utilization | 53% | 53.1% at placement | slice-4 |
 | slice cells | 16,000 planned, 32,000 ceiling | 21,284 at synthesis | slice-4 |
 | top cells (own logic) | 15,000 planned, 30,000 ceiling (45,000 at synthesis) | 29,295 at synthesis, 47,770 placed | top-4 |
 | outline | L, northeast quarter notched | L polygon, S = 4,248.72 um, 13.54 mm2 | top-4 |
 | channels between partitions | <= 50 um | 50 um | top-4 |
-| pin edges, macro orientation, utilization | as planned | floorplan check passes on the placed and the routed databases of both levels | make check, top-7 |
+| pin edges, macro orientation, utilization | as planned | floorplan check passes on the placed and the routed databases of both levels | make check, top-8 |
 | slice route | no overflow, no marker | overflow 0, 0 router markers, DRC and LVS pass | slice-5 |
-| top route | no overflow | overflow 0 at global route, 0 router markers, no antenna net at sign-off | top-7 |
-| static IR drop | 1.5% per level | both levels pass sign-off's ir check | slice-5, top-7 |
+| top route | no overflow | overflow 0 at global route, 0 router markers, no antenna net at sign-off | top-8 |
+| static IR drop | 1.5% per level | both levels pass sign-off's ir check | slice-5, top-8 |
 | slice power on the workload | | 44.5 mW | slice-5 |
-| top power on the workload | | 249.9 mW, each slice counted with its own 44.5 mW | top-7 |
-| flat timing, every mode | met | setup -0.039 ns at slow (1 endpoint), hold +0.049 ns at fast (tests/flat/run.sh on both final netlists and parasitics) | top-7 |
+| top power on the workload | | 249.9 mW, each slice counted with its own 44.5 mW | top-8 |
+| flat timing, every mode | met | passes: setup +0.017 ns at slow (inside each slice), boundary paths +0.049 ns, hold +0.049 ns at fast (tests/flat/run.sh on both final netlists and parasitics) | top-8 |
 | testbench, coverage | 90% of lines and branches | top 97.4% / 96.0%, slice 98.9% / 98.4% | ad9d4be |
-| mutants | 85% of 30, 70% of 20 in control | top 25 of 30 and 17 of 20 (miss, listed); slice 26 of 30 and 20 of 20 with the slice bench of `tb/slice` (an extra bench, which sign-off does not count at a release; the top bench alone catches 25) | 5417ccb; slice bench of this commit |
+| mutants | 85% of 30, 70% of 20 in control | top 25 of 30 and 17 of 20 (miss, listed); slice 26 of 30 and 20 of 20 with the slice bench of `tb/slice` (an extra bench, which sign-off does not count at a release; the top bench alone catches 25) | top 5417ccb and top-8 sign-off; slice 4facc3c |
 | four-state reset check | no unknown control output | passes | make check |
-| scan shift through every chain | every chain shifts | passes on the routed slice (4 chains) and the routed top (20 chains, the slices' included) | tests/scan, top-7 |
+| scan shift through every chain | every chain shifts | passes on the routed slice (4 chains) and the routed top (20 chains, the slices' included) | tests/scan, top-8 |
 | protocol models of the queue manager | no error | both pass (2.84 and 2.41 million states) | make model, b4a68a9 |
 
 Open items stand in `signoff/pending`. The runs and their records are in
@@ -121,12 +124,16 @@ takes the routed slice's views from its clock tree on.
 
 `make signoff` has not been run as one command. In runs slice-5 and top-6
 both levels were built by `make` from an empty build folder (the slice at
-four threads, the top at eight with `SLICE_THREADS=4`). Run top-7 rebuilt
-the top by `make` from its clock tree on, and the slice's ECO stage, whose
-script had changed, gave the same database again. Each step of
-`tests/signoff.sh` then ran by itself on the result: sign-off of each level,
-flat timing, the scan shift of every chain, the floorplan check on the final
-databases and the four-state reset check.
+four threads, the top at eight with `SLICE_THREADS=4`). Run top-8 rebuilt
+the top by `make` from its first ECO round. On commit 4facc3c the slice was
+built again by `make LEVEL=ecn_slice THREADS=4 abstract gds spef` in a
+clean clone with an empty build folder (16:00 to 16:51): every database,
+the netlist, the LEF and the three Liberty views came out byte for byte as
+in the build that was signed off, and the GDS and parasitics differ only in
+their date stamps. The top was not rebuilt from a clean clone. Each step of
+`tests/signoff.sh` ran by itself on the result: sign-off of each level,
+flat timing, the scan shift of every chain, the floorplan check on the
+final databases and the four-state reset check.
 
 ## Documents
 

@@ -131,3 +131,18 @@ Own checks on this database
 
 The layout pictures ``ecn_switch_final.png`` and ``ecn_slice_final.png`` are
 now drawn from the GDS by KLayout (``make layout-picture``).
+
+Rebuild from a clean clone
+--------------------------
+
+In a clean clone with an empty build folder, ``make LEVEL=ecn_slice
+THREADS=4 abstract gds spef`` (commit 4facc3c, 16:00 to 16:51) and then
+``make LEVEL=ecn_switch THREADS=8 SLICE_THREADS=4 gds spef`` (commit
+2e7ef87, 16:58 to 20:43) rebuilt both levels. Compared by SHA-256 with the
+signed-off build: the slice's databases, netlist, LEF and three Liberty
+views, and the top's synthesis netlist, scan, floorplan, grid, global
+route, detailed route, both ECO and final databases, final netlist and DEF
+are identical. The placement and clock tree databases of the top differ
+while the netlist written from placement and every later database are
+identical; the cause was not looked into. The GDS of both levels differs
+only in its date records, and the parasitics only in their ``*DATE`` line.

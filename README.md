@@ -130,7 +130,13 @@ built again by `make LEVEL=ecn_slice THREADS=4 abstract gds spef` in a
 clean clone with an empty build folder (16:00 to 16:51): every database,
 the netlist, the LEF and the three Liberty views came out byte for byte as
 in the build that was signed off, and the GDS and parasitics differ only in
-their date stamps. The top was not rebuilt from a clean clone. Each step of
+their date stamps (the GDS records compared one by one, the date
+records left out). In the same clone, on commit 2e7ef87, `make
+LEVEL=ecn_switch THREADS=8 SLICE_THREADS=4 gds spef` rebuilt the top from
+synthesis (16:58 to 20:43): the netlists, the routed, both ECO and the
+final databases and the final DEF came out byte for byte as in run top-8,
+which was signed off, and the GDS and parasitics again differ only in their
+date stamps. Sign-off was not run on the clone's results. Each step of
 `tests/signoff.sh` ran by itself on the result: sign-off of each level,
 flat timing, the scan shift of every chain, the floorplan check on the
 final databases and the four-state reset check.

@@ -575,7 +575,10 @@ RTL freeze
 The RTL is frozen as of commit b4a68a9, the last commit that changed a file
 under ``rtl/``. From here on an RTL change needs a reason from a report, a
 review or a failing test, and is recorded with it. The outlines below are
-derived from that RTL's synthesis and are fixed.
+derived from that RTL's synthesis and are fixed: the flow settings hold them
+as figures (the slice's height of 1,693.44 um, the top's S and the height of
+its bottom row), and each floorplan derives them again only to stop if the
+cells no longer fit.
 
 ==========================  ==========================  ==========================
 figure                      slice                       top
@@ -585,7 +588,7 @@ cells at synthesis          21,284                      29,295 (29,289 standard
 cell area at synthesis      445,965 um2 after scan      875,243 um2 with its SRAMs
                             replacement
 die                         1,100 x 1,693.44 um,        L polygon, S = 4,248.72 um,
-                            1,862,798 um2               13.54 mm2
+                            1,862,784 um2               13.54 mm2
 core margin                 10 um                       4 um
 utilization                 53% of the core at          20% of the rows at
                             placement                   placement

@@ -21,3 +21,10 @@ name = ["clk_core"]
 modes = ["shift"]
 period_ns = 40.0               # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.25]
+
+# OUTLINE
+# Fixed at RTL freeze: 1,100.00 x 1,693.44 um, the core at 53% utilization from the frozen RTL's synthesis.
+[[goal]]
+figure = "die_area_um2"
+min = 1862700.0
+max = 1862900.0

@@ -69,3 +69,10 @@ max = 10.0
 [[goal]]
 figure = "bench_latency_max_cycles"   # worst slice-bank pair, request register to result register, no contention
 max = 9
+
+# OUTLINE
+# Fixed at RTL freeze: the L's bounding square, S = 4,248.72 um (the L itself is three quarters of it, 13.54 mm2).
+[[goal]]
+figure = "die_area_um2"
+min = 18051500.0
+max = 18051750.0

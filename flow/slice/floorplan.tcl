@@ -48,8 +48,18 @@ set die_width $slice_width_um
 set core_width [expr {$die_width - 2 * $margin_x}]
 set placed_area [expr {$cell_area + $tie_area + $repair_area}]
 set core_needed [expr {($placed_area + $macro_area) / $slice_utilization}]
-set core_height [expr {ceil($core_needed / $core_width / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set core_height_needed [expr {ceil($core_needed / $core_width / $row_height) * $row_height}]
+set die_height_needed [expr {$core_height_needed + 2 * $margin_y}]
+# The height is the frozen one. The derived height is kept as a check that the cells still fit.
+set die_height $slice_height_um
+set core_height [expr {$die_height - 2 * $margin_y}]
+puts [format "outline: derived die height %.2f um, frozen %.2f um" $die_height_needed $die_height]
+if {$die_height_needed > $die_height + 1e-6} {
+    error [format "the cells need a die %.2f um high, more than the frozen %.2f um" $die_height_needed $die_height]
+}
+if {abs(round($core_height / $row_height) * $row_height - $core_height) > 1e-6} {
+    error [format "the frozen core height %.3f um is not a whole number of rows" $core_height]
+}
 
 puts "outline: cells [format %.0f $cell_area] um2 after scan replacement, ties [format %.0f $tie_area] um2, repair [format %.0f $repair_area] um2 ([expr {100 * $slice_repair_growth}]%)"
 puts "outline: core area ([format %.0f $placed_area] + [format %.0f $macro_area] of macros) / $slice_utilization = [format %.0f $core_needed] um2"

@@ -168,11 +168,22 @@ foreach where [array names station_members {pins *}] {
         set strip_h [expr {max($strip_h, $needed + $top_slice_halo_um)}]
     }
 }
-set bottom_y [snap_up [expr {$top_core_margin_um + $strip_h}] $row_um]
-set half [snap_up [expr {$bottom_y + $slice_h + $top_band_um}] $row_um]
+set bottom_y_needed [snap_up [expr {$top_core_margin_um + $strip_h}] $row_um]
+set half_needed [snap_up [expr {$bottom_y_needed + $slice_h + $top_band_um}] $row_um]
 set row_across [expr {$top_west_margin_um + 3 * $slice_w + 2 * $top_slice_gap_um}]
-set side [expr {max(2 * $half, [snap_up [expr {$row_across + $top_slice_gap_um}] $row_um])}]
+set side_needed [expr {max(2 * $half_needed, [snap_up [expr {$row_across + $top_slice_gap_um}] $row_um])}]
+# The outline is the frozen one. The derived figures are kept as a check that everything still fits.
+puts [format "outline: derived S %.2f um and bottom row at %.2f um, frozen %.2f and %.2f um" \
+    $side_needed $bottom_y_needed $top_side_um $top_bottom_y_um]
+if {$side_needed > $top_side_um + 1e-6 || $bottom_y_needed > $top_bottom_y_um + 1e-6} {
+    error "the derived outline exceeds the frozen one"
+}
+set bottom_y $top_bottom_y_um
+set side $top_side_um
 set half [expr {$side / 2.0}]
+if {$half - $bottom_y - $slice_h < $top_band_um - 1e-6} {
+    error [format "the frozen outline leaves a band of %.2f um, less than %.2f um" [expr {$half - $bottom_y - $slice_h}] $top_band_um]
+}
 puts [format "outline: slice %.2f x %.2f um, south strip %.2f um, bottom row %.2f um across" \
     $slice_w $slice_h $strip_h $row_across]
 puts [format "outline: S = 2 x (%.2f + %.2f + %.2f) = %.2f um, L of %.3f mm2" \

@@ -16,6 +16,11 @@ set top_south_strip_um 60.0    ;# least height of the MAC stream stations under 
 set top_north_strip_um 60.0    ;# least height of the second station of ports 0 and 1
 set top_slice_gap_um 50.0      ;# plain channel between neighbouring slices
 set top_band_um 300.0          ;# crossbar band under the notch; with the strips it sizes the outline
+# The outline as fixed at RTL freeze (Physical design plan, RTL freeze): the side S of the L's
+# bounding square and the height of the bottom row's lower edge. The floorplan still derives both
+# from the slice and the stations, and stops if the derived figures exceed these.
+set top_side_um 4248.72
+set top_bottom_y_um 128.52
 # Slice 0 stands this far above the notch's floor, in the height that the north strip left over
 # (427 um, of which its stations use 170). The outline stays as frozen. Every wire from the port
 # edges of slices 0 and 1 to the crossbar passes between the two slices' east corners: 1,358 nets

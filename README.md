@@ -36,7 +36,7 @@ in `doc/plan.rst` (RTL freeze):
 
 | level | cells at synthesis | die | core margin | channels |
 |---|---|---|---|---|
-| `ecn_slice` | 21,284 | 1,100 x 1,693.44 um (1,862,798 um2), 53% used at placement | 10 um | 53.5 um between SRAMs |
+| `ecn_slice` | 21,284 | 1,100 x 1,693.44 um (1,862,784 um2), 53% used at placement | 10 um | 53.5 um between SRAMs |
 | `ecn_switch` | 29,295 (29,289 standard cells, 2 SRAMs, 4 slices) | L polygon, S = 4,248.72 um, 13.54 mm2 | 4 um | 50 um between slices |
 
 ## Targets and results

@@ -428,8 +428,12 @@ Register port
 -------------
 
 AHB-Lite slave on ``clk_fabric``, 12-bit address, 32-bit data. Only word
-transfers (``hsize`` = 2) on word addresses are supported. Other sizes read
-and write the whole word. Every transfer has at least two wait states, since
+transfers (``hsize`` = 2) on word addresses are supported. A transfer of any
+other size, or to an address whose two low bits are not 0, ends with the
+two-cycle ERROR response and neither reads nor writes a register: on
+AHB-Lite the byte lanes outside a smaller transfer are undefined, so a byte
+or halfword store would otherwise write undefined data into the register's
+other fields. Every transfer has at least two wait states, since
 each access crosses into ``clk_core``. Reserved bits read 0. An address not
 in the table reads 0 and ignores writes (OKAY). An access while the core is
 in reset or initializing ends with the two-cycle ERROR response.

@@ -57,8 +57,8 @@ reason = "scan flops replace the plain ones before the floorplan, and the chains
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
-reason = "the register port serves word transfers only, any other size reads and writes the whole word, and htrans[1] alone tells a transfer from an idle cycle"
+names = ["ahb_htrans[0]"]
+reason = "htrans[1] alone tells a transfer from an idle cycle, and SEQ and NONSEQ are served alike"
 
 # CROSSINGS
 [[crossing]]

@@ -3,11 +3,12 @@ module ecn_ahb_slave (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        hsel,
+    input  logic [11:0] haddr,       // word registers only; an unaligned address is refused
     /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [11:0] haddr,       // word registers only
     input  logic [1:0]  htrans,      // SEQ and NONSEQ are served alike
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic        hwrite,
+    input  logic [2:0]  hsize,       // a size other than a word is refused
     input  logic [31:0] hwdata,
     input  logic        hready,
     output logic [31:0] hrdata,
@@ -36,6 +37,7 @@ module ecn_ahb_slave (
     logic   acknowledge_seen;
     logic   ready_seen;
     logic   start;
+    logic   refused;
 
     // SYNCHRONIZERS
     // The acknowledge is also the core's busy level. It resets to busy, so
@@ -62,6 +64,12 @@ module ecn_ahb_slave (
     // TRANSFER CONTROL
     assign start = hsel && hready && htrans[1] && ((state == IDLE) || (state == ERROR_LAST));
 
+    // Registers are whole words, and on AHB-Lite the byte lanes outside a
+    // smaller transfer are undefined. A transfer of another size, or to an
+    // address that is not a word's, ends with the two-cycle ERROR response
+    // and never reaches the core side.
+    assign refused = (hsize != 3'd2) || (haddr[1:0] != 2'b00);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state     <= IDLE;
@@ -73,7 +81,11 @@ module ecn_ahb_slave (
             case (state)
                 IDLE, ERROR_LAST: begin
                     hresp <= 1'b0;
-                    if (start) begin
+                    if (start && refused) begin
+                        state     <= ERROR_FIRST;
+                        hreadyout <= 1'b0;
+                        hresp     <= 1'b1;
+                    end else if (start) begin
                         state     <= HOLD;
                         hreadyout <= 1'b0;
                     end else begin

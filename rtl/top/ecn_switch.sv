@@ -138,7 +138,7 @@ module ecn_switch #(
     input  logic [1:0]  ahb_htrans,
     input  logic        ahb_hwrite,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [2:0]  ahb_hsize,           // every size reads and writes the whole word
+    input  logic [2:0]  ahb_hsize,           // word transfers only; others end with ERROR
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic [31:0] ahb_hwdata,
     input  logic        ahb_hready,
@@ -1216,6 +1216,7 @@ module ecn_switch #(
         .haddr      (ahb_haddr),
         .htrans     (ahb_htrans),
         .hwrite     (ahb_hwrite),
+        .hsize      (ahb_hsize),
         .hwdata     (ahb_hwdata),
         .hready     (ahb_hready),
         .hrdata     (ahb_hrdata),

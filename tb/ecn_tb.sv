@@ -1566,6 +1566,13 @@ module ecn_tb;
     logic [31:0] reset;
   } register_t;
 
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [2:0] size;
+    string what;
+  } refused_t;
+
   task automatic test_registers();
     logic [31:0] value;
     logic [63:0] entry;
@@ -1623,15 +1630,36 @@ module ecn_tb;
     reg_expect(REG_CTRL, 0);
     set_manager(1'b0);
     reg_write(REG_RING_INTERVAL, 32'h1000);
-    // byte and halfword sizes write and read the whole word
+    // other sizes and unaligned addresses end with ERROR and change nothing
     begin
+      refused_t refused[] = '{
+          '{1'b1, REG_STATION_LO, 3'd0, "byte write"},
+          '{1'b1, REG_STATION_LO + 12'd1, 3'd0, "byte write to byte 1"},
+          '{1'b1, REG_STATION_LO, 3'd1, "halfword write"},
+          '{1'b1, REG_STATION_LO + 12'd2, 3'd1, "halfword write to byte 2"},
+          '{1'b1, REG_STATION_LO, 3'd3, "doubleword write"},
+          '{1'b1, REG_STATION_LO + 12'd1, 3'd2, "word write to byte 1"},
+          '{1'b1, REG_STATION_LO + 12'd2, 3'd2, "word write to byte 2"},
+          '{1'b1, REG_STATION_LO + 12'd3, 3'd2, "word write to byte 3"},
+          '{1'b0, REG_STATION_LO, 3'd0, "byte read"},
+          '{1'b0, REG_STATION_LO + 12'd2, 3'd1, "halfword read"},
+          '{1'b0, REG_STATION_LO + 12'd1, 3'd2, "unaligned word read"}};
       logic [31:0] unused;
       bit error;
-      u_ahb.transfer(1'b1, REG_STATION_LO, 32'hC3A55A3C, unused, error, 3'd0);
-      if (error) fail("byte write got ERROR");
-      u_ahb.transfer(1'b0, REG_STATION_LO, '0, value, error, 3'd1);
-      if (error || value != 32'hC3A55A3C) fail($sformatf("halfword read of STATION_LO: %08h error %0d", value, error));
+      reg_write(REG_STATION_LO, 32'h3CA55AC3);
+      reg_write(REG_STATION_HI, 32'h00009669);
+      foreach (refused[i]) begin
+        u_ahb.transfer(refused[i].write, refused[i].address, 32'hFFFFFFFF ^ (32'h01010101 << i), unused, error, refused[i].size);
+        if (!error) fail($sformatf("%s at %03h ended OKAY", refused[i].what, refused[i].address));
+        reg_expect(REG_STATION_LO, 32'h3CA55AC3);
+        reg_expect(REG_STATION_HI, 32'h00009669);
+      end
+      reg_write(REG_STATION_LO, 32'hC35AA53C);
+      reg_expect(REG_STATION_LO, 32'hC35AA53C);
       reg_write(REG_STATION_LO, 0);
+      reg_write(REG_STATION_HI, 0);
+      reg_expect(REG_STATION_LO, 0);
+      reg_expect(REG_STATION_HI, 0);
     end
     foreach (read_only[i]) begin
       reg_read(read_only[i], value);

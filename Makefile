@@ -220,6 +220,7 @@ $(addprefix top-,$(LEVEL_TARGETS)):
 	$(MAKE) LEVEL=ecn_switch THREADS=$(THREADS) $(@:top-%=%)
 
 include flow/top.mk
+include tests/report/report.mk
 
 # LANDING CHECKS
 .PHONY: check xprop

@@ -17,5 +17,6 @@ extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librela
 write_spef $build/${stage}_typical.spef
 adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
 write_spef $build/${stage}_slow.spef
-adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+# adjust_rc scales the extracted values, not the last adjusted ones.
+adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
 write_spef $build/${stage}_fast.spef

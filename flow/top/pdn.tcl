@@ -32,10 +32,13 @@ foreach inst [$block getInsts] {
 # CORE GRID
 # Metal1 rails rise to TopMetal1 stripes, which TopMetal2 stripes cross. The TopMetal2 stripes are
 # the top's supply pins. TopMetal1 stops at the slices, whose own TopMetal1 stripes lie there.
+# TopMetal2 is the kit's top metal, so the chip's grid can only meet the pins at the block's edge:
+# they run out to the die's west edge, and in the south half to its east edge too.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $pdn_rail_width_um -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $pdn_top1_width_um -pitch $pdn_top1_pitch_um -offset $pdn_top1_offset_um
-add_pdn_stripe -grid core -layer TopMetal2 -width $pdn_top2_width_um -pitch $pdn_top2_pitch_um -offset $pdn_top2_offset_um
+add_pdn_stripe -grid core -layer TopMetal2 -width $pdn_top2_width_um -pitch $pdn_top2_pitch_um -offset $pdn_top2_offset_um \
+    -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

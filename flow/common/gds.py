@@ -27,13 +27,19 @@ def main():
 
     # CELL LAYOUTS
     # The DEF reader draws each cell from its LEF. Those drawings are cleared and the cells' own
-    # layouts are read in their place, by name.
+    # layouts are read in their place, by name. A cleared cell is marked as a ghost, which takes the
+    # first layout of its name. A cell that already has a layout keeps it: the slice's GDS holds the
+    # standard cells and vias again, and adding them to the ones read before would draw every shape
+    # twice.
     top_index = layout.cell(top).cell_index()
     for cell in layout.each_cell():
         if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
             cell.clear()
+            cell.ghost_cell = True
+    cell_options = db.LoadLayoutOptions()
+    cell_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
     for name in cell_gds:
-        layout.read(name)
+        layout.read(name, cell_options)
 
     result = db.Layout()
     result.dbu = layout.dbu

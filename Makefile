@@ -221,6 +221,7 @@ $(addprefix top-,$(LEVEL_TARGETS)):
 
 include flow/top.mk
 include tests/report/report.mk
+include flow/handoff.mk
 
 # LANDING CHECKS
 .PHONY: check xprop

@@ -233,3 +233,64 @@ Rows F1 to F3 were found after the reviews, by the bench's workload and the
 top's placement. The two-engine queue manager, the crossbar's head
 registers and the six-word return buffer came after the reviews as well,
 and have not had a review of their own.
+
+Findings raised against commit 84489a8 are rows C1 to C5. Their status
+gives the run or test that covers each, and what is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 12 6
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - C1
+     - The CPU stores one byte to set one field of a control register. The
+       register port wrote all 32 bits of ``hwdata``, whose lanes outside
+       the byte are undefined on AHB-Lite, so every other field took
+       undefined data.
+     - serious
+     - A transfer of any size but a word, or to an address that is not a
+       word's, ends with the two-cycle ERROR response and reaches no
+       register (Switch core interface, Register port). This changed the
+       RTL after freeze, and the unread-input allowance for ``hsize`` and
+       the two low address bits went.
+     - registers
+     - passes (bench at commit 29dda36); fails with the refusal removed
+   * - C2
+     - Static IR drop was reported only as passing.
+     - minor
+     - The worst static drop of each rail, and their sum against 3% per
+       rail, are printed from sign-off's own report (make report-ir) and
+       given in Integration notes, Power grid.
+     - report-ir
+     - slice given; top open until the closing run
+   * - C3
+     - The top places 47,770 cells against 29,295 at synthesis, with no
+       breakdown.
+     - minor
+     - Cells by class and the clock tree's share of power are counted from
+       the final database (make report-cells).
+     - report-cells
+     - slice counted; top open until the closing run
+   * - C4
+     - The slice's Liberty view reads the worst boundary path at +0.079 ns
+       where flat timing reads +0.049 ns.
+     - minor
+     - The view's input arcs carry no derate and its output arcs derate the
+       slice's clock latency as data (Integration notes, Slice budgets in
+       the four positions). The error of the view at the top is measured
+       by make report-view-error.
+     - report-view-error
+     - cause measured at the slice; top open until the closing run
+   * - C5
+     - The latency record came from an old commit, by hand.
+     - minor
+     - make latency writes it afresh from the bench, with the command and
+       commit, and fails short of 48 pairs or over 9 cycles.
+     - latency
+     - passes (slice build at commit 59ee4a5); the committed copy follows
+       the closing run

@@ -1454,6 +1454,19 @@ module ecn_tb;
       send(make_frame(p, BROADCAST, host(p), 64 + 8 * p));
       send(make_frame(p, BROADCAST, host(p), 100));
     end
+    // rx2 must offer a beat in every cycle from here until the core is
+    // ready, so that a station released early would show by taking one.
+    fork
+      begin
+        int idle_cycles;
+        idle_cycles = 0;
+        do begin
+          @(posedge tick_core);
+          if (!rx_tvalid[2]) idle_cycles++;
+        end while (!ring_status[3] && !finished);
+        if (idle_cycles != 0) fail($sformatf("setup: rx2 offered no beat in %0d cycles around the core reset release", idle_cycles));
+      end
+    join_none
     cycles(4);
     u_ahb.read(REG_ID, value, error);
     if (!error) fail("AHB read in core reset ended OKAY");

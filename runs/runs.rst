@@ -151,6 +151,16 @@ with ideal clocks. A dash means the figure does not exist at that stage.
      - 0
      - 0 router markers, one antenna round in the first ECO; DRC, LVS and levels pass at sign-off
      - L of 13.54 mm2
+   * - release-1
+     - dd14c73 (slice); top building from 92db68b
+     - both
+     - slice: GDS, sign-off PASS; top: detailed route under way
+     - slice +0.026 (sign-off); top -0.055 (global route)
+     - slice 0.000; top -0.071
+     - slice +0.050 (sign-off); top +0.034 (global route)
+     - 0
+     - slice: 0 markers, DRC and LVS pass at sign-off
+     - slice 1,862,784 um2; L of 13.54 mm2
 
 Records: slice-1 and top-1 (the trial placement of both levels), bench-1
 (the testbench on the RTL, with the latency record in ``latency.txt``),
@@ -164,5 +174,7 @@ inside the frozen outline, its first detailed route, sign-off and flat
 timing), slice-5 (the slice rebuilt, and its views with the scan outputs'
 arcs), top-6 (the top's regional clock tree and its first ECO rounds) and top-7
 (the clock balanced on a calibrated wire and trimmed on extraction) and top-8
-(sizing of weak paths in the ECO, and the sign-off that meets timing).
+(sizing of weak paths in the ECO, and the sign-off that meets timing), and
+release-1 (the closing build after the register port, extraction, grid and
+GDS fixes).
 Sign-off's own figures of both levels are in ``signoff.csv``.

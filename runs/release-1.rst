@@ -1,0 +1,163 @@
+release-1: the closing build of both levels
+===========================================
+
+Cause
+-----
+
+Four findings against commit 84489a8 changed what the closing run builds.
+
+* The register port wrote a whole word for a byte or halfword store, whose
+  other byte lanes are undefined on AHB-Lite. It now ends such a transfer,
+  and any to an unaligned address, with the two-cycle ERROR response
+  (commit 59ee4a5, an RTL change after freeze).
+* The flow's extraction scaled the fast corner's capacitance by 0.88/1.12
+  = 0.786 of the extracted values, where sign-off scales it by 0.88,
+  because ``adjust_rc`` scales the extracted values and not the last
+  adjusted ones. The ECO rounds' fast corner, flat timing's fast corner and
+  the fast parasitics for hand-off all read it. Total capacitance of the
+  slice: typical 382.87, slow 428.82, fast 300.83 (in the unit of the
+  extraction), where 336.93 is 0.88 of typical.
+* The top's TopMetal2 supply pins ended at its core edge, 4 um inside the
+  outline. TopMetal2 is the kit's top metal, so the chip's grid could meet
+  them only at the edge. They now run out to the die's edge
+  (``-extend_to_boundary``): to the west edge everywhere and to the east
+  edge in the south half, and 2 um short of the notch in the north arm.
+* The top's GDS read the slice's GDS after the cell library, and KLayout
+  added the slice's copies of the standard cells and vias to the ones
+  already read, so every shape of those cells was drawn twice. With the
+  cell library read twice into the slice's GDS, the former script gave
+  290,824 shapes in place of 286,818, in 50 doubled cells; the new one keeps
+  a cell's first layout and gives 286,818.
+
+The outlines also became fixed figures in the flow settings (the slice's
+height of 1,693.44 um, the top's S of 4,248.72 um and its bottom row at
+128.52 um), each floorplan stopping if the derived figures exceed them. On
+this build both derived figures equal the frozen ones::
+
+    outline: derived die height 1693.44 um, frozen 1693.44 um
+    outline: derived S 4248.72 um and bottom row at 128.52 um, frozen 4248.72 and 128.52 um
+
+Build
+-----
+
+In a clean clone under ``/var/cache`` with its build folder linked to an
+empty folder there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - commit
+     - start
+     - end
+   * - ``make gds abstract LEVEL=ecn_slice THREADS=4``
+     - 7b98bee
+     - 21:36
+     - 23:24
+   * - the slice's ECO rounds, final database, views and parasitics again
+       (``make abstract spef``), after the extraction fix
+     - 92db68b
+     - 23:48
+     - 00:26
+   * - ``make gds LEVEL=ecn_slice THREADS=4``
+     - dd14c73
+     - 00:29
+     - 00:29
+   * - ``make place LEVEL=ecn_switch THREADS=11 SLICE_THREADS=4``
+     - 92db68b
+     - 23:48
+     - 00:09
+   * - ``make gds spef LEVEL=ecn_switch THREADS=11 SLICE_THREADS=4``
+     - 92db68b, then 6fe5523 and later for the GDS
+     - 00:26
+     - still running
+
+A first top build at twelve threads (commit 59ee4a5, 23:24 to 23:47) was
+stopped in its clock tree stage when the grid and extraction changes came;
+its stages were made again at eleven threads, so that the slice's ECO
+rounds could run beside the top's placement on the other four cores. The
+clone was brought forward by ``git pull`` while the top was building, each
+time by commits that change no input of a stage already made (the GDS
+writer, the bench, the documents and the make rules of the hand-off); make
+reads each stage's inputs by content, so the closing ``make signoff`` on
+the last commit makes nothing that is up to date again.
+
+Top figures of the flow at the slow corner (the flow's own timing, not
+sign-off's):
+
+==========================  ==========  =========  =========  ========
+stage                       WNS (ns)    TNS (ns)   hold (ns)  overflow
+==========================  ==========  =========  =========  ========
+placement (47,808 cells)    -0.53       -4.08      \-         \-
+clock tree                  +0.005      0.000      +0.044     \-
+global route, after repair  -0.055      -0.071     +0.034     0
+==========================  ==========  =========  =========  ========
+
+The global route uses 17.0% of Metal2 to Metal5 with no overflow on any
+layer. The clock tree leaves one slew at its limit, on an address pin of
+the link SRAM (0.60 ns against 0.60 ns); the ECO rounds repair slews on
+extraction.
+
+Slice sign-off
+--------------
+
+``signoff run signoff/ecn_slice.toml -j 4 --record`` on the rebuilt slice
+(00:29 to 01:09, commit dd14c73, beside the top's detailed route)::
+
+    PASS  slack        36 of 36 items passed, 789 s
+    PASS  drc          3 of 3 items passed, 2208 s
+    PASS  lvs          10 of 10 items passed, 574 s
+    PASS  mutants      2 of 2 items passed, 2421 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS ecn_slice: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+==================  =================  ================
+figure              slice-5 (f7e1bfc)  release-1
+==================  =================  ================
+setup slack         +0.017 ns          +0.026 ns
+hold slack          +0.069 ns          +0.050 ns
+power (workload)    44.50 mW           44.50 mW
+cell area           541,956 um2        541,905 um2
+wire length         2,220,010 um       2,220,680 um
+hold buffers        386                382
+==================  =================  ================
+
+Hold is 0.019 ns lower, most likely because the ECO rounds now see the fast corner's
+capacitance as sign-off does, where before they saw 11% less of it and
+repaired hold against faster wires. The die area goal (1,862,784 um2) is
+met. The lock check reads N/A in the clone, which has no lock beside it;
+CI and the main checkout compare it.
+
+Static IR drop by rail from that run's report (``tests/report/ir_share.py
+build/signoff/ecn_slice --write``)::
+
+    rail                         supply V  drop mV  % supply  level %  spec %
+    VDD                               1.2    0.869    0.0724      1.5       3
+    VSS                               1.2     10.2     0.847      1.5       3
+    VDDARRAY! (SRAMs, on VDD)         1.2    0.013   0.00108        -       3
+    sum of VDD and VSS                        11.1     0.919
+
+Cells of the final slice by class (``make report-cells LEVEL=ecn_slice``),
+with the workload's activity from the same run::
+
+    scan replacement flops                     4787
+    clock tree buffers and inverters            915
+    clock balancing chains                       45
+    clock tree load cells                       253
+    repair and ECO buffers                     4730
+    hold buffers                                382
+    tie cells                                  3329
+    antenna diodes                              312
+    fillers                                   71352
+    total                                    102607
+    group                  mW    share
+    total              44.490   100.0%
+    clock              15.696    35.3%
+
+CI
+--
+
+``env -u HOME CI=true bash .ci/run`` in a clean clone of commit dd14c73
+(00:32 to 01:15, at lower priority beside the builds): every step of
+``make check THREADS=8`` passes, the slice flow through placement with
+the fixed outline among them.

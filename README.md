@@ -16,23 +16,30 @@ instances (three SRAMs each) in the L, the queue
 manager's two SRAMs in the north arm, and the management CPU's notch to
 the northeast.
 
-**This design is not signed off.** The slice signs off PASS (run slice-5's
-database, signed off at commit f7e1bfc). The top (run top-8, commit
-f7e1bfc) is routed with no router marker, has a GDS, and went through two
-ECO rounds that trim its clock taps against extraction and size up the
-weak cells of paths under a 0.1 ns margin. Its sign-off (commit 2e7ef87)
-ends `SIGNOFF OPEN` with 29 checks passed, drc, lvs, levels, slack, ir and
-power among them, and one open: the mutant bar. Setup is met at +0.079 ns (slow), hold at +0.043 ns
-(fast). Flat timing with both levels' parasitics passes (setup +0.017 ns,
-hold +0.049 ns). The top's mutant bar is open (25 of 30 against 26), and at
-a release the slice's bar counts the top bench alone (25 of 30). Every miss
-is listed in `signoff/pending`.
+**This design is not signed off.** The last sign-off of both levels is
+that of runs slice-5 (SIGNOFF PASS, commit f7e1bfc) and top-8 (SIGNOFF
+OPEN on its mutant bar alone, commit 2e7ef87). Since then the register port refuses
+transfers of any size but a word with the ERROR response (an RTL change
+after freeze, commit 59ee4a5), the fast corner's extraction in the flow is
+scaled as sign-off scales it, the top's TopMetal2 supply pins run out to
+the die's edge, and the top's GDS no longer draws the cells under the
+slice twice. Both levels are being built again from those commits for the
+closing run (`make signoff`), which has not finished. The rebuilt slice
+signs off PASS (run release-1, commit dd14c73: setup +0.026 ns, hold
++0.050 ns); the rebuilt top was in detailed routing when this was written.
+The top's figures in the table below are those of top-8. The top bench now catches 26 of 30 mutants at the top; at a release
+the slice's bar counts the top bench alone, which catches 25 of 30 there.
+`signoff/pending` is empty.
 
 ## RTL freeze
 
 The RTL is frozen as of commit b4a68a9. An RTL change from here on needs a
-reason from a report, a review or a failing test. The derived outlines are
-in `doc/plan.rst` (RTL freeze):
+reason from a report, a review or a failing test. One has been made: the
+register port's refusal of sub-word and unaligned transfers (commit
+59ee4a5, row C1 of `doc/design_review.rst`). The outlines are derived in
+`doc/plan.rst` (RTL freeze) and stand as fixed figures in the flow
+settings; each floorplan derives them again and stops if the cells no
+longer fit. Sign-off holds them as goals on the die area.
 
 | level | cells at synthesis | die | core margin | channels |
 |---|---|---|---|---|
@@ -43,9 +50,9 @@ in `doc/plan.rst` (RTL freeze):
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.017 ns at sign-off, every mode and corner; top +0.079 ns at sign-off (slice 0 to the crossbar's request stage), every mode and corner; flat +0.017 ns | slice-5 f7e1bfc, top-8 2e7ef87 |
-| hold at fast, 50 ps | >= 0 | slice +0.069 ns at sign-off; top +0.043 ns at fast, +0.088 ns at typical at sign-off; flat +0.049 ns at fast, +0.088 ns at typical | slice-5, top-8 |
-| lookup and buffer-read latency, every slice and bank | <= 9 cycles | 7 for all 16 pairs and 3 targets | bench-2 b4a68a9 (runs/latency.txt) |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.026 ns at sign-off, every mode and corner (release-1, dd14c73); top +0.079 ns at sign-off (slice 0 to the crossbar's request stage), every mode and corner; flat +0.017 ns | slice release-1 dd14c73, top-8 2e7ef87 |
+| hold at fast, 50 ps | >= 0 | slice +0.050 ns at sign-off (release-1); top +0.043 ns at fast, +0.088 ns at typical at sign-off; flat +0.049 ns at fast, +0.088 ns at typical | slice release-1, top-8 |
+| lookup and buffer-read latency, every slice and bank | <= 9 cycles | 7 for all 16 pairs and 3 targets | make latency at 1463614 (runs/latency.txt) |
 | sustained forwarding, 64-byte frames, all ports | <= 10 cycles per frame | 8.98 | bench-2, and sign-off of slice-5 and top-8 |
 | ring-learned flush under traffic | <= 1,500 cycles | 561; 1,174 to 1,200 under the heavier flush load of ad9d4be | bench-2, ad9d4be |
 | slice utilization | 53% | 53.1% at placement | slice-4 |
@@ -56,12 +63,12 @@ in `doc/plan.rst` (RTL freeze):
 | pin edges, macro orientation, utilization | as planned | floorplan check passes on the placed and the routed databases of both levels | make check, top-8 |
 | slice route | no overflow, no marker | overflow 0, 0 router markers, DRC and LVS pass | slice-5 |
 | top route | no overflow | overflow 0 at global route, 0 router markers, no antenna net at sign-off | top-8 |
-| static IR drop | 1.5% per level | both levels pass sign-off's ir check | slice-5, top-8 |
-| slice power on the workload | | 44.5 mW | slice-5 |
+| static IR drop | 3% per rail, 1.5% per level | both levels pass sign-off's ir check; slice VDD 0.072%, VSS 0.847%, SRAM array supply 0.001% (make report-ir) | slice-5, top-8; slice figures from sign-off's ir check on the slice built at 59ee4a5 |
+| slice power on the workload | | 44.5 mW, of which the clock network 15.7 mW (35%) | release-1 |
 | top power on the workload | | 249.9 mW, each slice counted with its own 44.5 mW | top-8 |
 | flat timing, every mode | met | passes: setup +0.017 ns at slow (inside each slice), boundary paths +0.049 ns, hold +0.049 ns at fast (tests/flat/run.sh on both final netlists and parasitics) | top-8 |
 | testbench, coverage | 90% of lines and branches | top 97.4% / 96.0%, slice 98.9% / 98.4% | ad9d4be |
-| mutants | 85% of 30, 70% of 20 in control | top 25 of 30 and 17 of 20 (miss, listed); slice 26 of 30 and 20 of 20 with the slice bench of `tb/slice` (an extra bench, which sign-off does not count at a release; the top bench alone catches 25) | top 5417ccb and top-8 sign-off; slice 4facc3c |
+| mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 18 of 20; slice 26 of 30 and 20 of 20 with the slice bench of `tb/slice` (an extra bench, which sign-off does not count at a release; the top bench alone catches 25, a miss at a release) | `signoff run --only bench,mutants` at 29dda36 |
 | four-state reset check | no unknown control output | passes | make check |
 | scan shift through every chain | every chain shifts | passes on the routed slice (4 chains) and the routed top (20 chains, the slices' included) | tests/scan, top-8 |
 | protocol models of the queue manager | no error | both pass (2.84 and 2.41 million states) | make model, b4a68a9 |
@@ -111,7 +118,12 @@ its bad cases. `.ci/run` calls it on a clean checkout.
     make xprop                               # four-state reset check
     make scan-check LEVEL=ecn_slice          # scan shift through every chain
     make flat-timing                         # both levels' final netlists and parasitics
-    make signoff THREADS=8                   # both levels to GDS, sign-off and the own checks
+    make signoff THREADS=11                  # both levels to GDS, sign-off and the own checks
+    make handoff THREADS=4                   # the views for chip integration, read back, in build/handoff
+    make latency                             # the latency record, afresh from the bench
+    make report-ir LEVEL=ecn_switch          # static IR drop by rail, from sign-off's report
+    make report-cells LEVEL=ecn_switch THREADS=11   # cells by class, the clock tree's share of power
+    make report-view-error LEVEL=ecn_switch  # slice boundary paths through its view against flat
 
 Each stage writes a database under `build/<level>/` and reruns only when the
 content of its inputs changes, thread count included. A target that reads a level's database, such as `check-floorplan`, must
@@ -122,24 +134,23 @@ detailed route, ECO on the extracted database, final database and GDS. The
 top places against the slice's early views (from its placed database) and
 takes the routed slice's views from its clock tree on.
 
-`make signoff` has not been run as one command. In runs slice-5 and top-6
-both levels were built by `make` from an empty build folder (the slice at
-four threads, the top at eight with `SLICE_THREADS=4`). Run top-8 rebuilt
-the top by `make` from its first ECO round. On commit 4facc3c the slice was
-built again by `make LEVEL=ecn_slice THREADS=4 abstract gds spef` in a
-clean clone with an empty build folder (16:00 to 16:51): every database,
-the netlist, the LEF and the three Liberty views came out byte for byte as
-in the build that was signed off, and the GDS and parasitics differ only in
-their date stamps (the GDS records compared one by one, the date
-records left out). In the same clone, on commit 2e7ef87, `make
-LEVEL=ecn_switch THREADS=8 SLICE_THREADS=4 gds spef` rebuilt the top from
-synthesis (16:58 to 20:43): the netlists, the routed, both ECO and the
-final databases and the final DEF came out byte for byte as in run top-8,
-which was signed off, and the GDS and parasitics again differ only in their
-date stamps. Sign-off was not run on the clone's results. Each step of
-`tests/signoff.sh` ran by itself on the result: sign-off of each level,
-flat timing, the scan shift of every chain, the floorplan check on the
-final databases and the four-state reset check.
+`make signoff` has not yet been run as one command to its end. It builds
+the slice (four threads), runs the slice's sign-off, plain and at release,
+beside the top's build, then both top sign-offs side by side, static IR by
+rail, the floorplan check and scan shift on both final levels, flat timing,
+the four-state reset check, the latency record, cell breakdowns and the
+slice view's error against flat timing, and prints one line a step. The
+closing build (run release-1, `runs/release-1.rst`) made both levels in a
+clean clone with its build folder under `/var/cache`, the top at eleven
+threads; `make signoff THREADS=11` in that clone is to make nothing again
+and run the checks. Earlier, both levels were rebuilt by make from an empty
+build folder byte for byte as signed off (slice on commit 4facc3c, top on
+2e7ef87), the GDS and parasitics differing only in their date stamps.
+
+`make handoff` (after `make signoff`) writes the views for chip
+integration into `build/handoff/` with a manifest, and reads each back in
+a fresh session. It has been run on the slice's views alone; the top's part
+waits for the final top.
 
 ## Documents
 

@@ -161,3 +161,41 @@ CI
 (00:32 to 01:15, at lower priority beside the builds): every step of
 ``make check THREADS=8`` passes, the slice flow through placement with
 the fixed outline among them.
+
+Top cells at global route
+-------------------------
+
+The top places about 60% more cells than synthesis gives it. Counted by
+class on its global-route database (``make report-cells LEVEL=ecn_switch
+REPORT_STAGE=7_grt``, before the ECO rounds; the final database is to be
+counted by the closing run)::
+
+    logic from synthesis                      18475
+    scan replacement flops                    10583
+    resized synthesis cells                      73
+    scan chain output gates and buffers           8
+    clock gates                                 114
+    clock tree buffers and inverters           2657
+    clock balancing chains                      723
+    clock tree load cells                       851
+    repair and ECO buffers                    11703
+      fanout#                                  5829
+      wire#                                    4793
+      input#                                    403
+      output#                                   379
+      max_length#                               181
+    hold buffers                               1250
+    tie cells                                  6929
+    antenna diodes                             7476
+    SRAMs                                         2
+    hardened blocks                               4
+    total                                     60848
+
+Of the 31,591 cells that the flow added, repair buffers are 11,703 (most of
+them for fanout and long wires), antenna diodes 7,476, tie cells 6,929
+(one for each tied pin, placed next to it), the clock tree 4,231 and hold
+buffers 1,250. The power figures of that run are at report_power's default
+activity, not the workload's, and leave out the slices, whose views carry
+no power: the clock network is 31.3 of 124.8 mW (25%). The clock tree's
+share of the top's power on the workload is to be read on the final
+database with the top's sign-off activity.

@@ -199,3 +199,16 @@ activity, not the workload's, and leave out the slices, whose views carry
 no power: the clock network is 31.3 of 124.8 mW (25%). The clock tree's
 share of the top's power on the workload is to be read on the final
 database with the top's sign-off activity.
+
+Slice sign-off at release
+-------------------------
+
+``signoff run signoff/ecn_slice.toml -j 4 --release --out
+build/signoff/ecn_slice_release`` on the same slice (01:09 to 01:50)::
+
+    SIGNOFF FAIL ecn_slice (not signed off): 28 passed; failed: mutants
+
+Every other check passes, the record of the figures above among them. At a
+release the slice's bar counts the top bench alone, which catches 25 of 30
+against 26; the argument for each survivor is the project row
+``release:ecn_slice:mutants`` in ``signoff/pending``.

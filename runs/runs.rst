@@ -154,7 +154,7 @@ with ideal clocks. A dash means the figure does not exist at that stage.
    * - release-1
      - dd14c73 (slice); top building from 92db68b
      - both
-     - slice: GDS, sign-off PASS; top: detailed route under way
+     - slice: GDS, sign-off PASS; top: detailed route, 0 markers; ECO rounds under way
      - slice +0.026 (sign-off); top -0.055 (global route)
      - slice 0.000; top -0.071
      - slice +0.050 (sign-off); top +0.034 (global route)

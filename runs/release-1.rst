@@ -97,7 +97,7 @@ The global route uses 17.0% of Metal2 to Metal5 with no overflow on any
 layer. Detailed routing (00:38 to 02:24, eleven threads) went from 11,880
 violations after its first pass to 0 in its seventh iteration (671, 531,
 499, 145, 25, 2 on the way), and two antenna rounds left 0 router
-markers: 8.54 m of wire and 460,944 vias, Metal1 to Metal5 only. The clock tree leaves one slew at its limit, on an address pin of
+markers: 7.34 m of wire and 460,944 vias, Metal1 to Metal5 only. The clock tree leaves one slew at its limit, on an address pin of
 the link SRAM (0.60 ns against 0.60 ns); the ECO rounds repair slews on
 extraction.
 

@@ -275,7 +275,8 @@ gives the run or test that covers each, and what is still open.
      - Cells by class and the clock tree's share of power are counted from
        the final database (make report-cells).
      - report-cells
-     - slice counted; top open until the closing run
+     - slice counted; top counted at global route (release-1), final
+       database open until the closing run
    * - C4
      - The slice's Liberty view reads the worst boundary path at +0.079 ns
        where flat timing reads +0.049 ns.

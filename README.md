@@ -26,10 +26,13 @@ the die's edge, and the top's GDS no longer draws the cells under the
 slice twice. Both levels are being built again from those commits for the
 closing run (`make signoff`), which has not finished. The rebuilt slice
 signs off PASS (run release-1, commit dd14c73: setup +0.026 ns, hold
-+0.050 ns); the rebuilt top was in detailed routing when this was written.
++0.050 ns); the rebuilt top is routed with no router marker and was in its ECO
+rounds when this was written.
 The top's figures in the table below are those of top-8. The top bench now catches 26 of 30 mutants at the top; at a release
 the slice's bar counts the top bench alone, which catches 25 of 30 there.
-`signoff/pending` is empty.
+`signoff/pending` holds one project row: the slice's mutant bar at a
+release, with each survivor's argument. The views for chip integration are
+built by `make handoff` and described in `doc/integration.rst`.
 
 ## RTL freeze
 

@@ -163,7 +163,8 @@ CI
 ``env -u HOME CI=true bash .ci/run`` in a clean clone of commit dd14c73
 (00:32 to 01:15, at lower priority beside the builds): every step of
 ``make check THREADS=8`` passes, the slice flow through placement with
-the fixed outline among them.
+the fixed outline among them. The same on a clean clone of commit
+1786be6 (02:25 to 02:45): every step passes.
 
 Top cells at global route
 -------------------------

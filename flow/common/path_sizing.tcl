@@ -19,39 +19,44 @@ proc upsize_weak_paths {margin_ns hold_floor_ns {paths 20} {passes 3}} {
         if {[llength $path_ends] == 0} {
             break
         }
+        # The path ends belong to the search that found them, and a later timing query (the hold
+        # slack below) can free them: in run release-1 reading the next path end after such a query
+        # stopped the session with a segmentation fault. Each one is therefore read out in full first.
         set endpoints {}
         set worst_before 1e9
-        set candidates [dict create]
+        set path_pins {}
         foreach path_end $path_ends {
-            set slack [get_property $path_end slack]
-            set worst_before [expr {min($worst_before, $slack)}]
+            set worst_before [expr {min($worst_before, [get_property $path_end slack])}]
             lappend endpoints [get_property $path_end endpoint]
             foreach point [get_property $path_end points] {
-                set pin [get_property $point pin]
-                # Outputs of cells on the data path only; clock network pins carry a clock.
-                if {[get_property $pin direction] ne "output" || [llength [get_property $pin clocks]] > 0} {
-                    continue
-                }
-                set iterm [sta::sta_to_db_pin $pin]
-                if {$iterm eq "NULL"} {
-                    continue
-                }
-                set inst [$iterm getInst]
-                set inst_name [$inst getName]
-                if {[[$inst getMaster] isBlock]} {
-                    continue
-                }
-                set master [[$inst getMaster] getName]
-                if {![regexp {_([12])$} $master]} {
-                    continue
-                }
-                if {[get_property $pin slack_min] < $hold_floor_ns} {
-                    continue
-                }
-                set larger [next_drive $master]
-                if {$larger ne "" && [lsearch -exact $::dont_use_cells $larger] < 0} {
-                    dict set candidates $inst_name [list $master $larger]
-                }
+                lappend path_pins [get_property $point pin]
+            }
+        }
+        set candidates [dict create]
+        foreach pin $path_pins {
+            # Outputs of cells on the data path only; clock network pins carry a clock.
+            if {[get_property $pin direction] ne "output" || [llength [get_property $pin clocks]] > 0} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set inst_name [$inst getName]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {![regexp {_([12])$} $master]} {
+                continue
+            }
+            if {[get_property $pin slack_min] < $hold_floor_ns} {
+                continue
+            }
+            set larger [next_drive $master]
+            if {$larger ne "" && [lsearch -exact $::dont_use_cells $larger] < 0} {
+                dict set candidates $inst_name [list $master $larger]
             }
         }
         if {[dict size $candidates] == 0} {

@@ -101,6 +101,27 @@ markers: 7.34 m of wire and 460,944 vias, Metal1 to Metal5 only. The clock tree 
 the link SRAM (0.60 ns against 0.60 ns); the ECO rounds repair slews on
 extraction.
 
+The top's first ECO round stopped with a segmentation fault, twice at the
+same point (03:33 and 03:44, the second under gdb): the stack ended in
+``sta::Properties::getProperty`` on a path end, in the path sizing step
+after ``repair_timing -setup``. That step asked for the hold slack of each
+cell's output while it walked the path ends that ``find_timing_paths`` had
+returned, and the hold query can free them; on top-8 the freed memory was
+still readable. The step now reads every path end out in full before its
+first hold query (commit 33d79e6). A test of the stage on the same routed
+database in a scratch folder then passed the point: ``repair_timing``
+upsized 84 cells and swapped 14 pins (worst slack at the slow corner
+-0.744 to +0.066 ns on the flow's extraction), path sizing took 12 cells
+to the next drive on the 2 paths under 0.1 ns (+0.066 to +0.187 ns), and
+hold repair added 141 buffers. The test was stopped there; ``make signoff
+THREADS=11`` was started again in the clone at 03:50 on commit 33d79e6,
+from the routed top, which that commit does not change. The path sizing script is an
+input of the slice's ECO stages too, though the slice does not use it,
+so make ran both of the slice's ECO rounds again at four threads (03:51 to
+04:27); each gave a database byte for byte equal to the one before, so the
+slice's final database, views and sign-off inputs stayed as they were, and
+the top's ECO rounds began at 04:27.
+
 Slice sign-off
 --------------
 
@@ -165,6 +186,8 @@ CI
 ``make check THREADS=8`` passes, the slice flow through placement with
 the fixed outline among them. The same on a clean clone of commit
 1786be6 (02:25 to 02:45): every step passes.
+The same on a clean clone of commit 33d79e6 (04:00 to 04:35, beside the
+slice's ECO rounds): ``check: 10 passed, 0 failed``.
 
 Top cells at global route
 -------------------------

@@ -54,7 +54,7 @@ slice_jobs=$((15 - THREADS))
     step "slice sign-off at release" signoff_full signoff/ecn_slice.toml "$release/ecn_slice_release.log" "$slice_jobs" \
         --release --out build/signoff/ecn_slice_release
     step "slice IR drop by rail" tests/report/ir_share.py build/signoff/ecn_slice --write
-    step "slice floorplan check" make check-floorplan LEVEL=ecn_slice THREADS=2 CHECK_DESIGN=build/ecn_slice/8_final.odb
+    step "slice floorplan check" make check-floorplan LEVEL=ecn_slice THREADS="$SLICE_THREADS" CHECK_DESIGN=build/ecn_slice/8_final.odb
     step "slice scan shift" env STAGE=8_final tests/scan/run.sh ecn_slice
 ) > "$release/slice_checks.log" 2>&1 &
 slice_checks=$!
@@ -86,7 +86,7 @@ step "four-state reset check" tests/xprop/run.sh
 step "latency record" make latency THREADS="$THREADS"
 
 # FIGURES FOR THE RECORD
-step "slice cell breakdown" make report-cells LEVEL=ecn_slice THREADS=2
+step "slice cell breakdown" make report-cells LEVEL=ecn_slice THREADS="$SLICE_THREADS"
 step "top cell breakdown" make report-cells LEVEL=ecn_switch THREADS="$THREADS"
 step "slice view against flat timing" make -j 2 report-view-error LEVEL=ecn_switch THREADS="$THREADS"
 

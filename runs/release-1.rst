@@ -70,7 +70,7 @@ empty folder there:
    * - ``make gds spef LEVEL=ecn_switch THREADS=11 SLICE_THREADS=4``
      - 92db68b, then 6fe5523 and later for the GDS
      - 00:26
-     - still running
+     - 02:24, routed; the ECO rounds did not end (below)
 
 A first top build at twelve threads (commit 59ee4a5, 23:24 to 23:47) was
 stopped in its clock tree stage when the grid and extraction changes came;
@@ -121,6 +121,58 @@ so make ran both of the slice's ECO rounds again at four threads (03:51 to
 04:27); each gave a database byte for byte equal to the one before, so the
 slice's final database, views and sign-off inputs stayed as they were, and
 the top's ECO rounds began at 04:27.
+
+``make signoff`` then ran the slice's sign-off beside the top's ECO round
+(04:27 to 05:09: SIGNOFF PASS, 28 passed, the same figures as below) and at
+release (05:09 to 05:35: FAIL on mutants alone, as below), and the slice's
+IR figures. Its next step, the slice's floorplan check, was called with
+two threads where the slice was built with four; the check makes the
+database that it reads, and a stage's checksum holds its thread count, so
+make began to build the slice again from synthesis at two threads. It was
+stopped at 05:52 in the detailed route, with stages 1 to 7 rebuilt at two
+threads and the routed, ECO and final databases, views and GDS untouched.
+``make signoff`` was stopped with it (its top build left running as it
+was), the script corrected to give every slice step the slice's thread
+count (commit b4ce7af), and ``make gds abstract spef LEVEL=ecn_slice
+THREADS=4`` started at 05:52 to make the slice's stages at four threads
+again. Its placement came out byte for byte equal to the one that the
+slice's early views were written from (SHA-256 f903e0dc..., as recorded in
+their checksum), and the routed, ECO and final databases were copied
+aside to compare.
+
+The top's first ECO round did not converge
+------------------------------------------
+
+With the crash mended, the top's first ECO round (``make signoff`` on
+commit 33d79e6, eleven threads) ran its repairs in four minutes: 35 clock
+delay buffers added or removed by the tap trim, 84 cells upsized and 14
+pins swapped by ``repair_timing`` (-0.744 to +0.066 ns at the slow corner
+on the flow's extraction, with the worst path into the gate of a crossbar
+return-path clock gate), 12 cells up by path sizing (+0.066 to +0.187 ns),
+141 hold buffers, and 377 nets without their wires. Its detailed route
+(04:31 to 07:17) did not converge:
+
+============  ==============  ==========================================
+iteration     violations      time
+============  ==============  ==========================================
+0             8,288           04:31 to about 04:40
+1 to 6        1,964 to 943    about 7 minutes each
+7 to 12       772 to 57
+13 to 24      48 to 2         guides and stubborn tiles
+25 to 40      2               two Metal2 shorts, unchanged
+41            2               a full optimization pass, 20 minutes in
+                              when the round was stopped
+============  ==============  ==========================================
+
+The main route of the same top (00:38 to 02:24) went from 11,880 to 0 in
+seven iterations. The two shorts on Metal2 stayed through sixteen
+iterations, and each optimization pass over the whole die took about 20
+minutes, so the router's 64 iterations and up to three antenna rounds would
+not have ended before the second round, the final database and the top's
+sign-off of more than two hours could run in this session. The round was
+stopped at 07:17, and with it ``make``. The ECO stage writes no router
+report until its route ends, where the main route writes one every ten
+iterations, so the two shorts' places are not known from this run.
 
 Slice sign-off
 --------------
@@ -177,6 +229,51 @@ with the workload's activity from the same run::
     group                  mW    share
     total              44.490   100.0%
     clock              15.696    35.3%
+
+Hand-off targets on the routed top
+----------------------------------
+
+The top's hand-off targets had not run before. In a scratch clone of commit
+ef4c9f6, with the top's routed database and parasitics of this run linked
+in as if final and a netlist written from it, ``make`` built the top's LEF,
+its Liberty at the three corners (one session each, about a minute each
+with the database extracted in the session), the netlist with supply pins,
+the SDC of both modes, and the slice's views, and the read-back of
+netlist, supply pins and views (03:32 to 03:41). Every target ended
+without error; ``build/handoff_logs`` read::
+
+    ecn_switch netlist: build/handoff/ecn_switch/ecn_switch.v linked, 388714 instances, 0 without a Liberty cell
+    ecn_switch netlist: build/handoff/ecn_switch/ecn_switch_func.sdc read, 2 clocks
+    ecn_switch netlist: func slow: worst setup slack -0.639 ns, worst hold slack 0.131 ns
+    ecn_switch netlist: func typical: worst setup slack 1.824 ns, worst hold slack 0.068 ns
+    ecn_switch netlist: func fast: worst setup slack 2.530 ns, worst hold slack 0.027 ns
+    ecn_switch supply: build/handoff/ecn_switch/ecn_switch_pg.v linked, 60931 instances, 0 without a Liberty cell
+    ecn_switch supply: 121864 connections to VDD and VSS, for 121864 supply pins of the instances
+    ecn_switch views: build/handoff/ecn_switch/ecn_switch.lef: macro ecn_switch of 4248.720 x 4248.720 um, 785 signal pins, supply pins VDD VSS
+    ecn_switch views: obstructed share of the bounding box by layer: ... Metal1 75.0%, ... TopMetal2 75.0%, OVERLAP 75.0%
+    ecn_switch views: build/handoff/ecn_switch/ecn_switch_slow.lib: clock pin clk_core, clock tree path 2.96126 to 4.59559 ns
+    ecn_switch views: build/handoff/ecn_switch/ecn_switch_fast.lib: clock pin clk_core, clock tree path 1.27086 to 1.95589 ns
+    ecn_switch views: LEF and Liberty pins are the 785 signal ports of the netlist
+
+The LEF's obstructions follow the L (75% of the bounding square on every
+layer), so the notch stays free. The timing figures are those of the
+routed database before its ECO rounds, and are no result. The plain
+netlist there was written by a scratch script with the physical cells
+(fill and taps) in it, where the flow's final netlist is written by the
+final stage; its instance count is no figure of the block either.
+
+README walk
+-----------
+
+In a clean clone of commit 7ca3a6c with an empty build folder, the
+README's commands that need no built level (05:21 to 05:24): ``make
+xprop`` passes (0 failures), ``make latency THREADS=2`` passes (48 pairs
+and targets, worst 7 cycles), ``make model`` stops because ``rumur`` is
+not installed on this machine (the README names it; it now gives the
+package to install), and ``make scan-check LEVEL=ecn_slice`` and ``make
+report-ir LEVEL=ecn_switch`` stop with the name of the missing database
+or report. The build commands and ``make handoff`` were not tried from the
+clean clone.
 
 CI
 --

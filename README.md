@@ -23,16 +23,21 @@ transfers of any size but a word with the ERROR response (an RTL change
 after freeze, commit 59ee4a5), the fast corner's extraction in the flow is
 scaled as sign-off scales it, the top's TopMetal2 supply pins run out to
 the die's edge, and the top's GDS no longer draws the cells under the
-slice twice. Both levels are being built again from those commits for the
-closing run (`make signoff`), which has not finished. The rebuilt slice
-signs off PASS (run release-1, commit dd14c73: setup +0.026 ns, hold
-+0.050 ns); the rebuilt top is routed with no router marker and was in its ECO
-rounds when this was written.
+slice twice. The closing run (run release-1, `runs/release-1.rst`) rebuilt
+both levels from those commits. The slice signs off PASS (`make signoff`
+on commit 33d79e6: setup +0.026 ns, hold +0.050 ns, 44.50 mW) and fails
+at release on its mutant bar alone. The top is routed with no router
+marker, but its first ECO round's detailed route did not converge (two
+Metal2 shorts left through sixteen iterations, each full pass 20 minutes)
+and was stopped, so the top has no final database, sign-off or hand-off
+views from this run.
 The top's figures in the table below are those of top-8. The top bench now catches 26 of 30 mutants at the top; at a release
 the slice's bar counts the top bench alone, which catches 25 of 30 there.
 `signoff/pending` holds one project row: the slice's mutant bar at a
 release, with each survivor's argument. The views for chip integration are
-built by `make handoff` and described in `doc/integration.rst`.
+built by `make handoff` and described in `doc/integration.rst`. Release
+1.0 has not been made: there is no final top from the current commits to
+release from.
 
 ## RTL freeze
 
@@ -102,7 +107,7 @@ judges every level; only SIGNOFF PASS is signed off), Yosys with
 `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog 13, KLayout,
 and the IHP SG13G2 kit in `$PDK_ROOT`. The GDS stage needs KLayout's Python
 module (`$PYTHON_EXE`), and the flat timing check the `sta` binary. `make
-model` also needs Debian's `rumur`.
+model` also needs Debian's `rumur` (`apt-get install rumur`).
 
 ## Test command
 
@@ -142,18 +147,27 @@ the slice (four threads), runs the slice's sign-off, plain and at release,
 beside the top's build, then both top sign-offs side by side, static IR by
 rail, the floorplan check and scan shift on both final levels, flat timing,
 the four-state reset check, the latency record, cell breakdowns and the
-slice view's error against flat timing, and prints one line a step. The
-closing build (run release-1, `runs/release-1.rst`) made both levels in a
-clean clone with its build folder under `/var/cache`, the top at eleven
-threads; `make signoff THREADS=11` in that clone is to make nothing again
-and run the checks. Earlier, both levels were rebuilt by make from an empty
+slice view's error against flat timing, and prints one line a step. In
+run release-1 it ran in a clean clone with its build folder under
+`/var/cache` (commit 33d79e6, from 03:50): the slice's steps up to its
+floorplan check passed apart from the release bar, the floorplan check
+was then found to run at two threads and began to build the slice again
+(corrected in commit b4ce7af; every slice step now gets the slice's
+thread count), and the top's first ECO round did not converge and was
+stopped. Earlier, both levels were rebuilt by make from an empty
 build folder byte for byte as signed off (slice on commit 4facc3c, top on
-2e7ef87), the GDS and parasitics differing only in their date stamps.
+2e7ef87), the GDS and parasitics differing only in their date stamps; in
+release-1 the slice's placement and routed database were made again at
+four threads byte for byte equal to the first build.
 
 `make handoff` (after `make signoff`) writes the views for chip
 integration into `build/handoff/` with a manifest, and reads each back in
-a fresh session. It has been run on the slice's views alone; the top's part
-waits for the final top.
+a fresh session. It has been run on the slice's final views. Its top-level
+targets (LEF on the L outline, Liberty at each corner, the netlists, SPEF
+and SDC of both modes, and the read-back of netlist, supply pins and views)
+were run once on the top's routed database of release-1 standing in for
+the final one, in a scratch folder; the top's GDS read-back, the records
+and the manifest of a full run wait for the final top.
 
 ## Documents
 

@@ -174,6 +174,60 @@ stopped at 07:17, and with it ``make``. The ECO stage writes no router
 report until its route ends, where the main route writes one every ten
 iterations, so the two shorts' places are not known from this run.
 
+Where the first ECO round's route struggles
+-------------------------------------------
+
+A copy of the round was run again in a scratch folder at the same eleven
+threads (07:17 to 08:00), with the database written just before its
+detailed route and a router report every four iterations; its violation
+counts were the same as the round's. The 1,008 markers of iteration 4
+(759 shorts, 247 spacing, 2 cut shorts, mostly on Metal2 and Metal3) lie in
+three places:
+
+=====================================  =======  ==========================
+place (um)                             markers  what is there
+=====================================  =======  ==========================
+x 800 to 1,300, y 2,200 to 2,330       659      below slice 0's crossbar
+                                                edge (y 2,324.70), the
+                                                ring manager's and
+                                                crossbar's wires into
+                                                slice 0
+x 2,100 to 2,200, y 2,100 to 2,200     267      the notch's inner corner
+                                                (2,124.36, 2,124.36)
+x 1,300, y 2,300                       21       slice 0's southeast corner
+=====================================  =======  ==========================
+
+The main route of the same top had its last markers in the same two
+places (its report of iteration 10, in an antenna round: 25 markers at
+x 944 to 967, y 2,281 and at x 2,116, y 2,118), and cleared them there. Of
+the round's 169 new and 90 resized cells, only about a dozen stand in
+these places. So the round's changes are small, but any net rerouted
+through the two places meets a region that the main route filled to its
+limit.
+
+Two trials from the database before the round's detailed route, seven
+threads each, side by side (08:00 to 08:59, then stopped), did not converge faster:
+
+* every wire of the 921 nets with a cell in the 58 squares of 20 um that
+  hold the markers of iteration 4 taken away as well: 11,865, 2,954,
+  2,517, 1,568, 1,345 violations after iterations 0 to 4, against 8,288,
+  1,964, 1,757, 1,153, 1,008 for the round as it is;
+* every signal wire taken away and the whole top routed again on the
+  round's guides: 38,826, 13,378, 12,195 after iterations 0 to 2, where the
+  main route had 11,880 and 671 after iterations 0 and 1.
+
+The second trial suggests that the guides that the round routes on are
+not those of the main route (at another thread count, so the counts do
+not compare exactly); the main route's were written by the top's global route
+with its own layer adjustments (``top_grt_layer_adjustment``), while the
+ECO session's incremental global route uses the common ones of
+``flow/common/layers.tcl``; that is not yet shown to be the cause. What is
+open: whether the ECO rounds should route on the main route's guides or
+with the top's adjustments, and whether the two places need room made in
+the floorplan (a band kept free of cells under slice 0's crossbar edge, and
+at the notch's corner), which would mean building the top again from its
+placement.
+
 Slice sign-off
 --------------
 
@@ -285,6 +339,8 @@ the fixed outline among them. The same on a clean clone of commit
 1786be6 (02:25 to 02:45): every step passes.
 The same on a clean clone of commit 33d79e6 (04:00 to 04:35, beside the
 slice's ECO rounds): ``check: 10 passed, 0 failed``.
+And on a clean clone of commit ac11bbe (08:30 to 08:58, beside the
+routing trials): ``check: 10 passed, 0 failed``.
 
 Top cells at global route
 -------------------------

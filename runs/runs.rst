@@ -152,9 +152,9 @@ with ideal clocks. A dash means the figure does not exist at that stage.
      - 0 router markers, one antenna round in the first ECO; DRC, LVS and levels pass at sign-off
      - L of 13.54 mm2
    * - release-1
-     - dd14c73 (slice); top building from 92db68b
+     - dd14c73 and 33d79e6 (slice); top from 92db68b, ECO on 33d79e6
      - both
-     - slice: GDS, sign-off PASS; top: detailed route, 0 markers; ECO rounds under way
+     - slice: GDS, sign-off PASS (again on 33d79e6); top: detailed route, 0 markers; first ECO round's route did not converge (2 Metal2 shorts), stopped
      - slice +0.026 (sign-off); top -0.055 (global route)
      - slice 0.000; top -0.071
      - slice +0.050 (sign-off); top +0.034 (global route)

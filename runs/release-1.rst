@@ -169,7 +169,7 @@ seven iterations. The two shorts on Metal2 stayed through sixteen
 iterations, and each optimization pass over the whole die took about 20
 minutes, so the router's 64 iterations and up to three antenna rounds would
 not have ended before the second round, the final database and the top's
-sign-off of more than two hours could run in this session. The round was
+sign-off of more than two hours could run in the time left. The round was
 stopped at 07:17, and with it ``make``. The ECO stage writes no router
 report until its route ends, where the main route writes one every ten
 iterations, so the two shorts' places are not known from this run.

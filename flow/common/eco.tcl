@@ -26,6 +26,13 @@ set eco_setup_margin_ns [dict get {ecn_slice 0.0 ecn_switch 0.1} $level]
 # +0.017 ns), and its rounds stay as they were.
 set eco_path_sizing [dict get {ecn_slice 0 ecn_switch 1} $level]
 set eco_path_hold_floor_ns 0.1      ;# hold slack that a cell keeps to be upsized on a setup path
+# A round's detailed route stops after this many iterations. The router can hold its last few
+# markers for hours: run release-1's first round at the top kept two Metal2 shorts from iteration 24
+# to 40 (its counts fell to 57 by iteration 12), where the slice's rounds end by iteration 4. Markers
+# that a round leaves go to the next round, whose nets named in them lose their wires and are routed
+# again in a fresh session (below).
+set eco_route_iterations 16
+set eco_route_report_step 4          ;# the router's markers are written every few iterations
 
 # EXTRACTED PARASITICS
 # From the session that extracted the routed database.
@@ -51,6 +58,35 @@ proc net_pins {net} {
     }
     return [lsort $pins]
 }
+# NETS WITH MARKERS
+# Every net that the source stage's router report names loses its wires with the changed nets. A
+# name that is not in the database stops the round.
+set marker_nets [dict create]
+set marker_report $build/reports/${source}_drc.rpt
+if {[file exists $marker_report]} {
+    set report [open $marker_report]
+    foreach line [split [read $report] \n] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            continue
+        }
+        foreach item [regexp -all -inline {\S+} $sources] {
+            if {![string match net:* $item]} {
+                continue
+            }
+            set name [string range $item 4 end]
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net eq "NULL"} {
+                error "eco: net $name of a marker in $marker_report is not in the database"
+            }
+            dict set marker_nets [$net getName] 1
+        }
+    }
+    close $report
+}
+puts "eco: [dict size $marker_nets] nets named in the markers of $source"
 set cells_before [dict create]
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [[$inst getMaster] getName]
@@ -212,7 +248,8 @@ foreach net [$block getNets] {
         continue
     }
     set name [$net getName]
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]
+        || [dict exists $marker_nets $name]} {
         odb::dbWire_destroy [$net getWire]
         incr changed
     }
@@ -221,11 +258,13 @@ puts "eco: $changed nets lose their wires"
 global_route -end_incremental
 
 # DETAILED ROUTE AND FILL
-detailed_route -output_drc $build/reports/${target}_drc.rpt -droute_end_iter 64 -verbose 1
+file delete -force {*}[glob -nocomplain $build/reports/${target}_drc.rpt*]
+detailed_route -output_drc $build/reports/${target}_drc.rpt -droute_end_iter $eco_route_iterations \
+    -drc_report_iter_step $eco_route_report_step -verbose 1
 set round 0
 while {[check_antennas] && $round < 3} {
     repair_antennas $antenna_diode -iterations 1
-    detailed_route -output_drc $build/reports/${target}_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $build/reports/${target}_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
     incr round
 }
 check_antennas -report_file $build/reports/${target}_antennas.txt

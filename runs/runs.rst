@@ -162,6 +162,17 @@ with ideal clocks. A dash means the figure does not exist at that stage.
      - slice: 0 markers, DRC and LVS pass at sign-off
      - slice 1,862,784 um2; L of 13.54 mm2
 
+   * - release-2
+     - 9b5e57d
+     - top
+     - the top's first ECO round with its route bounded at 16 iterations: 9 markers at two places below slice 0, handed to the second round
+     - top +0.187 (first round's repair, before its reroute)
+     - \-
+     - \-
+     - \-
+     - top: 9 markers after the first ECO round
+     - \-
+
 Records: slice-1 and top-1 (the trial placement of both levels), bench-1
 (the testbench on the RTL, with the latency record in ``latency.txt``),
 bench-2 (the sustained workload, from 12.30 to 8.70 cycles a frame),
@@ -176,5 +187,5 @@ arcs), top-6 (the top's regional clock tree and its first ECO rounds) and top-7
 (the clock balanced on a calibrated wire and trimmed on extraction) and top-8
 (sizing of weak paths in the ECO, and the sign-off that meets timing), and
 release-1 (the closing build after the register port, extraction, grid and
-GDS fixes).
+GDS fixes) and release-2 (the top's ECO rounds with a bounded route).
 Sign-off's own figures of both levels are in ``signoff.csv``.

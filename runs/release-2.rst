@@ -1,0 +1,102 @@
+release-2: the top's ECO rounds with a bounded route
+=====================================================
+
+Cause
+-----
+
+In run release-1 the top's first ECO round routed its 377 changed nets
+inside the routed top and then held two Metal2 shorts from iteration 24 to
+iteration 40 of the detailed route, where each full pass took 20 minutes;
+it was stopped after 2 h 46 min with no database.
+
+Change
+------
+
+Commit 9b5e57d (``flow/common/eco.tcl``):
+
+* A round's detailed route, and the route of each antenna round, stops
+  after 16 iterations, and the router writes its markers every 4
+  iterations (``8_eco_drc.rpt-4.rpt`` and so on).
+* Every net that the source stage's router report names loses its wires
+  in the round, with the nets whose pins changed, and is routed again in a
+  fresh session. A name that is not in the database stops the round. The
+  reading was tried on the top's iteration-4 report of release-1 (406 nets
+  found) and on a report naming a net that does not exist (the round stops
+  with ``eco: net no_such_net\[3\] of a marker ... is not in the
+  database``).
+
+The slice's rounds end by iteration 4 and read empty reports, so their
+results stay: ``make LEVEL=ecn_slice THREADS=4 abstract`` ran both of the
+slice's rounds again (09:26 to 10:01) and the final database, LEF and the
+six Liberty views came out byte for byte equal to those of release-1
+(SHA-256 compared). The two ECO databases themselves differ in their bytes;
+the final database that is made from them does not.
+
+CI (``env -u HOME CI=true bash .ci/run`` on a clean clone of 9b5e57d,
+10:02 to 10:30): ``check: 10 passed, 0 failed``.
+
+Build
+-----
+
+In the clone of release-1 under ``/var/cache``, pulled to 9b5e57d. The
+top's stages up to its detailed route are those of release-1 (commit
+92db68b, eleven threads, 0 router markers); their checksums did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - start
+     - end
+   * - ``make LEVEL=ecn_switch THREADS=11 SLICE_THREADS=4 -o
+       slice-final-views build/ecn_switch/8_eco.odb`` (the slice's views
+       held, while the slice's rounds ran beside it on four threads)
+     - 09:26
+     - 12:48
+   * - ``make LEVEL=ecn_switch THREADS=11 SLICE_THREADS=4 -o
+       slice-final-views gds spef`` (second round, final database, GDS,
+       parasitics)
+     - 14:11
+     - see below
+
+The first round's repairs were those of release-1, step for step (35 clock
+delay buffers, 84 cells upsized and 14 pin swaps, setup -0.744 to +0.066
+ns on the flow's extraction, path sizing 12 cells to +0.187 ns, 141 hold
+buffers, 377 nets lose their wires). Its detailed route gave the same
+counts as in release-1 and stopped at the bound::
+
+    iteration  0 to 15:  8288 1964 1757 1153 1008 943 808 772 762 512 146 132 57 48 48 48
+    after iteration 15:  9 markers
+    markers written:     1008 (iteration 4), 762 (8), 57 (12), 9 (16)
+
+Five nets then broke the antenna ratio. The antenna round put in diodes and
+routed again, from 1,505 violations to the same 9 markers in its 16
+iterations, which took 1 h 46 min; no antenna violation was left. The
+round's summary: ``nets rerouted 377``, ``router markers 9``, ``antenna
+rounds 1``.
+
+The nine markers are at two places below slice 0, on four nets:
+
+=================================  ===================================================================
+place (um)                         nets
+=================================  ===================================================================
+x 958.0, y 2,288.6 to 2,289.1      ``u_ring.age_periods[0]`` and ``u_ring.interval_cycles[11]``: Metal2 short and spacing, at the pins of a row of ``xnor2_1`` and ``nand3b_1`` cells
+x 1,083.9 to 1,084.3, y 2,277.1    ``u_crossbar.u_request.g_source[0].u_backing.push_data[73]`` (to ``u_slice0/xreq_addr[3]``) and ``u_ring.interval_cycles[18]``: Metal2 short and spacing, among ``nand4_1``, ``xor2_1`` and ``nor2_1`` cells
+=================================  ===================================================================
+
+Slice 0 stands MX with its south edge at y 2,324.70 um. That edge carries
+559 of its Metal2 pins and 64 of its Metal4 pins (160 Metal2 pins are on its
+north edge), and the ring manager's cells stand 10 um below it, behind the
+slice halo. In release-1, 659 of the round's 1,008 iteration-4 markers lay
+in x 800 to 1,300 and y 2,200 to 2,330 um, and the main route's last markers
+(its iteration-10 report) were there as well. The markers of this round end
+in the same band.
+
+Second round
+------------
+
+The second round reads the first round's report, so the four nets lose
+their wires with the nets that its own repairs change. On the extraction of
+the first round's database the top reads setup -0.061 ns (TNS -0.097 ns)
+and hold +0.036 ns before the second round's repairs
+(``8_eco2_before.txt``).

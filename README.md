@@ -27,10 +27,14 @@ slice twice. The closing run (run release-1, `runs/release-1.rst`) rebuilt
 both levels from those commits. The slice signs off PASS (`make signoff`
 on commit 33d79e6: setup +0.026 ns, hold +0.050 ns, 44.50 mW) and fails
 at release on its mutant bar alone. The top is routed with no router
-marker, but its first ECO round's detailed route did not converge (two
-Metal2 shorts left through sixteen iterations, each full pass 20 minutes)
-and was stopped, so the top has no final database, sign-off or hand-off
-views from this run.
+marker. Its ECO rounds now bound their detailed route at 16 iterations and
+hand the markers that are left to the next round (run release-2,
+`runs/release-2.rst`): the first round's repairs took setup from -0.744 to +0.187 ns on the
+routed top's extraction (-0.061 ns on the extraction of its own reroute),
+and its route ended with 9 markers at two places
+below slice 0's pin edge; the second round, which routes those nets again,
+had not finished when this was written, so the top still has no final
+database, sign-off or hand-off views from the current commits.
 The top's figures in the table below are those of top-8. The top bench now catches 26 of 30 mutants at the top; at a release
 the slice's bar counts the top bench alone, which catches 25 of 30 there.
 `signoff/pending` holds one project row: the slice's mutant bar at a

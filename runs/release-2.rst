@@ -57,7 +57,12 @@ top's stages up to its detailed route are those of release-1 (commit
        slice-final-views gds spef`` (second round, final database, GDS,
        parasitics)
      - 14:11
-     - see below
+     - 14:35
+   * - ``signoff run signoff/ecn_switch.toml -j 14 --record`` on the final
+       top (the slice's sign-off result of release-1 in place, on the same
+       slice database)
+     - 14:42
+     - running when this was written
 
 The first round's repairs were those of release-1, step for step (35 clock
 delay buffers, 84 cells upsized and 14 pin swaps, setup -0.744 to +0.066
@@ -100,3 +105,65 @@ their wires with the nets that its own repairs change. On the extraction of
 the first round's database the top reads setup -0.061 ns (TNS -0.097 ns)
 and hold +0.036 ns before the second round's repairs
 (``8_eco2_before.txt``).
+
+The second round's repairs: no clock delay buffer, setup -0.061 to +0.100
+ns by 9 cells upsized and 7 pin swaps, path sizing 3 cells (0.100 to 0.396
+ns on its path), 51 hold buffers (to +0.050 ns), and 63 cells legalized.
+Its detailed route went 544, 125, 109, 16, 13, 13, 0 violations and ended
+with 0 markers in its seventh iteration (14:11 to 14:34); no net broke the
+antenna ratio. The final database, GDS and the three corners' parasitics
+followed by 14:35.
+
+The round's own count, ``eco: 4 nets lose their wires``, names only the
+four nets of the markers, though 63 cells were placed or resized and the
+route began with 544 violations, so the repaired nets were routed again.
+Why the script's count misses them was not found; sign-off's LVS and
+routing checks of the final top are what show the wiring.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/ecn_switch.toml -j 14 --record`` (signoff 1.6d) on
+the final top of commit 9b5e57d, from 14:42. The checks that had ended at
+14:57, each line as sign-off wrote it::
+
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 8 s
+    PASS  structure    7 of 7 items passed, 77 s
+    PASS  crossings    5 of 5 items passed, 119 s
+    PASS  antenna      1 of 1 items passed, 169 s
+    PASS  bench        16 of 16 items passed, 205 s
+    PASS  placement    3 of 3 items passed, 206 s
+    PASS  equiv        6 of 6 items passed, 212 s
+    PASS  grid         7 of 7 items passed, 232 s
+    PASS  macros       15 of 15 items passed, 273 s
+    PASS  parasitics   3 of 3 items passed, 284 s
+    PASS  electrical   19 of 19 items passed, 302 s
+    PASS  slack        36 of 36 items passed, 333 s
+    PASS  coverage     3 of 3 items passed, 334 s
+    PASS  corners      12 of 12 items passed, 341 s
+    PASS  clocks       16 of 16 items passed, 684 s
+    PASS  constrained  19 of 19 items passed, 684 s
+    PASS  exceptions   3 of 3 items passed, 684 s
+    PASS  sdc          23 of 23 items passed, 688 s
+    PASS  gatesim      24 of 24 items passed, 785 s
+
+Worst slack in sign-off's timing tables (``sta.tsv`` of each mode and
+corner), in ns:
+
+======  ========  =================================================  ===================================================
+mode    corner    setup                                              hold
+======  ========  =================================================  ===================================================
+func    slow      +0.098 (``u_crossbar.u_return.out_payload[32]``)   +0.169
+func    typical   +1.849                                             +0.107
+func    fast      +2.548                                             +0.050 (``u_tx_station3.u_buffer...stored[28]``, scan data pin)
+shift   slow      +3.923                                             +0.169
+shift   typical   +5.567                                             +0.106
+shift   fast      +6.489                                             +0.050
+======  ========  =================================================  ===================================================
+
+LVS, routing, DRC, IR drop, power, RTL, mutants, levels and goals had not
+ended when this record was written; the verdict, the sign-off at release,
+and the project's own checks of ``make signoff`` (IR share, floorplan
+check, scan shift, flat timing, cell breakdown, view error, latency) are
+open.

@@ -165,13 +165,13 @@ with ideal clocks. A dash means the figure does not exist at that stage.
    * - release-2
      - 9b5e57d
      - top
-     - the top's first ECO round with its route bounded at 16 iterations: 9 markers at two places below slice 0, handed to the second round
-     - top +0.187 (first round's repair, before its reroute)
+     - the top's ECO rounds with their route bounded at 16 iterations: 9 markers after the first round, 0 after the second; final top, GDS; sign-off's timing checks pass (verdict open)
+     - top +0.098 (sign-off, slow)
+     - top 0.000
+     - top +0.050 (sign-off, fast)
      - \-
-     - \-
-     - \-
-     - top: 9 markers after the first ECO round
-     - \-
+     - top: 0 markers after the second ECO round
+     - L of 13.54 mm2
 
 Records: slice-1 and top-1 (the trial placement of both levels), bench-1
 (the testbench on the RTL, with the latency record in ``latency.txt``),

@@ -32,9 +32,12 @@ hand the markers that are left to the next round (run release-2,
 `runs/release-2.rst`): the first round's repairs took setup from -0.744 to +0.187 ns on the
 routed top's extraction (-0.061 ns on the extraction of its own reroute),
 and its route ended with 9 markers at two places
-below slice 0's pin edge; the second round, which routes those nets again,
-had not finished when this was written, so the top still has no final
-database, sign-off or hand-off views from the current commits.
+below slice 0's pin edge; the second round routed those nets again and ended with 0 markers, and
+the final top, GDS and parasitics followed. Sign-off of the final top
+(commit 9b5e57d) read setup +0.098 ns and hold +0.050 ns with every
+timing, electrical and bench check passing; its LVS, DRC, IR, power and
+mutant checks and its verdict had not ended when this was written, so
+the top is not signed off and has no hand-off views from this run.
 The top's figures in the table below are those of top-8. The top bench now catches 26 of 30 mutants at the top; at a release
 the slice's bar counts the top bench alone, which catches 25 of 30 there.
 `signoff/pending` holds one project row: the slice's mutant bar at a

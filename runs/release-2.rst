@@ -162,8 +162,35 @@ shift   typical   +5.567                                             +0.106
 shift   fast      +6.489                                             +0.050
 ======  ========  =================================================  ===================================================
 
-LVS, routing, DRC, IR drop, power, RTL, mutants, levels and goals had not
-ended when this record was written; the verdict, the sign-off at release,
-and the project's own checks of ``make signoff`` (IR share, floorplan
-check, scan shift, flat timing, cell breakdown, view error, latency) are
-open.
+By 15:15 these had passed as well::
+
+    PASS  routing      6 of 6 items passed, 1045 s
+    PASS  power        4 of 4 items passed, 1067 s
+    PASS  mutants      2 of 2 items passed, 1373 s
+    PASS  rtl          6 of 6 items passed, 1384 s
+    PASS  ir           2 of 2 items passed, 1537 s
+
+Mutants at the top: survivors 9, 23, 25, 28 of 30, and 92 and 106 in
+control, as sign-off's notes name them. LVS, DRC, levels and goals, and so
+the verdict, had not ended when this record was written. The sign-off at
+release and the top's IR share by rail are open.
+
+The project's own steps of ``make signoff`` (tests/signoff.sh), run in a
+script of the same commands beside the sign-off (14:58 to 15:12):
+
+=================================  ======  ================================================================
+step                               result  figure
+=================================  ======  ================================================================
+top floorplan check (``8_final``)  pass
+top scan shift (``8_final``)       pass    20 of 20 chains; the slices' 16 of 1,196 to 1,197 flops, the top's 3,498, 3,498, 3,498 and 89
+flat timing                        pass    func slow setup +0.026 ns; func fast hold +0.050 ns; shift slow setup +3.923 ns
+four-state reset check             pass
+latency record                     pass    48 pairs and targets, worst 7 cycles against 9
+top cell breakdown                 pass    388,742 cells with 327,577 fillers; 2,657 clock tree buffers and inverters, 744 in balancing chains, 11,703 repair and ECO buffers, 1,442 hold buffers, 6,929 tie cells, 7,580 antenna diodes
+=================================  ======  ================================================================
+
+Flat timing's worst boundary paths at slow (``build/flat/boundaries.txt``):
+slice 0's outputs +0.071 ns (``u_slice0/u_bank.bret_valid`` to
+``u_crossbar.u_return.out_payload[32]``), slice 1 +0.103, slice 2 +0.112,
+slice 3 +0.322 ns. The view error and the slice's floorplan check and scan
+shift were still running.

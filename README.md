@@ -35,9 +35,10 @@ and its route ended with 9 markers at two places
 below slice 0's pin edge; the second round routed those nets again and ended with 0 markers, and
 the final top, GDS and parasitics followed. Sign-off of the final top
 (commit 9b5e57d) read setup +0.098 ns and hold +0.050 ns with every
-timing, electrical and bench check passing; its LVS, DRC, IR, power and
-mutant checks and its verdict had not ended when this was written, so
-the top is not signed off and has no hand-off views from this run.
+timing, electrical, bench, IR, power and mutant check passing, and
+flat timing passes at +0.026 ns; its LVS and DRC and so its verdict had
+not ended when this was written, so the top is not signed off and has no
+hand-off views from this run.
 The top's figures in the table below are those of top-8. The top bench now catches 26 of 30 mutants at the top; at a release
 the slice's bar counts the top bench alone, which catches 25 of 30 there.
 `signoff/pending` holds one project row: the slice's mutant bar at a

@@ -171,8 +171,12 @@ By 15:15 these had passed as well::
     PASS  ir           2 of 2 items passed, 1537 s
 
 Mutants at the top: survivors 9, 23, 25, 28 of 30, and 92 and 106 in
-control, as sign-off's notes name them. LVS, DRC, levels and goals, and so
-the verdict, had not ended when this record was written. The sign-off at
+control, as sign-off's notes name them. Then::
+
+    PASS  lvs          12 of 12 items passed, 2047 s
+
+DRC, levels and goals, and so the verdict, had not ended when this record
+was written. The sign-off at
 release and the top's IR share by rail are open.
 
 The project's own steps of ``make signoff`` (tests/signoff.sh), run in a
@@ -192,5 +196,27 @@ top cell breakdown                 pass    388,742 cells with 327,577 fillers; 2
 Flat timing's worst boundary paths at slow (``build/flat/boundaries.txt``):
 slice 0's outputs +0.071 ns (``u_slice0/u_bank.bret_valid`` to
 ``u_crossbar.u_return.out_payload[32]``), slice 1 +0.103, slice 2 +0.112,
-slice 3 +0.322 ns. The view error and the slice's floorplan check and scan
-shift were still running.
+slice 3 +0.322 ns. The slice's floorplan check and scan shift (4 chains)
+passed on its final database (15:15 to 15:17).
+
+The slice's view against flat timing at the top (``make report-view-error
+LEVEL=ecn_switch``, 15:12 to 15:15), on the view's worst path of each slice
+and direction; the error is the view's slack less the flat slack, split
+into pessimism removal, clock-path derate, data-path derate and the delay
+model:
+
+=======  ========  =======  =====  =====  ==========  ========  ========  =====
+check    slice     pins     view   flat   difference  clk der   data der  model
+=======  ========  =======  =====  =====  ==========  ========  ========  =====
+setup    u_slice0  output   0.098  0.071  +0.027      +0.143    -0.142    +0.026
+setup    u_slice1  output   0.132  0.103  +0.029      +0.144    -0.143    +0.027
+setup    u_slice2  output   0.137  0.112  +0.025      +0.144    -0.143    +0.024
+setup    u_slice3  output   0.344  0.322  +0.022      +0.144    -0.143    +0.022
+setup    u_slice0  input    2.015  1.662  +0.353      +0.143    +0.115    +0.094
+hold     u_slice0  input    0.301  0.246  +0.055      +0.059    +0.007    -0.011
+hold     u_slice3  output   0.069  0.073  -0.004      +0.059    -0.059    -0.004
+=======  ========  =======  =====  =====  ==========  ========  ========  =====
+
+The view is optimistic by 0.022 to 0.029 ns on the slices' output paths at
+setup, mostly in the delay model; its worst input paths are the reset's
+recovery paths, with more than 1.6 ns of slack either way.

@@ -302,20 +302,20 @@ slack of the paths that cross a slice's pins, in the functional mode:
      - hold at fast (ns)
    * - ``u_slice0``
      - northwest, MX, next to the notch
-     - open
-     - open
+     - 0.071
+     - 0.154
    * - ``u_slice1``
      - bottom row, west end
-     - open
-     - open
+     - 0.103
+     - 0.123
    * - ``u_slice2``
      - bottom row, middle
-     - open
-     - open
+     - 0.112
+     - 0.097
    * - ``u_slice3``
      - bottom row, east end
-     - open
-     - open
+     - 0.322
+     - 0.073
 
 .. list-table::
    :header-rows: 1
@@ -324,17 +324,20 @@ slack of the paths that cross a slice's pins, in the functional mode:
      - setup at slow (ns)
      - hold at fast (ns)
    * - flat
-     - open
-     - open
+     - +0.071 (``u_slice0`` output)
+     - +0.073 (``u_slice3`` output)
    * - the same path through the slice's view
-     - open
-     - open
+     - +0.098
+     - +0.069
    * - error of the view
-     - open
-     - open
+     - +0.027
+     - -0.004
 
 The error is the slack through the view less the flat slack, so a
-positive error means that the view is optimistic.
+positive error means that the view is optimistic. The figures of both
+tables are from flat timing (tests/flat/run.sh) and make report-view-error
+on the final top of run release-2 (commit 9b5e57d); the view's row is on
+the view's own worst path of the slice and direction named in the flat row.
 
 The cause was measured on the slice alone, its own ports timed once
 through its view and once flat, with the difference split into pessimism
@@ -438,15 +441,17 @@ clock gates' test enable is ``scan_en``, so every flop shifts. Each
      - ``clk_core``
      - top, core logic
      - ``scan_in[18:16]``
-     - open, open, open
+     - 3,498, 3,498, 3,498
    * - 19
      - ``clk_fabric``
      - top, AHB-Lite slave
      - ``scan_in[19]``
-     - open
+     - 89
 
 ``scan_out`` follows the numbering of ``scan_in``. A chain has one clock,
-and no chain ends on the first stage of a synchronizer.
+and no chain ends on the first stage of a synchronizer. The lengths are
+those that the scan shift simulation of the final top counted (tests/scan,
+run release-2, every chain passing).
 
 Sustained workload
 ------------------

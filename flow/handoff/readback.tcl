@@ -188,6 +188,11 @@ if {$part eq "views"} {
             if {[llength $range] != 2} {
                 error "$file states no clock tree path range for $pin"
             }
+            # A range whose minimum lies above its maximum gives the chip no insertion delay to
+            # balance against.
+            if {[lindex $range 0] > [lindex $range 1]} {
+                error "$file: clock pin $pin, clock tree path from [lindex $range 0] to [lindex $range 1] ns, its minimum above its maximum"
+            }
             say "$file: clock pin $pin, clock tree path [join $range { to }] ns"
         }
     }

@@ -220,3 +220,36 @@ hold     u_slice3  output   0.069  0.073  -0.004      +0.059    -0.059    -0.004
 The view is optimistic by 0.022 to 0.029 ns on the slices' output paths at
 setup, mostly in the delay model; its worst input paths are the reset's
 recovery paths, with more than 1.6 ns of slack either way.
+
+Hand-off views
+--------------
+
+``make -k -j 8 handoff-views`` on the same build (15:35 to 15:37) wrote
+every view of both levels into ``build/handoff``: GDS, LEF, Liberty at
+three corners, plain netlist and the one with supply pins, SPEF at three
+corners, SDC of both modes, flat timing reports and the latency record.
+The only target that failed was the file of sign-off verdicts, since the
+top's sign-off had not yet written its verdict. ``make -k -j 8
+handoff-readback`` (15:37 to 15:39) then read every view back in fresh
+sessions and passed, with these lines among others::
+
+    gds ecn_switch: ecn_slice placed 4 times
+    gds ecn_switch: 0 cells below ecn_slice hold other shape counts than in build/handoff/ecn_slice/ecn_slice.gds
+    ecn_switch netlist: func slow: worst setup slack 0.098 ns, worst hold slack 0.169 ns
+    ecn_switch netlist: func fast: worst setup slack 2.546 ns, worst hold slack 0.050 ns
+    ecn_switch supply: 122332 connections to VDD and VSS, for 122332 supply pins of the instances
+    ecn_switch views: build/handoff/ecn_switch/ecn_switch_slow.lib: clock pin clk_core, clock tree path 2.96156 to 1.52081 ns
+    ecn_switch views: build/handoff/ecn_switch/ecn_switch_typical.lib: clock pin clk_core, clock tree path 1.86723 to 2.82086 ns
+    ecn_switch views: build/handoff/ecn_switch/ecn_switch_fast.lib: clock pin clk_core, clock tree path 1.27158 to 1.93045 ns
+
+The top's slow Liberty view states the insertion delay of ``clk_core``
+with its minimum (2.962 ns) above its maximum (1.521 ns), which cannot be
+right: the ECO's clock trim put the top's taps at 4.28 to 4.74 ns at slow,
+and 1.52 ns is about the arrival at a slice's clock pin. The read-back now
+fails on such a range (commit 6b6e505) and was run again on these views:
+it stops with ``build/handoff/ecn_switch/ecn_switch_slow.lib: clock pin
+clk_core, clock tree path from 2.96156 to 1.52081 ns, its minimum above
+its maximum``, and passes the slice's three views. The cause in the view
+writer was not found. Until it is, ``make handoff`` fails at the top's
+read-back, and the chip has no valid insertion delay for ``clk_core`` at
+the slow corner from the views.

@@ -36,9 +36,12 @@ below slice 0's pin edge; the second round routed those nets again and ended wit
 the final top, GDS and parasitics followed. Sign-off of the final top
 (commit 9b5e57d) read setup +0.098 ns and hold +0.050 ns with every
 timing, electrical, bench, IR, power and mutant check passing, and
-flat timing passes at +0.026 ns; its LVS and DRC and so its verdict had
-not ended when this was written, so the top is not signed off and has no
-hand-off views from this run.
+flat timing passes at +0.026 ns; its LVS passes and its DRC, and so
+its verdict, had not ended when this was written, so the top is not
+signed off. The hand-off views of both levels were written from this
+build and read back, but the top's slow Liberty view states `clk_core`'s
+insertion delay with its minimum above its maximum, and the read-back now
+fails on it (`runs/release-2.rst`), so `make handoff` does not pass yet.
 The top's figures in the table below are those of top-8. The top bench now catches 26 of 30 mutants at the top; at a release
 the slice's bar counts the top bench alone, which catches 25 of 30 there.
 `signoff/pending` holds one project row: the slice's mutant bar at a

@@ -249,7 +249,16 @@ and 1.52 ns is about the arrival at a slice's clock pin. The read-back now
 fails on such a range (commit 6b6e505) and was run again on these views:
 it stops with ``build/handoff/ecn_switch/ecn_switch_slow.lib: clock pin
 clk_core, clock tree path from 2.96156 to 1.52081 ns, its minimum above
-its maximum``, and passes the slice's three views. The cause in the view
-writer was not found. Until it is, ``make handoff`` fails at the top's
+its maximum``, and passes the slice's three views. The read-back now checks the
+falling clock's range as well (commit after 6b6e505): ``clk_core``'s
+maximum clock tree path for a falling clock is 1.436, 0.940 and 0.651 ns
+at slow, typical and fast, below its minimum of 2.683, 1.730 and 1.172 ns
+in all three views, and about the arrival at a slice's clock pin; the
+views that a routed top standing in for the final one gave in release-1
+had the same falling values and a rising maximum of 4.596 ns at slow. So
+the view writer takes the slices' clock pins as clock tree ends for some
+of its figures; ``clk_fabric``'s ranges are ordered (1.234 to 1.298 ns at
+slow). The slice's views pass the check at both edges. The cause in the
+view writer was not found further. Until it is, ``make handoff`` fails at the top's
 read-back, and the chip has no valid insertion delay for ``clk_core`` at
 the slow corner from the views.

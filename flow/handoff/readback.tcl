@@ -179,19 +179,23 @@ if {$part eq "views"} {
             set end [string first "pin(" $text $start]
             set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
             set range {}
+            set fall {}
             foreach type {min max} {
-                set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $type]
-                if {[regexp $pattern $body -> value]} {
-                    lappend range $value
+                set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\);?\s*\}\s*cell_fall\(scalar\) \{\s*values\("([0-9.]+)"\)} $type]
+                if {[regexp $pattern $body -> rise_value fall_value]} {
+                    lappend range $rise_value
+                    lappend fall $fall_value
                 }
             }
             if {[llength $range] != 2} {
                 error "$file states no clock tree path range for $pin"
             }
-            # A range whose minimum lies above its maximum gives the chip no insertion delay to
-            # balance against.
-            if {[lindex $range 0] > [lindex $range 1]} {
-                error "$file: clock pin $pin, clock tree path from [lindex $range 0] to [lindex $range 1] ns, its minimum above its maximum"
+            # A range whose minimum lies above its maximum, for the rising or the falling clock,
+            # gives the chip no insertion delay to balance against.
+            foreach edge {rise fall} values [list $range $fall] {
+                if {[lindex $values 0] > [lindex $values 1]} {
+                    error "$file: clock pin $pin, clock tree path ($edge) from [lindex $values 0] to [lindex $values 1] ns, its minimum above its maximum"
+                }
             }
             say "$file: clock pin $pin, clock tree path [join $range { to }] ns"
         }

@@ -96,3 +96,58 @@ read_spef $::env(HANDOFF_PARASITICS)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$view -cell_name $level $output
+
+# CLOCK INSERTION
+# write_timing_model gives a clock pin's maximum clock tree path for a falling clock, and at the slow
+# corner for a rising one too, as the arrival at a hardened block's clock pin, below its minimum
+# (run release-2: clk_core from 2.962 to 1.521 ns rising at slow). Each clock pin's range is written
+# again from the timer's clock latency report, which counts the hardened blocks' insertion from their
+# own views; a clock that the report does not give stops the view.
+tee -quiet -variable latency {report_clock_latency -include_internal_latency -digits 5}
+set ranges [dict create]
+set clock ""
+set edge ""
+foreach line [split $latency \n] {
+    if {[regexp {^Clock (\S+)} $line -> clock]} {
+        set edge ""
+    } elseif {[regexp {^(rise|fall) -> (rise|fall)} $line -> from to]} {
+        set edge $from
+    } elseif {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+) latency\s*$} $line -> low high] && $clock ne "" && $edge ne ""} {
+        dict set ranges $clock $edge [list $low $high]
+    }
+}
+set handle [open $output]
+set text [read $handle]
+close $handle
+foreach clock_object [all_clocks] {
+    set clock [get_full_name $clock_object]
+    foreach edge {rise fall} {
+        if {![dict exists $ranges $clock $edge]} {
+            error "views: the clock latency report gives no $edge range for $clock"
+        }
+    }
+    foreach source [get_property $clock_object sources] {
+        set pin [get_full_name $source]
+        set start [string first "pin(\"$pin\")" $text]
+        if {$start < 0} {
+            error "views: $output has no clock pin $pin"
+        }
+        set end [string first "pin(" $text [expr {$start + 1}]]
+        set end [expr {$end < 0 ? [string length $text] : $end}]
+        set body [string range $text $start [expr {$end - 1}]]
+        foreach type {min max} index {0 1} {
+            foreach edge {rise fall} {
+                set value [format %.5f [lindex [dict get $ranges $clock $edge] $index]]
+                set pattern [format {(timing_type : %s_clock_tree_path;.*?cell_%s\(scalar\) \{\s*values\(")[0-9.]+("\))} $type $edge]
+                if {![regsub $pattern $body "\\1$value\\2" body]} {
+                    error "views: $output states no ${type}_clock_tree_path for a $edge of $pin"
+                }
+            }
+        }
+        set text "[string range $text 0 [expr {$start - 1}]]$body[string range $text $end end]"
+        puts "views: $pin clock tree path rise [dict get $ranges $clock rise] fall [dict get $ranges $clock fall] ns"
+    }
+}
+set handle [open $output w]
+puts -nonewline $handle $text
+close $handle

@@ -181,13 +181,20 @@ Liberty views state it (the range of the clock tree paths, in ns):
      - typical 1.20 V 25 C
      - fast 1.32 V -40 C
    * - ``clk_core``
-     - open
-     - open
-     - open
+     - 2.813 to 4.719
+     - 1.774 to 2.962
+     - 1.208 to 2.027
    * - ``clk_fabric``
-     - open
-     - open
-     - open
+     - 1.172 to 1.363
+     - 0.820 to 0.951
+     - 0.599 to 0.695
+
+These are the rising clock's ranges of the block's views written by make
+handoff from the final top of run release-2 (commit 9b5e57d). Each range
+is the timer's clock latency report over every clock pin of the block, the
+slices' own insertion included, because the view writer gave ``clk_core``'s
+maximum as a slice clock pin's arrival. The low end of ``clk_core`` is the
+queue manager's SRAMs, the high end the top's registers.
 
 Inside the block each slice's own tree adds its insertion delay behind the
 slice's clock pin, and the top's tree brings each slice pin that much ahead

@@ -193,8 +193,10 @@ These are the rising clock's ranges of the block's views written by make
 handoff from the final top of run release-2 (commit 9b5e57d). Each range
 is the timer's clock latency report over every clock pin of the block, the
 slices' own insertion included, because the view writer gave ``clk_core``'s
-maximum as a slice clock pin's arrival. The low end of ``clk_core`` is the
-queue manager's SRAMs, the high end the top's registers.
+maximum as a slice clock pin's arrival. At the slow corner the low end of
+``clk_core`` is the clock pin of the queue manager's descriptor SRAM and
+the high end a register of the crossbar's return stage (a timer session on
+the same database and extraction).
 
 Inside the block each slice's own tree adds its insertion delay behind the
 slice's clock pin, and the top's tree brings each slice pin that much ahead

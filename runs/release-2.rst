@@ -250,7 +250,7 @@ fails on such a range (commit 6b6e505) and was run again on these views:
 it stops with ``build/handoff/ecn_switch/ecn_switch_slow.lib: clock pin
 clk_core, clock tree path from 2.96156 to 1.52081 ns, its minimum above
 its maximum``, and passes the slice's three views. The read-back now checks the
-falling clock's range as well (commit after 6b6e505): ``clk_core``'s
+falling clock's range as well (commit c0e6f59): ``clk_core``'s
 maximum clock tree path for a falling clock is 1.436, 0.940 and 0.651 ns
 at slow, typical and fast, below its minimum of 2.683, 1.730 and 1.172 ns
 in all three views, and about the arrival at a slice's clock pin; the

@@ -39,9 +39,11 @@ timing, electrical, bench, IR, power and mutant check passing, and
 flat timing passes at +0.026 ns; its LVS passes and its DRC, and so
 its verdict, had not ended when this was written, so the top is not
 signed off. The hand-off views of both levels were written from this
-build and read back, but the top's slow Liberty view states `clk_core`'s
-insertion delay with its minimum above its maximum, and the read-back now
-fails on it (`runs/release-2.rst`), so `make handoff` does not pass yet.
+build and read back (`runs/release-2.rst`); the view writer gave the top's
+`clk_core` insertion range with its maximum at a slice's clock pin, so
+the views now take each clock range from the timer's latency report, and
+the read-back fails on a range whose minimum lies above its maximum. One
+`make handoff` has not been run, since it needs the top's verdict.
 The top's figures in the table below are those of top-8. The top bench now catches 26 of 30 mutants at the top; at a release
 the slice's bar counts the top bench alone, which catches 25 of 30 there.
 `signoff/pending` holds one project row: the slice's mutant bar at a

@@ -176,7 +176,15 @@ control, as sign-off's notes name them. Then::
     PASS  lvs          12 of 12 items passed, 2047 s
 
 DRC, levels and goals, and so the verdict, had not ended when this record
-was written. The sign-off at
+was written. Of the DRC decks that had ended by 16:05 (the main one and
+five of its extra decks), one gives a violation: rule M4.d (Metal4 area at
+least 0.144 um2), one polygon of 0.20 x 0.29 um at x 794.78 to 794.98, y
+1,820.975 to 1,821.265 um, in the top cell. It lies 1 um inside the north
+edge of ``u_slice1`` (y 1,821.96), where the top's net ``net13795`` ends on
+Metal2 at the slice pin ``station[20]`` (x 794.88). The top's DEF holds no
+Metal4 wire at that place, so the polygon comes from a shape that the GDS
+writes into the top cell; which one was not found. Run top-8 passed DRC
+with the same writer. The sign-off at
 release and the top's IR share by rail are open.
 
 The project's own steps of ``make signoff`` (tests/signoff.sh), run in a

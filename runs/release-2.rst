@@ -181,10 +181,24 @@ five of its extra decks), one gives a violation: rule M4.d (Metal4 area at
 least 0.144 um2), one polygon of 0.20 x 0.29 um at x 794.78 to 794.98, y
 1,820.975 to 1,821.265 um, in the top cell. It lies 1 um inside the north
 edge of ``u_slice1`` (y 1,821.96), where the top's net ``net13795`` ends on
-Metal2 at the slice pin ``station[20]`` (x 794.88). The top's DEF holds no
-Metal4 wire at that place, so the polygon comes from a shape that the GDS
-writes into the top cell; which one was not found. Run top-8 passed DRC
-with the same writer. The sign-off at
+Metal2 at the slice pin ``station[20]`` (x 794.88). The polygon is the Metal4
+enclosure of a Via3 that belongs to slice 1's own routing: the slice's DEF
+routes ``station[20]`` on Metal4 from y 1,659.42 to 1,692.60 um (slice
+frame) and down through Via3 and Via2 to its Metal2 pin. In the top's GDS
+(``8_final.gds``) that wire is there and merges with the via's enclosure.
+In the GDS that sign-off exports and checks
+(``build/signoff/ecn_switch/drc/checked.gds``) the slice's Metal2 and
+Metal3 shapes near its edge and the via stack are present, but the Metal4
+wire is not, so the enclosure stands alone.
+
+``tests/drc/min_area_window.py`` (commit 334ca33) merges one layer in a
+window of a GDS and checks each polygon's area. At this marker::
+
+    8_final.gds:  min_area: PASS 50/0 polygon (794.78,1787.84;794.98,1821.265), area 6.6850 um2 (limit 0.144)
+    checked.gds:  min_area: FAIL 50/0 polygon (794.78,1820.975;794.98,1821.265), area 0.0580 um2 (limit 0.144)
+
+So the layout itself meets rule M4.d there, and the marker comes from
+sign-off's export of the slice's edge. The sign-off at
 release and the top's IR share by rail are open.
 
 The project's own steps of ``make signoff`` (tests/signoff.sh), run in a

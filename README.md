@@ -44,7 +44,7 @@ build and read back (`runs/release-2.rst`); the view writer gave the top's
 the views now take each clock range from the timer's latency report, and
 the read-back fails on a range whose minimum lies above its maximum. One
 `make handoff` has not been run, since it needs the top's verdict.
-The top's figures in the table below are those of top-8. The top bench now catches 26 of 30 mutants at the top; at a release
+The top's figures in the table below are those of release-2 where the row names it, and of top-8 elsewhere. The top bench now catches 26 of 30 mutants at the top; at a release
 the slice's bar counts the top bench alone, which catches 25 of 30 there.
 `signoff/pending` holds one project row: the slice's mutant bar at a
 release, with each survivor's argument. The views for chip integration are
@@ -71,9 +71,9 @@ longer fit. Sign-off holds them as goals on the die area.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.026 ns at sign-off, every mode and corner (release-1, dd14c73); top +0.079 ns at sign-off (slice 0 to the crossbar's request stage), every mode and corner; flat +0.017 ns | slice release-1 dd14c73, top-8 2e7ef87 |
-| hold at fast, 50 ps | >= 0 | slice +0.050 ns at sign-off (release-1); top +0.043 ns at fast, +0.088 ns at typical at sign-off; flat +0.049 ns at fast, +0.088 ns at typical | slice release-1, top-8 |
-| lookup and buffer-read latency, every slice and bank | <= 9 cycles | 7 for all 16 pairs and 3 targets | make latency at 1463614 (runs/latency.txt) |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.026 ns at sign-off, every mode and corner (release-1, dd14c73); top +0.098 ns at sign-off (the crossbar's return stage), every mode and corner; flat +0.026 ns | slice release-1 dd14c73, top release-2 9b5e57d |
+| hold at fast, 50 ps | >= 0 | slice +0.050 ns at sign-off (release-1); top +0.050 ns at fast, +0.107 ns at typical at sign-off; flat +0.050 ns at fast, +0.107 ns at typical | slice release-1, top release-2 |
+| lookup and buffer-read latency, every slice and bank | <= 9 cycles | 7 for all 16 pairs and 3 targets | make latency at 9b5e57d, release-2 (runs/latency.txt) |
 | sustained forwarding, 64-byte frames, all ports | <= 10 cycles per frame | 8.98 | bench-2, and sign-off of slice-5 and top-8 |
 | ring-learned flush under traffic | <= 1,500 cycles | 561; 1,174 to 1,200 under the heavier flush load of ad9d4be | bench-2, ad9d4be |
 | slice utilization | 53% | 53.1% at placement | slice-4 |
@@ -83,15 +83,15 @@ longer fit. Sign-off holds them as goals on the die area.
 | channels between partitions | <= 50 um | 50 um | top-4 |
 | pin edges, macro orientation, utilization | as planned | floorplan check passes on the placed and the routed databases of both levels | make check, top-8 |
 | slice route | no overflow, no marker | overflow 0, 0 router markers, DRC and LVS pass | slice-5 |
-| top route | no overflow | overflow 0 at global route, 0 router markers, no antenna net at sign-off | top-8 |
+| top route | no overflow | overflow 0 at global route, 0 router markers after the second ECO round, no antenna net, LVS passes at sign-off; DRC: one marker, from sign-off's export of slice 1's edge (`signoff/pending`) | release-2 |
 | static IR drop | 3% per rail, 1.5% per level | both levels pass sign-off's ir check; slice VDD 0.072%, VSS 0.847%, SRAM array supply 0.001% (make report-ir) | slice-5, top-8; slice figures from sign-off's ir check on the slice built at 59ee4a5 |
 | slice power on the workload | | 44.5 mW, of which the clock network 15.7 mW (35%) | release-1 |
 | top power on the workload | | 249.9 mW, each slice counted with its own 44.5 mW | top-8 |
-| flat timing, every mode | met | passes: setup +0.017 ns at slow (inside each slice), boundary paths +0.049 ns, hold +0.049 ns at fast (tests/flat/run.sh on both final netlists and parasitics) | top-8 |
+| flat timing, every mode | met | passes: setup +0.026 ns at slow, boundary paths +0.071 ns, hold +0.050 ns at fast (tests/flat/run.sh on both final netlists and parasitics) | release-2 |
 | testbench, coverage | 90% of lines and branches | top 97.4% / 96.0%, slice 98.9% / 98.4% | ad9d4be |
 | mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 18 of 20; slice 26 of 30 and 20 of 20 with the slice bench of `tb/slice` (an extra bench, which sign-off does not count at a release; the top bench alone catches 25, a miss at a release) | `signoff run --only bench,mutants` at 29dda36 |
 | four-state reset check | no unknown control output | passes | make check |
-| scan shift through every chain | every chain shifts | passes on the routed slice (4 chains) and the routed top (20 chains, the slices' included) | tests/scan, top-8 |
+| scan shift through every chain | every chain shifts | passes on the final slice (4 chains) and the final top (20 chains, the slices' included) | tests/scan, release-2 |
 | protocol models of the queue manager | no error | both pass (2.84 and 2.41 million states) | make model, b4a68a9 |
 
 Open items stand in `signoff/pending`. The runs and their records are in

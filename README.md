@@ -36,9 +36,14 @@ below slice 0's pin edge; the second round routed those nets again and ended wit
 the final top, GDS and parasitics followed. Sign-off of the final top
 (commit 9b5e57d) read setup +0.098 ns and hold +0.050 ns with every
 timing, electrical, bench, IR, power and mutant check passing, and
-flat timing passes at +0.026 ns; its LVS passes and its DRC, and so
-its verdict, had not ended when this was written, so the top is not
-signed off. The hand-off views of both levels were written from this
+flat timing passes at +0.026 ns; its LVS passes. Its DRC gives one
+marker, a Metal4 via enclosure of slice 1's own routing at its pin
+`station[20]` that stands alone in the GDS that sign-off exports, since
+that GDS leaves out the slice's Metal4 wire into it; in the top's own GDS
+the two merge and meet the rule. That item stands in `signoff/pending` as
+a `tool:` row, with `tests/drc/min_area_window.py` as the check that
+stands in for it. The top is not signed off: its verdict had not been
+written when this was written, and with that row it can be OPEN at best. The hand-off views of both levels were written from this
 build and read back (`runs/release-2.rst`); the view writer gave the top's
 `clk_core` insertion range with its maximum at a slice's clock pin, so
 the views now take each clock range from the timer's latency report, and
@@ -46,8 +51,8 @@ the read-back fails on a range whose minimum lies above its maximum. One
 `make handoff` has not been run, since it needs the top's verdict.
 The top's figures in the table below are those of release-2 where the row names it, and of top-8 elsewhere. The top bench now catches 26 of 30 mutants at the top; at a release
 the slice's bar counts the top bench alone, which catches 25 of 30 there.
-`signoff/pending` holds one project row: the slice's mutant bar at a
-release, with each survivor's argument. The views for chip integration are
+`signoff/pending` holds one project row, the slice's mutant bar at a
+release with each survivor's argument, and the top's DRC row above. The views for chip integration are
 built by `make handoff` and described in `doc/integration.rst`. Release
 1.0 has not been made: there is no final top from the current commits to
 release from.

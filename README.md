@@ -127,6 +127,12 @@ and the IHP SG13G2 kit in `$PDK_ROOT`. The GDS stage needs KLayout's Python
 module (`$PYTHON_EXE`), and the flat timing check the `sta` binary. `make
 model` also needs Debian's `rumur` (`apt-get install rumur`).
 
+Where `signoff` cannot judge an item of this design, the item stays open
+in `signoff/pending` with a reason that starts with `tool:`, and a small
+check of the project's own stands in for it. One such row stands: the
+top's DRC marker at slice 1's pin `station[20]`, judged in its stead by
+`tests/drc/min_area_window.py` on the top's own GDS.
+
 ## Test command
 
     make check THREADS=8

@@ -267,7 +267,8 @@ gives the run or test that covers each, and what is still open.
        rail, are printed from sign-off's own report (make report-ir) and
        given in Integration notes, Power grid.
      - report-ir
-     - slice given; top open until the closing run
+     - slice given; the top's ir check passes at sign-off (release-2),
+       its figures by rail open until its sign-off report is written
    * - C3
      - The top places 47,770 cells against 29,295 at synthesis, with no
        breakdown.
@@ -275,8 +276,11 @@ gives the run or test that covers each, and what is still open.
      - Cells by class and the clock tree's share of power are counted from
        the final database (make report-cells).
      - report-cells
-     - slice counted; top counted at global route (release-1), final
-       database open until the closing run
+     - slice counted; top counted on its final database (release-2,
+       commit 9b5e57d: 2,657 clock tree buffers and inverters, 744 in
+       balancing chains, 11,703 repair and ECO buffers, 1,442 hold
+       buffers, 6,929 tie cells; the top's own 67.9 mW, of which the
+       clock 28.8 mW, with the slices' views carrying no power)
    * - C4
      - The slice's Liberty view reads the worst boundary path at +0.079 ns
        where flat timing reads +0.049 ns.
@@ -286,12 +290,14 @@ gives the run or test that covers each, and what is still open.
        the four positions). The error of the view at the top is measured
        by make report-view-error.
      - report-view-error
-     - cause measured at the slice; top open until the closing run
+     - cause measured at the slice; at the top (release-2, commit
+       9b5e57d) the view is optimistic by 0.022 to 0.029 ns on the
+       slices' output paths at setup (Integration notes)
    * - C5
      - The latency record came from an old commit, by hand.
      - minor
      - make latency writes it afresh from the bench, with the command and
        commit, and fails short of 48 pairs or over 9 cycles.
      - latency
-     - passes (slice build at commit 59ee4a5); the committed copy follows
-       the closing run
+     - passes (release-2, commit 9b5e57d: 48 pairs and targets, worst 7
+       cycles); the committed copy names that run and commit

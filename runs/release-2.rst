@@ -175,31 +175,44 @@ control, as sign-off's notes name them. Then::
 
     PASS  lvs          12 of 12 items passed, 2047 s
 
-DRC, levels and goals, and so the verdict, had not ended when this record
-was written. Of the DRC decks that had ended by 16:05 (the main one and
-five of its extra decks), one gives a violation: rule M4.d (Metal4 area at
-least 0.144 um2), one polygon of 0.20 x 0.29 um at x 794.78 to 794.98, y
-1,820.975 to 1,821.265 um, in the top cell. It lies 1 um inside the north
-edge of ``u_slice1`` (y 1,821.96), where the top's net ``net13795`` ends on
-Metal2 at the slice pin ``station[20]`` (x 794.88). The polygon is the Metal4
-enclosure of a Via3 that belongs to slice 1's own routing: the slice's DEF
-routes ``station[20]`` on Metal4 from y 1,659.42 to 1,692.60 um (slice
-frame) and down through Via3 and Via2 to its Metal2 pin. In the top's GDS
-(``8_final.gds``) that wire is there and merges with the via's enclosure.
-In the GDS that sign-off exports and checks
-(``build/signoff/ecn_switch/drc/checked.gds``) the slice's Metal2 and
-Metal3 shapes near its edge and the via stack are present, but the Metal4
-wire is not, so the enclosure stands alone.
+The run ended at 16:27 (6,296 s for DRC)::
 
-``tests/drc/min_area_window.py`` (commit 334ca33) merges one layer in a
-window of a GDS and checks each polygon's area. At this marker::
+    PASS  drc          3 of 3 items passed, 6296 s
+            note: black boxes, not checked inside: ecn_slice (passed in build/signoff/ecn_slice/report.json)
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ecn_slice: /var/cache/ecn-release-build/signoff/ecn_slice_release/report.json says FAIL
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... power_mw=249.75 period_ns=8.333 setup_slack_ns=0.098118 hold_slack_ns=0.0497 ...
+    SIGNOFF FAIL ecn_switch (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, rebuilt, faults, record
 
-    8_final.gds:  min_area: PASS 50/0 polygon (794.78,1787.84;794.98,1821.265), area 6.6850 um2 (limit 0.144)
-    checked.gds:  min_area: FAIL 50/0 polygon (794.78,1820.975;794.98,1821.265), area 0.0580 um2 (limit 0.144)
+The top fails on ``levels`` alone: it reads the slice's result at a
+release (run release-1), which fails on the slice's mutant bar alone (the
+listed miss ``release:ecn_slice:mutants``). The slice's plain sign-off of
+the same database passes. ``signoff/pending`` now lists the item as
+``ecn_switch:levels:ecn_slice`` with that cause; the run was not repeated
+with the row in place.
 
-So the layout itself meets rule M4.d there, and the marker comes from
-sign-off's export of the slice's edge. The sign-off at
-release and the top's IR share by rail are open.
+While DRC ran, one of its extra decks wrote a marker of rule M4.d (Metal4
+area, 0.058 um2 at x 794.78 to 794.98, y 1,820.975 to 1,821.265 um): the
+Metal4 enclosure of slice 1's own Via3 at its pin ``station[20]``, inside
+the slice's outline, where the GDS that sign-off checks holds the slice's
+vias but not its Metal4 wire into them (in the top's own GDS the two merge
+into 6.685 um2). Taking it for a miss of sign-off's, a ``tool:`` row and a
+window check of the project's own were committed (2d0772b, 334ca33). The
+finished DRC check counts no violation there, since the slice is a black
+box at the top and was checked on its own, so both were taken out again
+before this record was closed. The sign-off at
+release of the top was not run. The top's IR share by rail
+(``tests/report/ir_share.py build/signoff/ecn_switch --write``, after the
+run)::
+
+    VDD                               1.2     6.83     0.569      1.5       3  clkbuf_leaf_57_clock_tap_u_crossbar_0_0_out (1950.68, 1833.75)
+    VSS                               1.2     6.99     0.583      1.5       3  slice_diode_138 (826.8, 2313.36)
+    VDDARRAY! (SRAMs, on VDD)         1.2    0.228     0.019        -       3  u_qm.u_desc.u_macro (1896.9600, 3327.6220)
+
+With the slice's 0.072% (VDD) and 0.847% (VSS), the block drops 0.641% and
+1.430% of 3%. ``runs/signoff.csv`` holds the top's figures of this run
+(``--record``).
 
 The project's own steps of ``make signoff`` (tests/signoff.sh), run in a
 script of the same commands beside the sign-off (14:58 to 15:12):

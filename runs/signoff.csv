@@ -15,16 +15,16 @@ ecn_slice,timed_endpoints,22465
 ecn_slice,wire_length_um,2.22068e+06
 ecn_switch,bench_cycles_per_frame,8.98
 ecn_switch,bench_latency_max_cycles,7
-ecn_switch,cell_area_um2,1.26993e+06
+ecn_switch,cell_area_um2,1.27044e+06
 ecn_switch,core_area_um2,1.79518e+07
 ecn_switch,die_area_um2,1.80516e+07
 ecn_switch,excepted_endpoints,1154
 ecn_switch,exceptions,15
-ecn_switch,hold_slack_ns,0.043354
+ecn_switch,hold_slack_ns,0.0497
 ecn_switch,max_delays_ns,8
 ecn_switch,period_ns,8.333
-ecn_switch,power_mw,249.859
-ecn_switch,setup_slack_ns,0.078748
-ecn_switch,synth_cells,29289
+ecn_switch,power_mw,249.752
+ecn_switch,setup_slack_ns,0.098118
+ecn_switch,synth_cells,29251
 ecn_switch,timed_endpoints,50649
-ecn_switch,wire_length_um,7.36813e+06
+ecn_switch,wire_length_um,7.33934e+06

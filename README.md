@@ -36,26 +36,19 @@ below slice 0's pin edge; the second round routed those nets again and ended wit
 the final top, GDS and parasitics followed. Sign-off of the final top
 (commit 9b5e57d) read setup +0.098 ns and hold +0.050 ns with every
 timing, electrical, bench, IR, power and mutant check passing, and
-flat timing passes at +0.026 ns; its LVS passes. Its DRC gives one
-marker, a Metal4 via enclosure of slice 1's own routing at its pin
-`station[20]` that stands alone in the GDS that sign-off exports, since
-that GDS leaves out the slice's Metal4 wire into it; in the top's own GDS
-the two merge and meet the rule. That item stands in `signoff/pending` as
-a `tool:` row, with `tests/drc/min_area_window.py` as the check that
-stands in for it. The top is not signed off: its verdict had not been
-written when this was written, and with that row it can be OPEN at best. The hand-off views of both levels were written from this
-build and read back (`runs/release-2.rst`); the view writer gave the top's
-`clk_core` insertion range with its maximum at a slice's clock pin, so
-the views now take each clock range from the timer's latency report, and
-the read-back fails on a range whose minimum lies above its maximum. One
-`make handoff` has not been run, since it needs the top's verdict.
+flat timing passes at +0.026 ns; LVS and DRC pass as well, and
+of its checks only `levels` fails: it reads the slice's result at a
+release, which fails on the slice's mutant bar alone. Sign-off's verdict
+on the top is therefore SIGNOFF FAIL (`signoff run signoff/ecn_switch.toml`
+on the final top, run release-2), and the top is not signed off; that item now stands in
+`signoff/pending` with its cause.
 The top's figures in the table below are those of release-2 where the row names it, and of top-8 elsewhere. The top bench now catches 26 of 30 mutants at the top; at a release
 the slice's bar counts the top bench alone, which catches 25 of 30 there.
-`signoff/pending` holds one project row, the slice's mutant bar at a
-release with each survivor's argument, and the top's DRC row above. The views for chip integration are
+`signoff/pending` holds the slice's mutant bar at a release, with each
+survivor's argument, and the top's levels item that follows from it. The views for chip integration are
 built by `make handoff` and described in `doc/integration.rst`. Release
-1.0 has not been made: there is no final top from the current commits to
-release from.
+1.0 has not been made: the top's verdict is FAIL, and one `make handoff`
+with both verdicts in it has not been run.
 
 ## RTL freeze
 
@@ -88,8 +81,8 @@ longer fit. Sign-off holds them as goals on the die area.
 | channels between partitions | <= 50 um | 50 um | top-4 |
 | pin edges, macro orientation, utilization | as planned | floorplan check passes on the placed and the routed databases of both levels | make check, top-8 |
 | slice route | no overflow, no marker | overflow 0, 0 router markers, DRC and LVS pass | slice-5 |
-| top route | no overflow | overflow 0 at global route, 0 router markers after the second ECO round, no antenna net, LVS passes at sign-off; DRC: one marker, from sign-off's export of slice 1's edge (`signoff/pending`) | release-2 |
-| static IR drop | 3% per rail, 1.5% per level | both levels pass sign-off's ir check; slice VDD 0.072%, VSS 0.847%, SRAM array supply 0.001% (make report-ir) | slice-5, top-8; slice figures from sign-off's ir check on the slice built at 59ee4a5 |
+| top route | no overflow | overflow 0 at global route, 0 router markers after the second ECO round, no antenna net, LVS passes at sign-off; DRC passes at sign-off | release-2 |
+| static IR drop | 3% per rail, 1.5% per level | both levels pass sign-off's ir check; slice VDD 0.072%, VSS 0.847%; top VDD 0.569% (6.83 mV), VSS 0.583% (6.99 mV), SRAM array supply 0.019% (make report-ir) | slice figures from the slice built at 59ee4a5; top release-2 |
 | slice power on the workload | | 44.5 mW, of which the clock network 15.7 mW (35%) | release-1 |
 | top power on the workload | | 249.9 mW, each slice counted with its own 44.5 mW | top-8 |
 | flat timing, every mode | met | passes: setup +0.026 ns at slow, boundary paths +0.071 ns, hold +0.050 ns at fast (tests/flat/run.sh on both final netlists and parasitics) | release-2 |
@@ -127,11 +120,6 @@ and the IHP SG13G2 kit in `$PDK_ROOT`. The GDS stage needs KLayout's Python
 module (`$PYTHON_EXE`), and the flat timing check the `sta` binary. `make
 model` also needs Debian's `rumur` (`apt-get install rumur`).
 
-Where `signoff` cannot judge an item of this design, the item stays open
-in `signoff/pending` with a reason that starts with `tool:`, and a small
-check of the project's own stands in for it. One such row stands: the
-top's DRC marker at slice 1's pin `station[20]`, judged in its stead by
-`tests/drc/min_area_window.py` on the top's own GDS.
 
 ## Test command
 

@@ -267,8 +267,8 @@ gives the run or test that covers each, and what is still open.
        rail, are printed from sign-off's own report (make report-ir) and
        given in Integration notes, Power grid.
      - report-ir
-     - slice given; the top's ir check passes at sign-off (release-2),
-       its figures by rail open until its sign-off report is written
+     - given at both levels: the top's VDD 0.569% and VSS 0.583% (release-2,
+       commit 9b5e57d), the block's 0.641% and 1.430% of 3%
    * - C3
      - The top places 47,770 cells against 29,295 at synthesis, with no
        breakdown.

@@ -145,10 +145,12 @@ workload. The chip grid's drop to the block's pins comes on top.
 =====  ======================  ====================  ====================  ====================
 rail   slice (limit 1.5%)      top (limit 1.5%)      block                 left to the chip
 =====  ======================  ====================  ====================  ====================
-VDD    0.072%                  open                  open                  open
-VSS    0.847%                  open                  open                  open
+VDD    0.072%                  0.569%                0.641%                2.359%
+VSS    0.847%                  0.583%                1.430%                1.570%
 =====  ======================  ====================  ====================  ====================
 
+The top's figures are from sign-off's ir check of the final top of run
+release-2 (commit 9b5e57d), where the SRAMs' array supply drops 0.019%.
 The slice's figures are from sign-off's ir check of the slice built at
 commit 59ee4a5, before its ECO rounds were run again with the corrected
 fast-corner extraction. The SRAMs' array supply is joined to ``VDD`` and

@@ -165,12 +165,12 @@ with ideal clocks. A dash means the figure does not exist at that stage.
    * - release-2
      - 9b5e57d
      - top
-     - the top's ECO rounds with their route bounded at 16 iterations: 9 markers after the first round, 0 after the second; final top, GDS; sign-off's timing checks pass (verdict open)
+     - the top's ECO rounds with their route bounded at 16 iterations: 9 markers after the first round, 0 after the second; final top, GDS; sign-off FAIL on levels alone (the slice's release result), every other check passing
      - top +0.098 (sign-off, slow)
      - top 0.000
      - top +0.050 (sign-off, fast)
      - \-
-     - top: 0 markers after the second ECO round
+     - top: 0 markers after the second ECO round; DRC and LVS pass at sign-off
      - L of 13.54 mm2
 
 Records: slice-1 and top-1 (the trial placement of both levels), bench-1

@@ -476,9 +476,9 @@ figure                                 value
 =====================================  =========================
 cycles per forwarded frame             8.98 (testbench at commit 59ee4a5)
 workload simulated                     open
-block power, each slice included       open
+block power, each slice included       249.75 mW (sign-off, release-2)
 slice power, one instance              44.5 mW (slice-5)
-clock network                          open
+clock network                          top's own 28.8 mW; 15.7 mW a slice
 SRAMs                                  open
 leakage                                open
 =====================================  =========================

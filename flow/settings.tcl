@@ -40,10 +40,12 @@ set scan_out_buffer sg13g2_buf_4
 
 # FLOORPLAN
 set slice_utilization 0.53
+set slice_utilization_tolerance 0.03
 set slice_repair_growth 0.08
 set slice_width_um 1100.0
 # The slice's die height, fixed at RTL freeze from the frozen RTL's synthesis (Physical design plan,
-# RTL freeze). The floorplan still derives the height that the cells need and stops if it exceeds this.
+# RTL freeze). The floorplan still derives the height that the cells need, and stops if the cells
+# would fill the frozen core beyond the utilization target's tolerance.
 set slice_height_um 1693.44
 set slice_core_margin_um 10.0
 set slice_port_band_um 250.0

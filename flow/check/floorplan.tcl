@@ -4,7 +4,6 @@ set level $::env(CHECK_LEVEL)
 set design $::env(CHECK_DESIGN)
 
 # TOLERANCES
-set utilization_tolerance 0.03   ;# slice utilization may differ from the target by 3 points
 set edge_um 1.0                  ;# a pin within this distance of an edge lies on it
 set sram_gap_range {40.0 60.0}   ;# space between stacked slice SRAMs
 set band_cells 100               ;# placed cells that make a gap between slices a logic band
@@ -473,9 +472,9 @@ if {$level eq "ecn_slice"} {
         set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
     set utilization [expr {$used / $core_area}]
-    result utilization [expr {abs($utilization - $slice_utilization) <= $utilization_tolerance}] \
+    result utilization [expr {abs($utilization - $slice_utilization) <= $slice_utilization_tolerance}] \
         [format "%.1f%% of the core, target %.1f%% +- %.1f" [expr {100 * $utilization}] \
-            [expr {100 * $slice_utilization}] [expr {100 * $utilization_tolerance}]]
+            [expr {100 * $slice_utilization}] [expr {100 * $slice_utilization_tolerance}]]
 
     set width_ok [expr {abs($side_x - $slice_width_um) <= $edge_um}]
     set misplaced {}

@@ -50,12 +50,15 @@ set placed_area [expr {$cell_area + $tie_area + $repair_area}]
 set core_needed [expr {($placed_area + $macro_area) / $slice_utilization}]
 set core_height_needed [expr {ceil($core_needed / $core_width / $row_height) * $row_height}]
 set die_height_needed [expr {$core_height_needed + 2 * $margin_y}]
-# The height is the frozen one. The derived height is kept as a check that the cells still fit.
+# The height is the frozen one. The derived height and utilization are kept as a check that the
+# cells still fit.
 set die_height $slice_height_um
 set core_height [expr {$die_height - 2 * $margin_y}]
+set expected_utilization [expr {($placed_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "outline: derived die height %.2f um, frozen %.2f um" $die_height_needed $die_height]
-if {$die_height_needed > $die_height + 1e-6} {
-    error [format "the cells need a die %.2f um high, more than the frozen %.2f um" $die_height_needed $die_height]
+if {$expected_utilization > $slice_utilization + $slice_utilization_tolerance + 1e-9} {
+    error [format "the cells would fill %.1f%% of the frozen core, more than %.1f%% + %.1f" \
+        [expr {100 * $expected_utilization}] [expr {100 * $slice_utilization}] [expr {100 * $slice_utilization_tolerance}]]
 }
 if {abs(round($core_height / $row_height) * $row_height - $core_height) > 1e-6} {
     error [format "the frozen core height %.3f um is not a whole number of rows" $core_height]
@@ -64,7 +67,7 @@ if {abs(round($core_height / $row_height) * $row_height - $core_height) > 1e-6} 
 puts "outline: cells [format %.0f $cell_area] um2 after scan replacement, ties [format %.0f $tie_area] um2, repair [format %.0f $repair_area] um2 ([expr {100 * $slice_repair_growth}]%)"
 puts "outline: core area ([format %.0f $placed_area] + [format %.0f $macro_area] of macros) / $slice_utilization = [format %.0f $core_needed] um2"
 puts "outline: core [format %.2f $core_width] x [format %.2f $core_height] um, die [format %.2f $die_width] x [format %.2f $die_height] um"
-puts "outline: utilization [format %.1f [expr {100 * ($placed_area + $macro_area) / ($core_width * $core_height)}]]% expected after placement"
+puts "outline: utilization [format %.1f [expr {100 * $expected_utilization}]]% expected after placement"
 
 initialize_floorplan \
     -die_area [list 0 0 $die_width $die_height] \
@@ -147,9 +150,9 @@ proc ports_matching {pattern} {
 
 set south_groups [list \
     [ports_matching {^rx0_(valid|data|keep|last|user|credit)}] \
-    [ports_matching {^tx0_(valid|data|keep|last|user|credit)}] \
+    [ports_matching {^tx0_(valid|data|keep|last|user|credit|left|discard)}] \
     [ports_matching {^rx1_(valid|data|keep|last|user|credit)}] \
-    [ports_matching {^tx1_(valid|data|keep|last|user|credit)}]]
+    [ports_matching {^tx1_(valid|data|keep|last|user|credit|left|discard)}]]
 set south [concat {*}$south_groups]
 
 set bank [ports_matching {^b(req|ret)_}]

@@ -41,14 +41,14 @@
       "+test=flood",
       "+test=latency",
       "+test=workload",
-      "+test=switchover",
+      "+test=switchover,done_at_mac",
       "+test=ring_close",
       "+test=flush",
       "+test=errors",
-      "+test=core_reset",
+      "+test=core_reset,read_reset",
       "+test=fabric_reset",
       "+test=registers",
-      "+test=ports"
+      "+test=ports,long_release,stalled_release"
     ],
     "timescale": "1ns/1ps"
   },

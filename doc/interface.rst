@@ -189,6 +189,11 @@ Each receive and transmit port is AXI4-Stream with 32-bit data.
   ``tuser`` low, except for the abort beat described under Reset and
   Switchover, which has ``tlast`` and ``tuser`` high and ``tkeep`` = 4'b0001
   with ``tdata`` = 0.
+* A frame is sent when the MAC takes its last beat. Only then is it counted
+  in ``PORT_COUNT`` and are its descriptor and cells freed, and until then
+  it counts in its queue and the port's next frame is not picked. A MAC may
+  hold ``tready`` low for any time; a port that is down is released without
+  it (see Port down).
 
 Forwarding
 ----------
@@ -373,6 +378,13 @@ released (see Port down).
 * A frame that was being sent on the failed port is cancelled there. The port
   ends it with the abort beat and does not report it done. It is still at the
   head of its queue, so it is sent again from its start on the other port.
+* The cancel reaches the port's output 8 cycles after ``rx<p>_link`` falls
+  (7 after ``ring_status[1]`` rises when the ring closes). Beats that the MAC
+  takes by then still leave, and so does the beat presented at that time.
+  Every later beat of the frame is dropped and the abort beat takes its
+  place, so without load at most 9 beats leave after the fall. A frame whose
+  last beat the MAC takes from 4 cycles before the fall onwards (5 before
+  the closing) leaves whole and is sent again on the other ring port.
 * A flood frame that was queued to both ring ports carries a twin mark. When
   such a copy reaches the head of the other ring port's queue after a splice,
   it is released without being sent, because that port holds its own copy.
@@ -383,7 +395,11 @@ released (see Port down).
 Port down. A non-ring port whose link is down, and a ring port whose
 counterpart is also down or blocked, keep no frames: a frame being sent is
 cancelled with the abort beat, every queued copy is released in order, and
-later copies to it are dropped at enqueue.
+later copies to it are dropped at enqueue. The release does not wait for the
+MAC. Without contention it takes 8 cycles for each cell of a copy and 3 for
+each copy, so a port that holds all 512 cells in 16 copies frees them within
+about 4,200 cycles. A beat presented when the link fell stays until the MAC
+takes it, and the abort beat follows it.
 
 Reset
 -----
@@ -669,6 +685,15 @@ it removes from its buffer. No ready signal crosses the boundary.
      - in
      - 1
      - one station buffer entry freed (station depth 8)
+   * - ``tx{0,1}_left``
+     - in
+     - 1
+     - one beat left the port's last station, taken by the MAC or dropped
+   * - ``tx{0,1}_discard``
+     - out
+     - 1
+     - one-cycle pulse at a cancel: the last station drops the frame's beats
+       that the MAC has not been offered, up to the abort beat
    * - ``xreq_valid``, ``xreq_bank[1:0]``, ``xreq_target[1:0]``,
        ``xreq_addr[8:0]``, ``xreq_write``, ``xreq_wdata[63:0]``,
        ``xreq_tag[4:0]``
@@ -758,10 +783,10 @@ it removes from its buffer. No ready signal crosses the boundary.
      -
      - management result: entry for op 0, zero for op 1, probe cycles in bits
        7:0 for op 2
-   * - ``rx{0,1}_drop``, ``tx{0,1}_sent``
+   * - ``rx{0,1}_drop``
      - out
-     - 4
-     - one-cycle pulses for the port counters
+     - 2
+     - one-cycle pulses for the receive port counters
 
 Crossbar tags. A tag names one outstanding request of the requester: at most
 32 are outstanding, and a tag is not reused before its return arrives.

@@ -68,8 +68,8 @@ Data flow
   go back to the free list.
 * The queue manager schedules each egress port by strict priority. The slice
   that owns the egress port reads the cells back through the crossbar and
-  sends them on ``tx<p>_*``. After the last beat it reports the frame done,
-  and only then are the descriptor and cells freed.
+  sends them on ``tx<p>_*``. Once the MAC has taken the last beat it reports
+  the frame done, and only then are the descriptor and cells freed.
 
 Waiting for the last acknowledgement matters because returns from different
 banks arrive in any order. Without it, a frame could be read out by its

@@ -75,4 +75,4 @@ reason = "the register port's request, its acknowledge (also the core's busy lev
 [[crossing]]
 scheme = "qualified"
 from = ["register_address", "register_write", "register_write_data", "register_read_data"]
-reason = "held stable while the request is up, and taken only after the synchronized request or acknowledge"
+reason = "held stable while the request is up (the read data has no reset, so a core reset leaves it too), and taken only after the synchronized request or acknowledge"

@@ -128,6 +128,7 @@ package ecn_ref_model;
     int flush_epoch;
     bit finished;
     bit discarded;
+    bit optional;               // may be dropped for lack of cells
 
     function automatic logic [47:0] destination();
       return {data[0], data[1], data[2], data[3], data[4], data[5]};
@@ -224,6 +225,7 @@ package ecn_ref_model;
   int rx_accepted_beats[PORTS];
   ecn_frame rx_current[PORTS];
   int tx_ready_percent[PORTS];
+  int tx_ready_period[PORTS];   // tready once in this many cycles, 0 for tx_ready_percent
   int tx_beats[PORTS];
   bit tx_in_frame[PORTS];
   bit ring_loop;               // the bench closes the ring: a test frame sent on one ring port returns on the other
@@ -259,6 +261,7 @@ package ecn_ref_model;
     bit drops_exact[PORTS];
     int sent[PORTS];
     int aborts[PORTS];
+    int abort_length[PORTS];      // bytes taken ahead of the last abort beat
     int test_frames_seen[PORTS];
     int delivered;
     int copies_dropped;
@@ -377,7 +380,8 @@ package ecn_ref_model;
     function automatic int occupancy(int port, int queue);
       int count;
       count = 0;
-      foreach (pending[port][i]) if (pending[port][i].queue == queue) count++;
+      // most optional copies were dropped at receive, so none counts here
+      foreach (pending[port][i]) if (pending[port][i].queue == queue && !pending[port][i].frame.optional) count++;
       return count;
     endfunction
 
@@ -556,6 +560,16 @@ package ecn_ref_model;
         return 0;
       end
       copy = pending[port][index];
+
+      // an optional copy that a later one passed was dropped for lack of cells
+      for (int i = index - 1; i >= 0; i--) begin
+        if (pending[port][i].frame.optional && pending[port][i].frame.rx_port == copy.frame.rx_port &&
+            pending[port][i].queue == copy.queue) begin
+          pending[port].delete(i);
+          index--;
+        end
+      end
+
       if (copy.frame.data.size() != data.size()) begin
         fail($sformatf("frame %s on port %0d left with %0d bytes", copy.frame.text(), port, data.size()));
       end else begin
@@ -602,6 +616,7 @@ package ecn_ref_model;
     function automatic void aborted(int port, const ref byte unsigned data[$]);
       bit known;
       aborts[port]++;
+      abort_length[port] = data.size();
       if (expect_abort[port]) begin
         expect_abort[port] = 0;
         abort_cycle[port] = cycle;
@@ -617,8 +632,18 @@ package ecn_ref_model;
     function automatic int pending_count();
       int count;
       count = 0;
-      for (int p = 0; p < PORTS; p++) count += pending[p].size();
+      for (int p = 0; p < PORTS; p++) begin
+        foreach (pending[p][i]) if (!pending[p][i].frame.optional) count++;
+      end
       return count;
+    endfunction
+
+    function automatic void forget_optional();
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = pending[p].size() - 1; i >= 0; i--) begin
+          if (pending[p][i].frame.optional) pending[p].delete(i);
+        end
+      end
     endfunction
 
     function automatic void report_pending(string reason);
@@ -626,6 +651,7 @@ package ecn_ref_model;
       shown = 0;
       for (int p = 0; p < PORTS; p++) begin
         foreach (pending[p][i]) begin
+          if (pending[p][i].frame.optional) continue;
           if (shown < 12) fail($sformatf("%s: frame %s never left on port %0d", reason, pending[p][i].frame.text(), p));
           shown++;
         end

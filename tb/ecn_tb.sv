@@ -56,6 +56,7 @@ module ecn_tb;
 
   string test_name;
   longint unsigned watchdog_cycles;
+  longint unsigned test_start_cycle;
   bit checks_on;
   bit finished;
 
@@ -334,7 +335,7 @@ module ecn_tb;
         flush_active = 1'b0;
       end
     end
-    if (cycle > watchdog_cycles && !finished) begin
+    if (cycle - test_start_cycle > watchdog_cycles && !finished) begin
       $display("ERROR cycle %0d: watchdog in test %s", cycle, test_name);
       $display("BENCH FAIL");
       $finish;
@@ -370,6 +371,7 @@ module ecn_tb;
   int feed_max;
   int feed_long_percent;
   bit feed_vlan;
+  bit feed_optional;
   logic [47:0] feed_host[PORTS];
   int permutation[PORTS] = '{5, 7, 0, 6, 1, 3, 2, 4};
 
@@ -439,6 +441,7 @@ module ecn_tb;
     feed_max = 64;
     feed_long_percent = 0;
     feed_vlan = 1'b0;
+    feed_optional = 1'b0;
     for (int p = 0; p < PORTS; p++) feed_host[p] = host(p);
   end
 
@@ -463,7 +466,27 @@ module ecn_tb;
   always @(posedge tick_core) begin
     if (feed_on) begin
       for (int p = 0; p < PORTS; p++) begin
-        if (feed_ports[p] && rx_queue[p].size() < 2) send(feed_frame(p));
+        if (feed_ports[p] && rx_queue[p].size() < 2) begin
+          ecn_frame frame;
+          frame = feed_frame(p);
+          frame.optional = feed_optional;
+          send(frame);
+        end
+      end
+    end
+  end
+
+  // LAST BEAT MONITOR
+  // The cycle of the first beat with tlast that each port presents once a
+  // test has cleared last_beat_seen.
+  bit last_beat_seen[PORTS];
+  longint unsigned last_beat_cycle[PORTS];
+
+  always @(posedge tick_core) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (!last_beat_seen[p] && tx_tvalid[p] && tx_tlast[p]) begin
+        last_beat_seen[p] = 1'b1;
+        last_beat_cycle[p] = cycle;
       end
     end
   end
@@ -557,6 +580,8 @@ module ecn_tb;
       link_state[p] = 1'b1;
       model.link[p] = 1'b1;
       tx_ready_percent[p] = 100;
+      tx_ready_period[p] = 0;
+      last_beat_seen[p] = 1'b1;
       rx_gap_percent[p] = 0;
       rx_hold[p] = 1'b0;
     end
@@ -1976,9 +2001,395 @@ module ecn_tb;
     check_free("ports");
   endtask
 
+  // RUN 12, SECOND TEST: LONG RELEASE
+  task automatic fill_buffer(int rx_port, int tx_port, int first_length);
+    logic [31:0] value;
+    send(make_frame(rx_port, host(tx_port), host(rx_port), first_length));
+    for (int length = 1985; length <= 2000; length++) begin
+      if (length != first_length) send(make_frame(rx_port, host(tx_port), host(rx_port), length));
+    end
+    wait_sources(20000);
+    cycles(100);
+    reg_read(REG_FREE_CELLS, value);
+    if (value != 0) fail($sformatf("setup: FREE_CELLS is %0d with the buffer full", value));
+  endtask
+
+  // A port has sent its backlog once it stays idle for a while. Only then
+  // are the optional frames that it has not sent known to be dropped.
+  task automatic wait_quiet(int port);
+    int sent;
+    int waited;
+    waited = 0;
+    do begin
+      sent = model.sent[port];
+      cycles(200);
+      waited += 200;
+    end while ((sent != model.sent[port] || tx_in_frame[port]) && waited < 8000);
+  endtask
+
+  task automatic test_long_release();
+    int aborts_before;
+    watchdog_cycles = 40000;
+    start_switch();
+    learn_hosts(8'hFF);
+
+    // sixteen frames of 1,985 to 2,000 bytes take every cell
+    tx_ready_percent[3] = 0;
+    fill_buffer(2, 3, 1992);
+
+    // short frames to port 7 compete for the cells as they return
+    model.drops_exact[0] = 1'b0;
+    model.drops_exact[1] = 1'b0;
+    feed_kind = FEED_RANDOM;
+    feed_ports = 8'h03;
+    feed_targets = 8'h80;
+    feed_min = 14;
+    feed_max = 64;
+    feed_optional = 1'b1;
+    feed_on = 1'b1;
+    cycles(300);
+
+    // the frame in flight is aborted, the fifteen behind it skipped
+    aborts_before = model.aborts[3];
+    set_link(3, 1'b0);
+    tx_ready_percent[3] = 100;
+    cycles(2000);
+    feed_on = 1'b0;
+    wait_sources(2000);
+    wait_quiet(7);
+    model.forget_optional();
+    feed_optional = 1'b0;
+    drain(6000, "long release");
+    if (model.aborts[3] == aborts_before) fail("the frame in flight on tx3 was not aborted");
+
+    // every cell went back to the free list exactly once
+    check_free("long release");
+    send(make_frame(4, host(7), host(4), 2000));
+    send(make_frame(5, host(6), host(5), 1985));
+    drain(3000, "after the long release");
+    check_counters();
+    check_free("after the long release");
+  endtask
+
+  // RUN 12, THIRD TEST: STALLED RELEASE
+  localparam int RELEASE_CYCLES = 4400;  // 512 cells at 8 cycles and 16 copies at 3, with the cancel and the reads
+
+  task automatic wait_release(string what);
+    logic [31:0] cells;
+    logic [31:0] descriptors;
+    longint unsigned start;
+    start = cycle;
+    do begin
+      cycles(20);
+      reg_read(REG_FREE_CELLS, cells);
+      reg_read(REG_FREE_DESCS, descriptors);
+    end while ((cells != CELLS || descriptors != CELLS) && cycle - start < RELEASE_CYCLES);
+    if (cells != CELLS || descriptors != CELLS) begin
+      fail($sformatf("%s: FREE_CELLS %0d FREE_DESCS %0d %0d cycles after the link fell", what, cells, descriptors, cycle - start));
+    end else begin
+      $display("%s: buffer free %0d cycles after the link fell", what, cycle - start);
+    end
+  endtask
+
+  task automatic test_stalled_release();
+    int aborts_before;
+    int sent_before;
+    watchdog_cycles = 40000;
+    start_switch();
+    learn_hosts(8'hFF);
+
+    // port 3 holds every cell and its MAC takes nothing
+    tx_ready_percent[3] = 0;
+    fill_buffer(2, 3, 2000);
+    cycles(100);
+    if (!tx_tvalid[3]) fail("setup: tx3 presents no beat");
+    aborts_before = model.aborts[3];
+    sent_before = model.sent[3];
+    set_link(3, 1'b0);
+    wait_release("port 3 down");
+
+    // the returned cells carry other traffic
+    for (int i = 0; i < 8; i++) send(make_frame(5, host(6), host(5), 1000));
+    drain(6000, "port 5 to port 6");
+
+    // the MAC of the downed port finally sees the abort beat
+    tx_ready_percent[3] = 100;
+    cycles(100);
+    if (model.aborts[3] == aborts_before) fail("tx3 ended the cancelled frame without an abort beat");
+    if (model.sent[3] != sent_before) fail("tx3 sent a whole frame after its link fell");
+    check_free("port 3 down");
+
+    // A ring port with both ring links down and test frames owed. Its MAC
+    // stalls before the first data frame, so a test frame holds the port.
+    reg_write(REG_STATION_LO, STATION[31:0]);
+    reg_write(REG_STATION_HI, 32'(STATION[47:32]));
+    model.station = STATION;
+    reg_write(REG_RING_INTERVAL, 100);
+    set_manager(1'b1);
+    set_link(1, 1'b0);
+    tx_ready_percent[0] = 0;
+    cycles(250);
+    for (int i = 0; i < 6; i++) send(make_frame(4 + i % 4, host(0), host(4 + i % 4), 1000));
+    wait_sources(4000);
+    cycles(300);
+    set_link(0, 1'b0);
+    wait_release("ring port 0 down");
+    drain(3000, "ring ports down");
+    reg_write(REG_RING_INTERVAL, 0);
+    check_counters();
+  endtask
+
+  // RUN 5, SECOND TEST: DONE AT MAC
+  // The cancel reaches the port's output 8 cycles after the link falls, and
+  // the link is driven one cycle before the core samples it, so a port may
+  // finish a frame whose last beat it presented within this many cycles.
+  localparam int CANCEL_CYCLES = 9;
+
+  int cancels_aborted;
+  int cancels_whole;
+
+  // One short frame waits at a stalled MAC with its first beat presented.
+  task automatic expect_held(int rx_port, int tx_port, int length);
+    logic [31:0] value;
+    int waited;
+    tx_ready_percent[tx_port] = 0;
+    send(make_frame(rx_port, host(tx_port), host(rx_port), length));
+    waited = 0;
+    while (!tx_tvalid[tx_port] && waited < 500) begin
+      cycles(1);
+      waited++;
+    end
+    if (!tx_tvalid[tx_port]) fail($sformatf("setup: tx%0d presents no beat", tx_port));
+    cycles(100);
+    reg_read(REG_FREE_DESCS, value);
+    if (value != CELLS - 1) fail($sformatf("FREE_DESCS is %0d while a frame of %0d bytes waits at tx%0d", value, length, tx_port));
+    reg_read(REG_FREE_CELLS, value);
+    if (value != CELLS - 1) fail($sformatf("FREE_CELLS is %0d while a frame of %0d bytes waits at tx%0d", value, length, tx_port));
+    reg_read(REG_PORT_COUNT + 12'(4 * tx_port), value);
+    if (value[15:0] != 16'(model.sent[tx_port])) begin
+      fail($sformatf("PORT_COUNT%0d sent is %0d with a frame still at the MAC, the MAC took %0d", tx_port, value[15:0], model.sent[tx_port]));
+    end
+    tx_ready_percent[tx_port] = 100;
+    drain(2000, "held frame");
+  endtask
+
+  // A frame on ring port p loses its link. It leaves whole on the other
+  // ring port, and on p only beats presented before the cancel may come
+  // ahead of the abort beat.
+  task automatic ring_failure(int port, int length, int beats_left, int presented_bytes);
+    ecn_frame frame;
+    longint unsigned fall;
+    int aborts_before;
+    int sent_before;
+    int waited;
+    frame = make_frame(4, host(port), host(4), length);
+    send(frame);
+    waited = 0;
+    if (beats_left == 0) begin
+      while (!tx_tvalid[port] && waited < 500) begin
+        cycles(1);
+        waited++;
+      end
+      cycles(60);
+    end else begin
+      while (!(tx_in_frame[port] && tx_beats[port] == (length + 3) / 4 - beats_left) && waited < 2000) begin
+        cycles(1);
+        waited++;
+      end
+      if (waited >= 2000) fail($sformatf("setup: tx%0d never had %0d beats of a frame left", port, beats_left));
+    end
+    if (!tx_tvalid[port]) fail($sformatf("setup: tx%0d presents no beat", port));
+    aborts_before = model.aborts[port];
+    sent_before = model.sent[port];
+    last_beat_seen[port] = 1'b0;
+    fall = cycle;
+    set_link(port, 1'b0);
+    if (beats_left == 0) begin
+      cycles(100);
+      tx_ready_percent[port] = 100;
+    end
+    waited = 0;
+    while (model.aborts[port] == aborts_before && model.sent[port] == sent_before && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    if (model.sent[port] != sent_before) begin
+      cancels_whole++;
+      if (last_beat_cycle[port] > fall + CANCEL_CYCLES) begin
+        fail($sformatf("tx%0d presented the last beat of a %0d-byte frame %0d cycles after its link fell (%0d beats left) and sent it whole",
+                       port, length, last_beat_cycle[port] - fall, beats_left));
+      end
+    end else if (model.aborts[port] == aborts_before) begin
+      fail($sformatf("tx%0d never ended a %0d-byte frame after its link fell", port, length));
+    end else begin
+      cancels_aborted++;
+      if (presented_bytes >= 0 && model.abort_length[port] != presented_bytes) begin
+        fail($sformatf("tx%0d sent %0d bytes of a %0d-byte frame before its abort beat, %0d were presented when its link fell",
+                       port, model.abort_length[port], length, presented_bytes));
+      end
+    end
+    drain(3000, $sformatf("frame of %0d bytes moved from tx%0d", length, port));
+    set_link(port, 1'b1);
+    tx_ready_percent[port] = 100;
+    tx_ready_period[port] = 0;
+    cycles(50);
+  endtask
+
+  task automatic test_done_at_mac();
+    ecn_frame waiting;
+    ecn_frame low;
+    ecn_frame high;
+    ecn_frame long_frame;
+    int expected[$];
+    int lengths[] = '{14, 52, 21, 33, 32, 45, 17, 40};
+    watchdog_cycles = 40000;
+    start_switch();
+    learn_hosts(8'hFF);
+    cancels_aborted = 0;
+    cancels_whole = 0;
+
+    // short frames hold descriptor, cell and count until the MAC takes them
+    expect_held(2, 6, 14);
+    expect_held(3, 6, 32);
+    expect_held(4, 0, 52);
+    expect_held(5, 1, 38);
+
+    // a short frame waiting at a stalled ring MAC when its link falls
+    foreach (lengths[i]) begin
+      tx_ready_percent[i % 2] = 0;
+      ring_failure(i % 2, lengths[i], 0, 4);
+    end
+
+    // a slow ring MAC whose link falls with 1 to 12 beats left
+    for (int left = 1; left <= 12; left++) begin
+      tx_ready_period[left % 2] = 20;
+      ring_failure(left % 2, 104, left, -1);
+    end
+    $display("frames on a failed ring port: %0d ended with the abort beat, %0d whole", cancels_aborted, cancels_whole);
+
+    // strict priority behind a frame held at the MAC
+    tx_ready_percent[6] = 0;
+    waiting = make_frame(2, host(6), host(2), 20);
+    send_wait(waiting);
+    cycles(100);
+    low = make_frame(2, host(6), host(2), 24);
+    send_wait(low);
+    cycles(300);
+    high = make_frame(3, host(6), host(3), 28, 7);
+    send_wait(high);
+    cycles(100);
+    model.order_log[6].delete();
+    tx_ready_percent[6] = 100;
+    drain(2000, "priority behind a held frame");
+    expected = '{waiting.id, high.id, low.id};
+    if (model.order_log[6] != expected) begin
+      fail($sformatf("port 6 sent ids %p, strict priority gives %p", model.order_log[6], expected));
+    end
+
+    // the MAC stops with a few beats of a long frame left, which still
+    // counts in its queue against QUEUE_LIMIT
+    set_queue_limit(3);
+    long_frame = make_frame(2, host(6), host(2), 1200);
+    send(long_frame);
+    while (!(tx_in_frame[6] && tx_beats[6] >= 295)) cycles(1);
+    tx_ready_percent[6] = 0;
+    cycles(100);
+    for (int i = 0; i < 3; i++) send(make_frame(3, host(6), host(3), 64 + i));
+    wait_sources(2000);
+    cycles(100);
+    tx_ready_percent[6] = 100;
+    drain(3000, "queue limit with a frame at the MAC");
+    set_queue_limit(DEFAULT_QUEUE_LIMIT);
+    check_counters();
+    check_free("done at mac");
+  endtask
+
+  // RUN 9, SECOND TEST: READ RESET
+  // A read that a core reset overtakes. The reset asserts at a time swept
+  // from the edge that ends the address phase, so that it meets the read in
+  // every step of its crossing.
+  task automatic test_read_reset();
+    logic [31:0] value;
+    bit error;
+    int okay_count;
+    int error_count_reads;
+    watchdog_cycles = 60000;
+    start_switch(1'b0);
+    okay_count = 0;
+    error_count_reads = 0;
+    for (int step = 0; step <= 30; step++) begin
+      for (int target = 0; target < 2; target++) begin
+        logic [11:0] address;
+        logic [31:0] expected;
+        int hold;
+        address = target == 0 ? REG_ID : REG_QUEUE_LIMIT;
+        expected = target == 0 ? 32'h45434E01 : 32'(100 + 7 * step + target);
+        if (target == 1) reg_write(REG_QUEUE_LIMIT, expected);
+        hold = 5 + (step * 11 + target * 29) % 56;
+        fork
+          u_ahb.read(address, value, error);
+          begin
+            wait (ahb_hsel && ahb_htrans == 2'b10);
+            @(posedge clk_fabric);
+            #(5.0 * step);
+            rst_core_n = 1'b0;
+            core_resets++;
+            core_in_reset = 1'b1;
+            model.reset();
+            cycles(hold);
+            release_core_reset();
+          end
+        join
+        if (error) error_count_reads++;
+        else begin
+          okay_count++;
+          if (value != expected) begin
+            fail($sformatf("read of %03h with the core reset %0d ns after its address phase ended OKAY with %08h, expected %08h",
+                           address, 5 * step, value, expected));
+          end
+        end
+        wait_ready();
+        wait_aborts();
+      end
+    end
+    $display("reads across a core reset: %0d OKAY, %0d ERROR", okay_count, error_count_reads);
+    reg_expect(REG_ID, 32'h45434E01);
+    reg_expect(REG_QUEUE_LIMIT, DEFAULT_QUEUE_LIMIT);
+    discard_frames();
+    learn_hosts(8'hFF);
+    check_free("read reset");
+  endtask
+
   // RUN SELECTION
-  initial begin
+  string test_list;
+
+  task automatic run_test();
     model = new();
+    test_start_cycle = cycle;
+    $display("test %s, clk_core period %0.3f ns", test_name, period_ns);
+    case (test_name)
+      "unicast":         test_unicast();
+      "flood":           test_flood();
+      "latency":         test_latency();
+      "workload":        test_workload();
+      "switchover":      test_switchover();
+      "ring_close":      test_ring_close();
+      "flush":           test_flush();
+      "errors":          test_errors();
+      "core_reset":      test_core_reset();
+      "fabric_reset":    test_fabric_reset();
+      "registers":       test_registers();
+      "ports":           test_ports();
+      "long_release":    test_long_release();
+      "stalled_release": test_stalled_release();
+      "done_at_mac":     test_done_at_mac();
+      "read_reset":      test_read_reset();
+      default:           fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("test %s ended at cycle %0d", test_name, cycle);
+  endtask
+
+  initial begin
     error_count = 0;
     core_resets = 0;
     ring_loop = 1'b0;
@@ -1989,24 +2400,22 @@ module ecn_tb;
     scan_in = '0;
     rx_link = '1;
     core_in_reset = 1'b1;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "unicast";
-    $display("test %s, clk_core period %0.3f ns", test_name, period_ns);
-    case (test_name)
-      "unicast":      test_unicast();
-      "flood":        test_flood();
-      "latency":      test_latency();
-      "workload":     test_workload();
-      "switchover":   test_switchover();
-      "ring_close":   test_ring_close();
-      "flush":        test_flush();
-      "errors":       test_errors();
-      "core_reset":   test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "registers":    test_registers();
-      "ports":        test_ports();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
-    $display("test %s ended at cycle %0d", test_name, cycle);
+    test_start_cycle = 0;
+    if (!$value$plusargs("test=%s", test_list)) test_list = "unicast";
+
+    // A run may name several tests, separated by commas, which follow one
+    // another from a fresh reset each.
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_list.len(); i++) begin
+        if (i == test_list.len() || test_list[i] == ",") begin
+          test_name = test_list.substr(first, i - 1);
+          first = i + 1;
+          run_test();
+        end
+      end
+    end
     finish_run();
   end
 

@@ -35,6 +35,11 @@ module ecn_tb_stream_sink #(
     endcase
   endfunction
 
+  function automatic bit ready_draw();
+    if (tx_ready_period[PORT] != 0) return cycle % longint'(tx_ready_period[PORT]) == 0;
+    return int'($urandom_range(99)) < tx_ready_percent[PORT];
+  endfunction
+
   function automatic void loop_test_frame();
     ecn_frame frame;
     int other;
@@ -54,7 +59,7 @@ module ecn_tb_stream_sink #(
       held = 1'b0;
       tx_in_frame[PORT] = 1'b0;
       tx_beats[PORT] = 0;
-      tready = int'($urandom_range(99)) < tx_ready_percent[PORT];
+      tready = ready_draw();
     end else begin
 
       // AXI4-Stream: a beat that was not taken stays as it is
@@ -62,7 +67,7 @@ module ecn_tb_stream_sink #(
         fail($sformatf("tx%0d changed a beat that was not accepted", PORT));
       end
 
-      tready = int'($urandom_range(99)) < tx_ready_percent[PORT];
+      tready = ready_draw();
       if (tvalid && tready) begin
         held = 1'b0;
         if (!core_ready && !(tlast && tuser)) fail($sformatf("tx%0d sent a data beat before the core was ready", PORT));

@@ -79,8 +79,9 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
 
 # CLOCK CROSSINGS
 # The register port's request and acknowledge cross through two-flop synchronizers, and its address,
-# write data and read data are held stable while the request is up. The bound keeps the held data
-# ahead of the synchronized handshake.
+# write data and read data are held stable while the request is up. The read data has no reset, so
+# a core reset does not change it either. The bound keeps the held data ahead of the synchronized
+# handshake.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # Hold across the crossing is meaningless between asynchronous clocks.

@@ -32,12 +32,16 @@ module ecn_slice (
     output logic        tx0_last,
     output logic        tx0_user,
     input  logic        tx0_credit,
+    input  logic        tx0_left,
+    output logic        tx0_discard,
     output logic        tx1_valid,
     output logic [31:0] tx1_data,
     output logic [3:0]  tx1_keep,
     output logic        tx1_last,
     output logic        tx1_user,
     input  logic        tx1_credit,
+    input  logic        tx1_left,
+    output logic        tx1_discard,
 
     // CROSSBAR REQUESTER PORT
     output logic        xreq_valid,
@@ -110,9 +114,7 @@ module ecn_slice (
 
     // PORT COUNTERS
     output logic        rx0_drop,
-    output logic        rx1_drop,
-    output logic        tx0_sent,
-    output logic        tx1_sent
+    output logic        rx1_drop
 );
 
     logic clk;
@@ -132,6 +134,7 @@ module ecn_slice (
     logic        rx1_last_q;
     logic        rx1_user_q;
     logic [1:0]  tx_credit_q;
+    logic [1:0]  tx_left_q;
     logic        xreq_credit_q;
     logic        bret_credit_q;
     logic        qreq_credit_q;
@@ -171,6 +174,7 @@ module ecn_slice (
             rx1_last_q     <= 1'b0;
             rx1_user_q     <= 1'b0;
             tx_credit_q    <= '0;
+            tx_left_q      <= '0;
             xreq_credit_q  <= 1'b0;
             bret_credit_q  <= 1'b0;
             qreq_credit_q  <= 1'b0;
@@ -202,6 +206,7 @@ module ecn_slice (
             rx1_last_q     <= rx1_last;
             rx1_user_q     <= rx1_user;
             tx_credit_q    <= {tx1_credit, tx0_credit};
+            tx_left_q      <= {tx1_left, tx0_left};
             xreq_credit_q  <= xreq_credit;
             bret_credit_q  <= bret_credit;
             qreq_credit_q  <= qreq_credit;
@@ -398,7 +403,8 @@ module ecn_slice (
         .tx_last    (tx0_last),
         .tx_user    (tx0_user),
         .tx_credit  (tx_credit_q[0]),
-        .tx_sent    (tx0_sent)
+        .tx_left    (tx_left_q[0]),
+        .tx_discard (tx0_discard)
     );
 
     ecn_tx_port u_tx1 (
@@ -435,7 +441,8 @@ module ecn_slice (
         .tx_last    (tx1_last),
         .tx_user    (tx1_user),
         .tx_credit  (tx_credit_q[1]),
-        .tx_sent    (tx1_sent)
+        .tx_left    (tx_left_q[1]),
+        .tx_discard (tx1_discard)
     );
 
     assign req_write[3] = 1'b0;

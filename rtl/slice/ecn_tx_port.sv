@@ -39,7 +39,8 @@ module ecn_tx_port (
     output logic        tx_last,
     output logic        tx_user,
     input  logic        tx_credit,
-    output logic        tx_sent
+    input  logic        tx_left,         // a beat left the port's last station
+    output logic        tx_discard
 );
 
     // Four words cover about 30 cycles of read latency at the 1 Gb/s beat rate.
@@ -54,10 +55,9 @@ module ecn_tx_port (
     typedef enum logic [2:0] {
         IDLE,
         DATA,
+        SENT,
         SKIP,
         DONE,
-        TEST,
-        ABORT,
         DRAIN
     } state_t;
 
@@ -70,6 +70,8 @@ module ecn_tx_port (
     logic        held_skip;
     logic        abort_owed;
     logic        test_pending;
+    logic        test_active;
+    logic [3:0]  test_index;
     logic [15:0] test_sequence;
     logic        dispatch_in;
     logic        next_in;
@@ -92,6 +94,7 @@ module ecn_tx_port (
     logic        next_pending;
     logic [PW:0] outstanding;       // reads sent and not yet returned
     logic [3:0]  credits;
+    logic [4:0]  line_beats;        // beats loaded and not yet out of the last station
 
     // WORD BUFFER
     // Reads return in any order across banks, so each word is placed in the
@@ -106,7 +109,7 @@ module ecn_tx_port (
 
     ecn_clock_gate u_gate (
         .clk        (clk),
-        .enable     (state != IDLE),
+        .enable     ((state != IDLE) || test_active || abort_owed),
         .test_enable(scan_en),
         .gated_clk  (gated_clk)
     );
@@ -128,6 +131,12 @@ module ecn_tx_port (
     assign read_word_next = read_word + 8'd1;
 
     // BEAT SELECTION
+    // Data beats only leave a line that holds nothing else, and nothing else
+    // enters it until the frame's last beat has left, so that a cancel can
+    // empty the line up to the abort beat.
+    logic        line_held;
+    logic        abort_send;
+    logic        test_start;
     logic        word_take;
     logic        beat_load;
     logic [31:0] beat_data;
@@ -138,9 +147,12 @@ module ecn_tx_port (
     logic        test_last;
     logic [63:0] head_word;
 
+    assign line_held  = (state == DATA) || (state == SENT);
+    assign abort_send = abort_owed && !line_held && !test_active && init_done && (credits != 4'd0);
+    assign test_start = test_pending && !abort_owed && !line_held && !test_active;
     assign head_word  = word_buffer[read_ptr];
     assign frame_last = (beat_index == (beats_total - 9'd1));
-    assign test_last  = (beat_index[3:0] == 4'd15);
+    assign test_last  = (test_index == 4'd15);
     assign word_take  = frame_active && word_filled[read_ptr] && (credits != 4'd0);
 
     always_comb begin
@@ -149,42 +161,35 @@ module ecn_tx_port (
         beat_keep = 4'b1111;
         beat_last = 1'b0;
         beat_user = 1'b0;
-        case (state)
-            DATA: begin
-                beat_load = word_take;
-                beat_data = beat_index[0] ? head_word[63:32] : head_word[31:0];
-                beat_last = frame_last;
-                if (frame_last) begin
-                    case (length_tail)
-                        2'd1:    beat_keep = 4'b0001;
-                        2'd2:    beat_keep = 4'b0011;
-                        2'd3:    beat_keep = 4'b0111;
-                        default: beat_keep = 4'b1111;
-                    endcase
-                end
-            end
-            TEST: begin
-                beat_load = (credits != 4'd0);
-                beat_last = test_last;
-                case (beat_index[3:0])
-                    4'd0:    beat_data = 32'h004E_1501;
-                    4'd1:    beat_data = {station[39:32], station[47:40], 8'h01, 8'h00};
-                    4'd2:    beat_data = {station[7:0], station[15:8], station[23:16], station[31:24]};
-                    4'd3:    beat_data = {test_sequence[7:0], test_sequence[15:8], 8'hE3, 8'h88};
-                    4'd4:    beat_data = {31'b0, port_index};
-                    default: beat_data = '0;
+        if (frame_active) begin
+            beat_load = word_take;
+            beat_data = beat_index[0] ? head_word[63:32] : head_word[31:0];
+            beat_last = frame_last;
+            if (frame_last) begin
+                case (length_tail)
+                    2'd1:    beat_keep = 4'b0001;
+                    2'd2:    beat_keep = 4'b0011;
+                    2'd3:    beat_keep = 4'b0111;
+                    default: beat_keep = 4'b1111;
                 endcase
             end
-            ABORT: begin
-                beat_load = (credits != 4'd0) && init_done;
-                beat_keep = 4'b0001;
-                beat_last = 1'b1;
-                beat_user = 1'b1;
-            end
-            default: begin
-                beat_load = 1'b0;
-            end
-        endcase
+        end else if (test_active) begin
+            beat_load = (credits != 4'd0);
+            beat_last = test_last;
+            case (test_index)
+                4'd0:    beat_data = 32'h004E_1501;
+                4'd1:    beat_data = {station[39:32], station[47:40], 8'h01, 8'h00};
+                4'd2:    beat_data = {station[7:0], station[15:8], station[23:16], station[31:24]};
+                4'd3:    beat_data = {test_sequence[7:0], test_sequence[15:8], 8'hE3, 8'h88};
+                4'd4:    beat_data = {31'b0, port_index};
+                default: beat_data = '0;
+            endcase
+        end else if (abort_send) begin
+            beat_load = 1'b1;
+            beat_keep = 4'b0001;
+            beat_last = 1'b1;
+            beat_user = 1'b1;
+        end
     end
 
     // WORD BUFFER STORAGE
@@ -215,36 +220,45 @@ module ecn_tx_port (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            tx_valid <= 1'b0;
-            tx_sent  <= 1'b0;
-            credits  <= 4'd8;
-        end else begin
-            tx_valid <= beat_load;
-            tx_sent  <= beat_load && beat_last && !beat_user;
-            credits  <= credits - {3'b0, beat_load} + {3'b0, tx_credit};
-        end
-    end
-
     // CONTROL
     logic dispatch_cancel;
     logic frame_cancel;
+    logic data_start;
 
     assign dispatch_cancel = cancel && held_valid;
-    assign frame_cancel    = cancel && ((state == DATA) || (state == SKIP) || (state == DONE));
+    assign frame_cancel    = cancel && ((state == DATA) || (state == SENT) || (state == SKIP) || (state == DONE));
+
+    // A skip moves no beat, so it never waits for the MAC.
+    assign data_start = held_valid && !dispatch_cancel
+                      && (held_skip || (!abort_owed && !test_pending && !test_active && (line_beats == '0)));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            // The first beat after reset is an abort beat, which ends any
-            // frame that the reset cut at the MAC.
-            state         <= ABORT;
+            tx_valid   <= 1'b0;
+            tx_discard <= 1'b0;
+            credits    <= 4'd8;
+            line_beats <= '0;
+        end else begin
+            tx_valid   <= beat_load;
+            tx_discard <= frame_cancel && line_held;
+            credits    <= credits - {3'b0, beat_load} + {3'b0, tx_credit};
+            line_beats <= line_beats + 5'(beat_load) - 5'(tx_left);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state         <= IDLE;
             held_valid    <= 1'b0;
             held_cell     <= '0;
             held_length   <= '0;
             held_skip     <= 1'b0;
-            abort_owed    <= 1'b0;
+            // The first beat after reset is an abort beat, which ends any
+            // frame that the reset cut at the MAC.
+            abort_owed    <= 1'b1;
             test_pending  <= 1'b0;
+            test_active   <= 1'b0;
+            test_index    <= '0;
             test_sequence <= '0;
             length_tail   <= '0;
             words_total   <= '0;
@@ -277,12 +291,28 @@ module ecn_tx_port (
                 held_valid <= 1'b0;
             end
 
-            if (dispatch_cancel) begin
+            // abort beat and test frames
+            if (dispatch_cancel || frame_cancel) begin
                 abort_owed <= 1'b1;
+            end else if (abort_send) begin
+                abort_owed <= 1'b0;
             end
 
             if (ring_send) begin
                 test_pending <= 1'b1;
+            end else if (test_start) begin
+                test_pending <= 1'b0;
+            end
+
+            if (test_start) begin
+                test_active <= 1'b1;
+                test_index  <= '0;
+            end else if (test_active && beat_load) begin
+                test_index <= test_index + 4'd1;
+                if (test_last) begin
+                    test_active   <= 1'b0;
+                    test_sequence <= test_sequence + 16'd1;
+                end
             end
 
             // queue manager channel
@@ -317,7 +347,7 @@ module ecn_tx_port (
                 read_ptr              <= read_ptr + PW'(1);
             end
             word_count <= word_count + (PW + 1)'(read_issue) - (PW + 1)'(word_pop);
-            if (beat_load) begin
+            if (frame_active && beat_load) begin
                 beat_index <= beat_index + 9'd1;
             end
 
@@ -339,18 +369,12 @@ module ecn_tx_port (
             case (state)
                 IDLE: begin
                     beat_index <= '0;
-                    if (abort_owed) begin
-                        abort_owed <= 1'b0;
-                        state      <= ABORT;
-                    end else if (test_pending) begin
-                        test_pending <= 1'b0;
-                        state        <= TEST;
-                    end else if (held_valid && !dispatch_cancel) begin
+                    if (data_start) begin
                         held_valid  <= 1'b0;
                         length_tail <= held_length[1:0];
-                        words_total <= 8'((held_length + 11'd7) >> 3);
-                        beats_total <= 9'((held_length + 11'd3) >> 2);
-                        cells_total <= 6'((held_length + 11'd63) >> 6);
+                        words_total <= 8'((12'(held_length) + 12'd7) >> 3);
+                        beats_total <= 9'((12'(held_length) + 12'd3) >> 2);
+                        cells_total <= 6'((12'(held_length) + 12'd63) >> 6);
                         read_word   <= '0;
                         cell_number <= '0;
                         cur_cell    <= held_cell;
@@ -381,6 +405,12 @@ module ecn_tx_port (
                 end
                 DATA: begin
                     if (beat_load && frame_last) begin
+                        state <= SENT;
+                    end
+                end
+                // The frame is done once the MAC has taken its last beat.
+                SENT: begin
+                    if ((line_beats == '0) && !q_valid) begin
                         state   <= DONE;
                         q_valid <= 1'b1;
                         q_op    <= OP_DONE;
@@ -400,17 +430,6 @@ module ecn_tx_port (
                         state <= IDLE;
                     end
                 end
-                TEST: begin
-                    if (beat_load && test_last) begin
-                        test_sequence <= test_sequence + 16'd1;
-                        state         <= IDLE;
-                    end
-                end
-                ABORT: begin
-                    if (beat_load) begin
-                        state <= DRAIN;
-                    end
-                end
                 DRAIN: begin
                     if ((outstanding == '0) && !next_pending && !q_valid) begin
                         state <= IDLE;
@@ -421,10 +440,11 @@ module ecn_tx_port (
                 end
             endcase
 
-            // A cancel drops requests that have not been taken and ends the
-            // frame with the abort beat. Reads already sent drain in DRAIN.
+            // A cancel drops requests that have not been taken, and the line
+            // drops every beat of the frame up to the abort beat. Reads
+            // already sent drain in DRAIN.
             if (frame_cancel) begin
-                state      <= ABORT;
+                state      <= DRAIN;
                 next_valid <= 1'b0;
                 cell_ready <= 1'b0;
                 q_valid    <= 1'b0;

@@ -341,10 +341,11 @@ module ecn_regs (
         endcase
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            read_data <= '0;
-        end else if (access) begin
+    // The fabric side takes the read data only after the synchronized
+    // acknowledge, so it has no reset. A core reset then cannot change it
+    // under a read that the fabric side is completing.
+    always_ff @(posedge clk) begin
+        if (access) begin
             read_data <= read_value;
         end
     end

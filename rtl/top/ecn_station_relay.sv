@@ -11,12 +11,14 @@ module ecn_station_relay #(
     input  logic [3:0]  in_keep,
     input  logic        in_last,
     input  logic        in_user,
+    input  logic        in_discard,
     output logic        in_credit,
     output logic        out_valid,
     output logic [31:0] out_data,
     output logic [3:0]  out_keep,
     output logic        out_last,
     output logic        out_user,
+    output logic        out_discard,
     input  logic        out_credit
 );
 
@@ -54,19 +56,21 @@ module ecn_station_relay #(
     // OUTPUT REGISTER
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            in_credit <= 1'b0;
-            out_valid <= 1'b0;
-            out_data  <= '0;
-            out_keep  <= '0;
-            out_last  <= 1'b0;
-            out_user  <= 1'b0;
+            in_credit   <= 1'b0;
+            out_discard <= 1'b0;
+            out_valid   <= 1'b0;
+            out_data    <= '0;
+            out_keep    <= '0;
+            out_last    <= 1'b0;
+            out_user    <= 1'b0;
         end else begin
-            in_credit <= send;
-            out_valid <= send;
-            out_data  <= head[37:6];
-            out_keep  <= head[5:2];
-            out_last  <= head[1];
-            out_user  <= head[0];
+            in_credit   <= send;
+            out_discard <= in_discard;
+            out_valid   <= send;
+            out_data    <= head[37:6];
+            out_keep    <= head[5:2];
+            out_last    <= head[1];
+            out_user    <= head[0];
         end
     end
 

@@ -208,6 +208,8 @@ module ecn_switch #(
     logic [7:0]       tx_last;
     logic [7:0]       tx_user;
     logic [7:0]       tx_credit;
+    logic [7:0]       tx_left;
+    logic [7:0]       tx_discard;
 
     // ports 0 and 1 over the west margin, between the south strip and the stations north of slice 0
     logic [1:0]       rx_margin_valid;
@@ -222,6 +224,7 @@ module ecn_switch #(
     logic [1:0]       tx_margin_last;
     logic [1:0]       tx_margin_user;
     logic [1:0]       tx_margin_credit;
+    logic [1:0]       tx_margin_discard;
 
     // CROSSBAR CHANNELS
     logic [3:0]       xreq_valid;
@@ -297,6 +300,11 @@ module ecn_switch #(
     // slices stay open.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [3:0][1:0]  ring_seen;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // The receive relays carry no discard.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [1:0]       rx_margin_discard;
     /* verilator lint_on UNUSEDSIGNAL */
 
     // MANAGEMENT ACCESS
@@ -493,12 +501,14 @@ module ecn_switch #(
         .in_keep   (rx_margin_keep[0]),
         .in_last   (rx_margin_last[0]),
         .in_user   (rx_margin_user[0]),
+        .in_discard(1'b0),
         .in_credit (rx_margin_credit[0]),
         .out_valid (rx_valid[0]),
         .out_data  (rx_data[0]),
         .out_keep  (rx_keep[0]),
         .out_last  (rx_last[0]),
         .out_user  (rx_user[0]),
+        .out_discard(rx_margin_discard[0]),
         .out_credit(rx_credit[0])
     );
 
@@ -514,19 +524,24 @@ module ecn_switch #(
         .in_keep   (rx_margin_keep[1]),
         .in_last   (rx_margin_last[1]),
         .in_user   (rx_margin_user[1]),
+        .in_discard(1'b0),
         .in_credit (rx_margin_credit[1]),
         .out_valid (rx_valid[1]),
         .out_data  (rx_data[1]),
         .out_keep  (rx_keep[1]),
         .out_last  (rx_last[1]),
         .out_user  (rx_user[1]),
+        .out_discard(rx_margin_discard[1]),
         .out_credit(rx_credit[1])
     );
 
     // TRANSMIT STATIONS
     // For ports 0 and 1 the station north of slice 0 holds the slice's eight
     // credits. The south station only covers the five-cycle credit loop over
-    // the west margin.
+    // the west margin. Each slice port also counts the beats that have left
+    // its last station, which on ports 0 and 1 is the south one.
+    assign tx_left = {tx_credit[7:2], tx_margin_credit};
+
     ecn_station_relay #(
         .DEPTH  (STATION_DEPTH),
         .CREDITS(TX_SOUTH_DEPTH)
@@ -539,12 +554,14 @@ module ecn_switch #(
         .in_keep   (tx_keep[0]),
         .in_last   (tx_last[0]),
         .in_user   (tx_user[0]),
+        .in_discard(tx_discard[0]),
         .in_credit (tx_credit[0]),
         .out_valid (tx_margin_valid[0]),
         .out_data  (tx_margin_data[0]),
         .out_keep  (tx_margin_keep[0]),
         .out_last  (tx_margin_last[0]),
         .out_user  (tx_margin_user[0]),
+        .out_discard(tx_margin_discard[0]),
         .out_credit(tx_margin_credit[0])
     );
 
@@ -560,12 +577,14 @@ module ecn_switch #(
         .in_keep   (tx_keep[1]),
         .in_last   (tx_last[1]),
         .in_user   (tx_user[1]),
+        .in_discard(tx_discard[1]),
         .in_credit (tx_credit[1]),
         .out_valid (tx_margin_valid[1]),
         .out_data  (tx_margin_data[1]),
         .out_keep  (tx_margin_keep[1]),
         .out_last  (tx_margin_last[1]),
         .out_user  (tx_margin_user[1]),
+        .out_discard(tx_margin_discard[1]),
         .out_credit(tx_margin_credit[1])
     );
 
@@ -580,7 +599,9 @@ module ecn_switch #(
         .in_keep  (tx_margin_keep[0]),
         .in_last  (tx_margin_last[0]),
         .in_user  (tx_margin_user[0]),
+        .in_discard(tx_margin_discard[0]),
         .in_credit(tx_margin_credit[0]),
+        .sent     (tx_sent[0]),
         .tdata    (tx0_tdata),
         .tkeep    (tx0_tkeep),
         .tlast    (tx0_tlast),
@@ -600,7 +621,9 @@ module ecn_switch #(
         .in_keep  (tx_margin_keep[1]),
         .in_last  (tx_margin_last[1]),
         .in_user  (tx_margin_user[1]),
+        .in_discard(tx_margin_discard[1]),
         .in_credit(tx_margin_credit[1]),
+        .sent     (tx_sent[1]),
         .tdata    (tx1_tdata),
         .tkeep    (tx1_tkeep),
         .tlast    (tx1_tlast),
@@ -620,7 +643,9 @@ module ecn_switch #(
         .in_keep  (tx_keep[2]),
         .in_last  (tx_last[2]),
         .in_user  (tx_user[2]),
+        .in_discard(tx_discard[2]),
         .in_credit(tx_credit[2]),
+        .sent     (tx_sent[2]),
         .tdata    (tx2_tdata),
         .tkeep    (tx2_tkeep),
         .tlast    (tx2_tlast),
@@ -640,7 +665,9 @@ module ecn_switch #(
         .in_keep  (tx_keep[3]),
         .in_last  (tx_last[3]),
         .in_user  (tx_user[3]),
+        .in_discard(tx_discard[3]),
         .in_credit(tx_credit[3]),
+        .sent     (tx_sent[3]),
         .tdata    (tx3_tdata),
         .tkeep    (tx3_tkeep),
         .tlast    (tx3_tlast),
@@ -660,7 +687,9 @@ module ecn_switch #(
         .in_keep  (tx_keep[4]),
         .in_last  (tx_last[4]),
         .in_user  (tx_user[4]),
+        .in_discard(tx_discard[4]),
         .in_credit(tx_credit[4]),
+        .sent     (tx_sent[4]),
         .tdata    (tx4_tdata),
         .tkeep    (tx4_tkeep),
         .tlast    (tx4_tlast),
@@ -680,7 +709,9 @@ module ecn_switch #(
         .in_keep  (tx_keep[5]),
         .in_last  (tx_last[5]),
         .in_user  (tx_user[5]),
+        .in_discard(tx_discard[5]),
         .in_credit(tx_credit[5]),
+        .sent     (tx_sent[5]),
         .tdata    (tx5_tdata),
         .tkeep    (tx5_tkeep),
         .tlast    (tx5_tlast),
@@ -700,7 +731,9 @@ module ecn_switch #(
         .in_keep  (tx_keep[6]),
         .in_last  (tx_last[6]),
         .in_user  (tx_user[6]),
+        .in_discard(tx_discard[6]),
         .in_credit(tx_credit[6]),
+        .sent     (tx_sent[6]),
         .tdata    (tx6_tdata),
         .tkeep    (tx6_tkeep),
         .tlast    (tx6_tlast),
@@ -720,7 +753,9 @@ module ecn_switch #(
         .in_keep  (tx_keep[7]),
         .in_last  (tx_last[7]),
         .in_user  (tx_user[7]),
+        .in_discard(tx_discard[7]),
         .in_credit(tx_credit[7]),
+        .sent     (tx_sent[7]),
         .tdata    (tx7_tdata),
         .tkeep    (tx7_tkeep),
         .tlast    (tx7_tlast),
@@ -756,12 +791,16 @@ module ecn_switch #(
         .tx0_last    (tx_last[0]),
         .tx0_user    (tx_user[0]),
         .tx0_credit  (tx_credit[0]),
+        .tx0_left    (tx_left[0]),
+        .tx0_discard (tx_discard[0]),
         .tx1_valid   (tx_valid[1]),
         .tx1_data    (tx_data[1]),
         .tx1_keep    (tx_keep[1]),
         .tx1_last    (tx_last[1]),
         .tx1_user    (tx_user[1]),
         .tx1_credit  (tx_credit[1]),
+        .tx1_left    (tx_left[1]),
+        .tx1_discard (tx_discard[1]),
         .xreq_valid  (xreq_valid[0]),
         .xreq_bank   (xreq_bank[0]),
         .xreq_target (xreq_target[0]),
@@ -822,9 +861,7 @@ module ecn_switch #(
         .mgmt_rvalid (mgmt_rvalid[0]),
         .mgmt_rdata  (mgmt_rdata[0]),
         .rx0_drop    (rx_drop[0]),
-        .rx1_drop    (rx_drop[1]),
-        .tx0_sent    (tx_sent[0]),
-        .tx1_sent    (tx_sent[1])
+        .rx1_drop    (rx_drop[1])
     );
 
     ecn_slice u_slice1 (
@@ -853,12 +890,16 @@ module ecn_switch #(
         .tx0_last    (tx_last[2]),
         .tx0_user    (tx_user[2]),
         .tx0_credit  (tx_credit[2]),
+        .tx0_left    (tx_left[2]),
+        .tx0_discard (tx_discard[2]),
         .tx1_valid   (tx_valid[3]),
         .tx1_data    (tx_data[3]),
         .tx1_keep    (tx_keep[3]),
         .tx1_last    (tx_last[3]),
         .tx1_user    (tx_user[3]),
         .tx1_credit  (tx_credit[3]),
+        .tx1_left    (tx_left[3]),
+        .tx1_discard (tx_discard[3]),
         .xreq_valid  (xreq_valid[1]),
         .xreq_bank   (xreq_bank[1]),
         .xreq_target (xreq_target[1]),
@@ -919,9 +960,7 @@ module ecn_switch #(
         .mgmt_rvalid (mgmt_rvalid[1]),
         .mgmt_rdata  (mgmt_rdata[1]),
         .rx0_drop    (rx_drop[2]),
-        .rx1_drop    (rx_drop[3]),
-        .tx0_sent    (tx_sent[2]),
-        .tx1_sent    (tx_sent[3])
+        .rx1_drop    (rx_drop[3])
     );
 
     ecn_slice u_slice2 (
@@ -950,12 +989,16 @@ module ecn_switch #(
         .tx0_last    (tx_last[4]),
         .tx0_user    (tx_user[4]),
         .tx0_credit  (tx_credit[4]),
+        .tx0_left    (tx_left[4]),
+        .tx0_discard (tx_discard[4]),
         .tx1_valid   (tx_valid[5]),
         .tx1_data    (tx_data[5]),
         .tx1_keep    (tx_keep[5]),
         .tx1_last    (tx_last[5]),
         .tx1_user    (tx_user[5]),
         .tx1_credit  (tx_credit[5]),
+        .tx1_left    (tx_left[5]),
+        .tx1_discard (tx_discard[5]),
         .xreq_valid  (xreq_valid[2]),
         .xreq_bank   (xreq_bank[2]),
         .xreq_target (xreq_target[2]),
@@ -1016,9 +1059,7 @@ module ecn_switch #(
         .mgmt_rvalid (mgmt_rvalid[2]),
         .mgmt_rdata  (mgmt_rdata[2]),
         .rx0_drop    (rx_drop[4]),
-        .rx1_drop    (rx_drop[5]),
-        .tx0_sent    (tx_sent[4]),
-        .tx1_sent    (tx_sent[5])
+        .rx1_drop    (rx_drop[5])
     );
 
     ecn_slice u_slice3 (
@@ -1047,12 +1088,16 @@ module ecn_switch #(
         .tx0_last    (tx_last[6]),
         .tx0_user    (tx_user[6]),
         .tx0_credit  (tx_credit[6]),
+        .tx0_left    (tx_left[6]),
+        .tx0_discard (tx_discard[6]),
         .tx1_valid   (tx_valid[7]),
         .tx1_data    (tx_data[7]),
         .tx1_keep    (tx_keep[7]),
         .tx1_last    (tx_last[7]),
         .tx1_user    (tx_user[7]),
         .tx1_credit  (tx_credit[7]),
+        .tx1_left    (tx_left[7]),
+        .tx1_discard (tx_discard[7]),
         .xreq_valid  (xreq_valid[3]),
         .xreq_bank   (xreq_bank[3]),
         .xreq_target (xreq_target[3]),
@@ -1113,9 +1158,7 @@ module ecn_switch #(
         .mgmt_rvalid (mgmt_rvalid[3]),
         .mgmt_rdata  (mgmt_rdata[3]),
         .rx0_drop    (rx_drop[6]),
-        .rx1_drop    (rx_drop[7]),
-        .tx0_sent    (tx_sent[6]),
-        .tx1_sent    (tx_sent[7])
+        .rx1_drop    (rx_drop[7])
     );
 
     // CROSSBAR

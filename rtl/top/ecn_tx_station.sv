@@ -10,7 +10,9 @@ module ecn_tx_station #(
     input  logic [3:0]  in_keep,
     input  logic        in_last,
     input  logic        in_user,
+    input  logic        in_discard,     // drop beats up to the next abort beat
     output logic        in_credit,
+    output logic        sent,           // the MAC took the last beat of a frame
     output logic [31:0] tdata,
     output logic [3:0]  tkeep,
     output logic        tlast,
@@ -22,6 +24,9 @@ module ecn_tx_station #(
     logic [37:0]                 head;
     logic                        empty;
     logic                        load;
+    logic                        drop;
+    logic                        discarding;
+    logic                        taken;
 
     // The output register is one of the BUFFER entries, and its beat returns
     // its credit when the MAC takes it.
@@ -34,24 +39,43 @@ module ecn_tx_station #(
         .scan_en  (scan_en),
         .push     (in_valid),
         .push_data({in_data, in_keep, in_last, in_user}),
-        .pop      (load),
+        .pop      (load || drop),
         .head     (head),
         .empty    (empty)
     );
 
-    assign load = !empty && (!tvalid || tready);
+    // DISCARD
+    // After a cancel, beats that were not yet presented to the MAC are
+    // dropped up to the abort beat, which is passed on. A beat is dropped
+    // only in a cycle in which the MAC takes none, so that at most one
+    // credit returns a cycle.
+    assign taken = tvalid && tready;
+    assign drop  = !empty && discarding && !head[0] && !taken;
+    assign load  = !empty && !(discarding && !head[0]) && (!tvalid || tready);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            discarding <= 1'b0;
+        end else if (in_discard) begin
+            discarding <= 1'b1;
+        end else if (load && head[0]) begin
+            discarding <= 1'b0;
+        end
+    end
 
     // OUTPUT REGISTER
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             in_credit <= 1'b0;
+            sent      <= 1'b0;
             tvalid    <= 1'b0;
             tdata     <= '0;
             tkeep     <= '0;
             tlast     <= 1'b0;
             tuser     <= 1'b0;
         end else begin
-            in_credit <= tvalid && tready;
+            in_credit <= taken || drop;
+            sent      <= taken && tlast && !tuser;
             tvalid    <= load || (tvalid && !tready);
             if (load) begin
                 tdata <= head[37:6];

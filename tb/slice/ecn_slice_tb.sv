@@ -141,7 +141,7 @@ module ecn_slice_tb;
   logic        mgmt_rvalid;
   logic [63:0] mgmt_rdata;
   logic        rx_drop [2];
-  logic        tx_sent [2];
+  logic        tx_discard [2];
 
   ecn_slice dut (
       .clk_core    (clk_core),
@@ -169,12 +169,16 @@ module ecn_slice_tb;
       .tx0_last    (tx_last[0]),
       .tx0_user    (tx_user[0]),
       .tx0_credit  (tx_credit[0]),
+      .tx0_left    (tx_credit[0]),
+      .tx0_discard (tx_discard[0]),
       .tx1_valid   (tx_valid[1]),
       .tx1_data    (tx_data[1]),
       .tx1_keep    (tx_keep[1]),
       .tx1_last    (tx_last[1]),
       .tx1_user    (tx_user[1]),
       .tx1_credit  (tx_credit[1]),
+      .tx1_left    (tx_credit[1]),
+      .tx1_discard (tx_discard[1]),
       .xreq_valid  (xreq_valid),
       .xreq_bank   (xreq_bank),
       .xreq_target (xreq_target),
@@ -235,9 +239,7 @@ module ecn_slice_tb;
       .mgmt_rvalid (mgmt_rvalid),
       .mgmt_rdata  (mgmt_rdata),
       .rx0_drop    (rx_drop[0]),
-      .rx1_drop    (rx_drop[1]),
-      .tx0_sent    (tx_sent[0]),
-      .tx1_sent    (tx_sent[1])
+      .rx1_drop    (rx_drop[1])
   );
 
   // FRAMES
@@ -614,8 +616,6 @@ module ecn_slice_tb;
   byte unsigned tx_bytes [2][$];
   bit tx_abort_owed [2];                 // after reset
   bit tx_abort_allowed [2];              // after a cancel
-  int tx_sent_expected [2];
-  int tx_sent_count [2];
   int test_frames_owed [2];
   int test_frames_seen [2];
 
@@ -625,8 +625,6 @@ module ecn_slice_tb;
       tx_bytes[q].delete();
       tx_abort_owed[q] = 1'b1;
       tx_abort_allowed[q] = 1'b0;
-      tx_sent_expected[q] = 0;
-      tx_sent_count[q] = 0;
       test_frames_owed[q] = 0;
       test_frames_seen[q] = 0;
       tx_credit[q] = 1'b0;
@@ -663,7 +661,6 @@ module ecn_slice_tb;
       if (!test_frame_format(q)) fail($sformatf("tx%0d sent a malformed test frame of %0d bytes", q, tx_bytes[q].size()));
       test_frames_owed[q]--;
       test_frames_seen[q]++;
-      tx_sent_expected[q]++;
       return;
     end
     if (frame == null || dispatch_skip[q] || !dispatch_answered[q]) begin
@@ -676,14 +673,12 @@ module ecn_slice_tb;
       fail($sformatf("tx%0d sent %0d bytes that differ from the dispatched %s", q, tx_bytes[q].size(), frame.describe()));
     end
     dispatch_sent[q] = 1'b1;
-    tx_sent_expected[q]++;
   endfunction
 
   function automatic void sample_transmit();
     bit abort;
     int bytes;
     for (int q = 0; q < 2; q++) begin
-      if (tx_sent[q]) tx_sent_count[q]++;
       if (!tx_valid[q]) continue;
       if (tx_station[q] >= TX_DEPTH) fail($sformatf("tx%0d sent a beat without a credit", q));
       tx_station[q]++;
@@ -1432,7 +1427,7 @@ module ecn_slice_tb;
 
   function automatic void check_outputs_in_reset();
     if (rx_credit[0] || rx_credit[1] || tx_valid[0] || tx_valid[1] || xreq_valid || breq_credit || bret_valid || qreq_valid ||
-        ring_seen != '0 || flush_done || init_done || mgmt_rvalid || rx_drop[0] || rx_drop[1] || tx_sent[0] || tx_sent[1]) begin
+        ring_seen != '0 || flush_done || init_done || mgmt_rvalid || rx_drop[0] || rx_drop[1] || tx_discard[0] || tx_discard[1]) begin
       fail("an output of the slice is high in reset");
     end
   endfunction
@@ -1619,8 +1614,6 @@ module ecn_slice_tb;
     for (int p = 0; p < 2; p++) begin
       if (drops_seen[p] != drops_expected[p]) fail($sformatf("%s: rx%0d_drop pulsed %0d times for %0d dropped frames", what, p,
                                                              drops_seen[p], drops_expected[p]));
-      if (tx_sent_count[p] != tx_sent_expected[p]) fail($sformatf("%s: tx%0d_sent pulsed %0d times for %0d frames sent", what, p,
-                                                                  tx_sent_count[p], tx_sent_expected[p]));
       if (ring_seen_count[p] != ring_seen_expected[p]) fail($sformatf("%s: ring_seen[%0d] pulsed %0d times for %0d own test frames",
                                                                       what, p, ring_seen_count[p], ring_seen_expected[p]));
       if (test_frames_owed[p] != 0) fail($sformatf("%s: tx%0d did not send %0d test frames", what, p, test_frames_owed[p]));

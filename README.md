@@ -53,12 +53,22 @@ with both verdicts in it has not been run.
 ## RTL freeze
 
 The RTL is frozen as of commit b4a68a9. An RTL change from here on needs a
-reason from a report, a review or a failing test. One has been made: the
+reason from a report, a review or a failing test. Two have been made: the
 register port's refusal of sub-word and unaligned transfers (commit
-59ee4a5, row C1 of `doc/design_review.rst`). The outlines are derived in
+59ee4a5, row C1 of `doc/design_review.rst`), and one change that mends four
+defects found by driving the core at its ports, each with a test in the
+top bench that fails without it (`long_release`, `stalled_release`,
+`done_at_mac`, `read_reset`; run release-3, `runs/release-3.rst`). A
+transmit port now sizes a frame's cells in 12 bits, releases a downed
+port's copies without waiting for its MAC, and reports a frame done only
+when the MAC has taken its last beat, while a cancel makes the last station
+drop the frame's beats not yet presented. The register port's read data
+has no reset. The outlines are derived in
 `doc/plan.rst` (RTL freeze) and stand as fixed figures in the flow
-settings; each floorplan derives them again and stops if the cells no
-longer fit. Sign-off holds them as goals on the die area.
+settings; each floorplan derives them again and stops if the cells would
+fill the frozen slice core beyond the utilization target's tolerance (53%
+plus 3 points) or no longer fit the top. Sign-off holds them as goals on
+the die area.
 
 | level | cells at synthesis | die | core margin | channels |
 |---|---|---|---|---|

@@ -217,6 +217,16 @@ repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -max_utilization $place_max_utilization -skip_buffer_removal
 
+# RESET PIN
+# The reset pin lies on the port edge, about 700 um from the reset tree that repair builds, and the
+# top's driver then sees the whole wire (475 fF and 0.72 ns of slew in run release-3, where the reset
+# missed recovery by 0.14 ns). A strong buffer at the pin drives that wire instead.
+set reset_box [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
+set reset_x [expr {([$reset_box xMin] + [$reset_box xMax]) / 2.0 / $dbu}]
+set reset_y [expr {[[$block getCoreArea] yMax] / double($dbu) - 10.0}]
+insert_buffer -buffer_cell sg13g2_buf_16 -net rst_n -location [list $reset_x $reset_y] \
+    -buffer_name reset_pin_buffer -net_name reset_pin
+
 # NETS ACROSS THE SRAMS
 buffer_channel_nets place SIGNAL
 

@@ -185,6 +185,8 @@ Each receive and transmit port is AXI4-Stream with 32-bit data.
   after byte 1,999, drops it, and discards its beats up to and including
   ``tlast``. A MAC that never sends ``tlast`` loses no more than that one
   frame's cells, which return to the free list at the cut.
+* A frame that found no free cell keeps the cells it holds until its last
+  beat, then returns them.
 * A transmitted frame is byte-for-byte the stored frame. Its last beat has
   ``tuser`` low, except for the abort beat described under Reset and
   Switchover, which has ``tlast`` and ``tuser`` high and ``tkeep`` = 4'b0001
@@ -202,7 +204,8 @@ Normal operation, per received frame:
 
 1. The destination (bytes 0 to 5) and source (bytes 6 to 11) are parsed. If
    bytes 12 and 13 are 0x81 0x00 (VLAN tag), the priority code point is
-   byte 14 bits 7:5. Otherwise it is 0.
+   byte 14 bits 7:5. Otherwise, and when the frame ends before byte 14, it
+   is 0.
 2. The destination is looked up in the MAC table. A group address (bit 0 of
    byte 0 set, which includes broadcast) is flooded. An unknown unicast
    address is flooded.
@@ -260,7 +263,8 @@ Learning
   by learning, except in the race given under Where requests meet.
 * A new address goes to the first of its two candidates that is empty, else
   to the dynamic candidate with the higher age (the first one on a tie).
-  If both candidates are static, nothing is learned.
+  If both candidates are static, nothing is learned. A new entry has
+  alternate port 0 and alternate valid 0.
 
 MAC table
 ---------
@@ -302,12 +306,18 @@ Hash functions. With the address ``a`` as a 48-bit number:
   addresses, as a vendor's block hands them out, spread over the four
   banks instead of loading one.
 
-The table index seen by software is ``{bank, index}`` (11 bits).
+The table index seen by software is ``{bank, index}`` (11 bits). A cleared
+entry reads 0.
 
 Aging. When ``AGE_PERIOD`` is not zero, an aging pass starts every
 ``AGE_PERIOD`` x 256 cycles. It visits every entry. A valid dynamic entry of
 age 15 is cleared, and any other valid dynamic entry has its age incremented.
-Static entries are not aged.
+Static entries are not aged. The first pass after a write of
+``AGE_PERIOD`` comes within one period. A pass that falls due while one runs
+starts when it ends. A pass takes up to about 1,380 cycles at full traffic,
+so values of 1 to 5, for which it can outlast the period, are not
+supported. A flush during a pass holds it (up to about 2,080 cycles in all
+at full traffic).
 
 Flush. A flush clears every valid entry whose ring-learned flag is set and
 whose static flag is clear, in all four banks. While a bank flushes, it
@@ -328,13 +338,18 @@ switch is a ring client.
 Test frames. A test frame is 64 bytes: destination 01-15-4E-00-00-01, source
 the station address (``STATION_HI``, ``STATION_LO``), type 0x88E3, then a
 16-bit sequence number (big-endian), one byte giving the sending port (0 or
-1), and zeros. A frame with that destination and type, received on port 0 or
-1, is a test frame.
+1), and zeros. The sequence number counts the test frames that the port has
+sent since the core reset, from 0, and is not checked on receipt. A frame
+with that destination and type, received on port 0 or 1, is a test frame.
 
 Manager (``CTRL.manager`` = 1):
 
 * A test frame is sent on port 0 and on port 1 every ``RING_INTERVAL``
-  cycles. It is sent between data frames and is never blocked.
+  cycles, whether the port's link is up or not. It is sent between data
+  frames and is never blocked. Data frames leave a ring port only if the
+  interval leaves room between test frames: with a MAC that takes a beat
+  every cycle the least interval is 25 cycles, and a slower MAC needs more
+  (40 at a beat every other cycle).
 * A received test frame whose source is the station address counts as the
   ring's own, unless it ends with ``tuser`` high or is cut. Any other
   received test frame is dropped. No test frame is
@@ -354,9 +369,11 @@ Manager (``CTRL.manager`` = 1):
   port 1 is blocked, ``IRQ_STATUS.closed`` is set and a flush is ordered.
 
 Writing ``CTRL.manager`` = 0 while the ring is closed unblocks port 1 at
-once, without splice, flush or interrupt. The first test frame is sent
-``RING_INTERVAL`` cycles after entering manager mode, and a closed ring opens
-``RING_TIMEOUT`` cycles after the last own test frame.
+once and clears ``ring_status[1:0]``, without splice, flush or interrupt.
+The first test frame is sent ``RING_INTERVAL`` cycles after entering manager
+mode, and a closed ring opens ``RING_TIMEOUT`` cycles after the core has
+checked the last own test frame, 12 cycles after its last beat without
+load.
 
 Client (``CTRL.manager`` = 0): no test frame is sent, both ring ports forward
 data, and a test frame received on one ring port is sent unchanged on the
@@ -373,7 +390,9 @@ queued after a splice never lands on the failed port.
 Switchover. When a ring port's link falls, its queues are spliced onto the
 other ring port's queues of the same priority, after the frames already
 there, if the other ring port is up. Otherwise the failed port's frames are
-released (see Port down).
+released (see Port down). A ring link that falls while the ring is closed
+opens the ring in the same cycle, so its queues are spliced onto the other
+ring port.
 
 * A frame that was being sent on the failed port is cancelled there. The port
   ends it with the abort beat and does not report it done. It is still at the
@@ -451,7 +470,8 @@ AHB-Lite the byte lanes outside a smaller transfer are undefined, so a byte
 or halfword store would otherwise write undefined data into the register's
 other fields. Every transfer has at least two wait states, since
 each access crosses into ``clk_core``. Reserved bits read 0. An address not
-in the table reads 0 and ignores writes (OKAY). An access while the core is
+in the table reads 0 and ignores writes (OKAY). A write to a read-only
+register is ignored, with OKAY. An access while the core is
 in reset or initializing ends with the two-cycle ERROR response.
 
 .. list-table::
@@ -486,7 +506,8 @@ in reset or initializing ends with the two-cycle ERROR response.
      - ``RING_INTERVAL``
      - RW
      - 0x1000
-     - bits 23:0: cycles between test frames (0 sends none)
+     - bits 23:0: cycles between test frames (0 sends none, 1 to 24 not
+       supported)
    * - 0x014
      - ``RING_TIMEOUT``
      - RW
@@ -496,7 +517,8 @@ in reset or initializing ends with the two-cycle ERROR response.
      - ``AGE_PERIOD``
      - RW
      - 0
-     - bits 15:0: aging pass every value x 256 cycles (0 disables)
+     - bits 15:0: aging pass every value x 256 cycles (0 disables, 1 to 5
+       not supported)
    * - 0x01C
      - ``STATUS``
      - RO
@@ -552,8 +574,8 @@ in reset or initializing ends with the two-cycle ERROR response.
      - RW
      - 0
      - bits 1:0 requesting slice, bits 3:2 bank, bits 5:4 target (0 buffer
-       SRAM 0, 1 buffer SRAM 1, 2 table), bits 14:6 address, bit 31 go
-       (reads 1 while busy)
+       SRAM 0, 1 buffer SRAM 1, 2 table, 3 reserved), bits 14:6 address,
+       bit 31 go (reads 1 while busy)
    * - 0x054
      - ``PROBE_RESULT``
      - RO
@@ -565,9 +587,13 @@ in reset or initializing ends with the two-cycle ERROR response.
      - RO
      - 0
      - bits 15:0 frames sent on port p (test frames included, abort beats
-       not), bits 31:16 frames dropped at receive on port p for error, length,
-       runt, filter (including no usable port), blocking or lack of cells,
-       not foreign test frames (both wrap)
+       not), bits 31:16 frames received on port p and dropped for error,
+       length, runt, filter, no usable port at the lookup (a flood left with
+       no port included), blocking or lack of cells (both wrap). Not counted
+       as dropped: a frame with the test frame's destination and type
+       received on port 0 or 1 (foreign or own, relayed or not), and a copy
+       dropped at enqueue (full queue, link down, no descriptor, or no port
+       left after ring-port substitution)
 
 Table access. Writing ``TABLE_CTRL`` with go = 1 reads entry ``index`` into
 ``TABLE_LO``/``TABLE_HI``, or with write = 1 writes those registers to the
@@ -608,7 +634,10 @@ Where requests meet
      - a ring-learned learn written before the flush order is cleared by the
        flush; one that reaches the bank while it flushes is dropped (see
        MAC table, Flush); one whose lookup preceded the order and whose
-       write is issued after it is dropped (see Learning)
+       write is issued after it is dropped (see Learning); a learn whose
+       lookup started after the order and read the entry before its bank
+       cleared it may write the entry back as the lookup saw it, alternate
+       fields included
    * - AHB table access and traffic
      - atomic per entry, order free (see Table access)
    * - done and splice
@@ -625,10 +654,17 @@ Where requests meet
      - serialized in the queue manager's arrival order
    * - frame done and free cell request
      - order free; the cell count is exact after both
-   * - link or blocking change during a received frame
-     - blocking of the receive port is taken at bytes 12 to 15, link and
-       blocking of the egress ports when the lookup result is formed, and
-       ring-port substitution when the frame is queued
+   * - link or blocking change, or flush order, during a received frame
+     - blocking of the receive port is taken when the core parses bytes 12
+       to 15, a lookup starts when the slice's lookup engine takes the
+       header after that, link and blocking of the egress ports are taken
+       when the lookup result is formed, and ring-port substitution when the
+       frame is queued. The parse and the result follow the beat carrying
+       bytes 12 to 15 by up to 29 cycles without load, and by more while
+       earlier frames wait in the port's receive buffer. For a frame whose
+       bytes 12 to 15 pass the port within that time of a change of
+       ``ring_status[1]``, of a link or of a flush order, either outcome is
+       allowed.
    * - learns of two different new addresses into one empty slot
      - the later write wins; the other address is learned again from its
        next frame

@@ -98,6 +98,11 @@ foreach net [$block getNets] {
     }
 }
 
+# INCREMENTAL GLOBAL ROUTE
+# Opened ahead of every edit, so that the nets that the port and driver buffers below create get
+# guides too. A net created before it gets none, and the detailed route leaves it without wires.
+global_route -start_incremental
+
 # PORT BUFFERS
 # Every output port that switches leaves through a buffer. A port that a logic gate drives (the
 # gates that hold the scan outputs low, in databases stitched before they had their buffer) gets one
@@ -199,7 +204,6 @@ puts "eco: [dict size $upsized] overloaded drivers upsized or buffered"
 # Setup is repaired by sizing alone. New buffers on a routed slice land wherever a row has room,
 # which around the SRAM channels is far from their nets, and made the first trial worse (-0.59 to
 # -1.05 ns). Hold buffers go in beside their loads.
-global_route -start_incremental
 
 # CLOCK TRIM
 # A level with its own clock step (the top's taps against extraction) runs it here, ahead of the

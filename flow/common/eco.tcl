@@ -187,8 +187,8 @@ foreach line [split $overloads \n] {
     # A gate with no larger drive gets a buffer beside it, which takes over its net.
     set output [$inst getFirstOutput]
     set net [$output getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_port_buffer] eco_drive_[dict size $upsized]]
-    set inner [odb::dbNet_create $block eco_drive_[dict size $upsized]_in]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_port_buffer] ${target}_drive_[dict size $upsized]]
+    set inner [odb::dbNet_create $block ${target}_drive_[dict size $upsized]_in]
     $output disconnect
     $output connect $inner
     [$buffer findITerm A] connect $inner
@@ -224,6 +224,56 @@ if {$eco_path_sizing} {
     set sized [upsize_weak_paths $eco_setup_margin_ns $eco_path_hold_floor_ns]
     puts "eco: [llength $sized] cells on paths under the setup margin take the next drive"
 }
+
+# WEAK GATES ON FAILING PATHS
+# Setup repair here sizes only, so a gate with no larger drive that drives a long wire stays slow:
+# run release-3's slice kept a sg13g2_nand4_1 at 110 fF and 2.0 ns of slew (1.67 ns of delay) on its
+# worst path through both rounds. Every such gate on the paths still under the margin, whose output
+# slew exceeds the bound, gets a buffer beside it that takes over its net. Every pin of the path ends
+# is read out before the first query of a pin, which can free them (as in path sizing).
+set eco_weak_slew_ns 1.0
+set weak_pins {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 \
+                      -slack_max $eco_setup_margin_ns] {
+    foreach point [get_property $path_end points] {
+        lappend weak_pins [get_property $point pin]
+    }
+}
+set weak {}
+foreach pin $weak_pins {
+    if {[get_property $pin direction] ne "output" || [llength [get_property $pin clocks]] > 0
+        || [get_property $pin slew_max] <= $eco_weak_slew_ns} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+        continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match sg13g2_buf_* $master] || [next_drive $master] ne ""} {
+        continue
+    }
+    if {[lsearch -exact $weak [$inst getName]] < 0} {
+        lappend weak [$inst getName]
+    }
+}
+foreach name $weak {
+    set inst [$block findInst $name]
+    set output [$inst getFirstOutput]
+    set net [$output getNet]
+    set index [lsearch -exact $weak $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_port_buffer] ${target}_weak_$index]
+    set inner [odb::dbNet_create $block ${target}_weak_${index}_in]
+    $output disconnect
+    $output connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+}
+puts "eco: [llength $weak] weak gates on failing paths get a buffer"
+
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $cts_hold_margin_ns
 set_case_analysis 0 [get_ports scan_en]

@@ -1,0 +1,119 @@
+release-3: four RTL defects mended, both levels laid out again
+==============================================================
+
+Cause
+-----
+
+Four defects were found by driving the core at its ports, three of which
+lose or corrupt frames: a skip release of a frame of 1,985 to 2,000 bytes
+broke the free list, a downed port kept its frames while its MAC held
+``tready`` low, a frame was reported done while its last beats still waited
+in the top's stations (so at a switchover it was lost), and a register read
+that a core reset overtook ended OKAY with data 0. The causes and mends are
+in the message of commit b3e7e88; the interface figures that they fix
+(release rate, cancel timing) are in Switch core interface, Port down and
+Switchover.
+
+Tests
+-----
+
+Four tests in the top bench, written from the interface, each in one of the
+existing runs, since sign-off allows at most 12 runs (a run now names its
+tests separated by commas, each from a fresh reset and model). On the RTL
+before the mends (6b06656) and after them (b3e7e88), Verilator, seed 1::
+
+    test             run                                     before                    after
+    long_release     ports,long_release,stalled_release      40 errors (limit)         pass, 19,400 cycles
+    stalled_release  ports,long_release,stalled_release      21 errors                 pass
+    done_at_mac      switchover,done_at_mac                  40 errors (limit)         pass, 15,400 cycles
+    read_reset       core_reset,read_reset                   16 errors                 pass, 37,000 cycles
+
+The first error of each run before the mends::
+
+    ERROR cycle 14696: frame id 175 from port 0 (45 bytes) on port 7 left with 53 bytes
+    ERROR cycle 16996: port 3 down: FREE_CELLS 0 FREE_DESCS 496 4449 cycles after the link fell
+    ERROR cycle 1404: FREE_DESCS is 512 while a frame of 14 bytes waits at tx6
+    ERROR cycle 14251: read of 000 with the core reset 60 ns after its address phase ended OKAY with 00000000, expected 45434e01
+
+The first draft of ``stalled_release`` allowed 4,000 cycles for the buffer
+to come back, a figure with no rule behind it. On the mended RTL the
+release of 16 copies of 2,000 bytes took 4,219 cycles, at the skip walk's
+8 cycles a cell and 3 a copy; that rate is now stated in Switch core
+interface, Port down, and the test allows 4,400 cycles (512 cells at 8, 16
+copies at 3, with the cancel and the register reads). The bound of the
+switchover case in ``done_at_mac``, a 32-cycle allowance for a frame that
+may still leave whole after the link falls, is now 9 cycles: the cancel
+reaches the port's output 8 cycles after the link falls (measured, below),
+and the bench drives the link one cycle before the core samples it.
+
+With the mends, ``signoff run signoff/ecn_switch.toml --only
+lock,design,bench,coverage,mutants`` passes: workload 9.62 cycles a frame
+(8.98 before), latency 7 cycles. Mutants at the top: 26 of 30 and 17 of 20;
+the survivors in control are two new lines of the transmit port (the
+``!q_valid`` guard of state ``SENT``, which is always true there, since no
+next-cell request can be pending once every beat is loaded; and the cancel
+of a frame in state ``DONE``, whose done waits on a busy channel). At the
+slice the top bench alone now catches 90% (27 of 30), over the release
+bar of 85%; the survivors are the transmit port's ``IDLE`` case match for
+``cell_number`` and the clear of a held dispatch at a cancel.
+
+Figures measured for the interface
+----------------------------------
+
+Measured by simulating the mended RTL at its ports (Verilator), one cycle
+at a time against each event:
+
+======================================================  ==================================================
+figure                                                  value
+======================================================  ==================================================
+beat with bytes 12 to 15 to a change that still counts   ring closing 9, opening 9, flush order 12, egress
+(without load)                                          link 27 (ports 2 to 7) and 29 (ports 0 and 1)
+own test frame's last beat to the timeout's start        12 cycles (64-byte frames)
+least ``RING_INTERVAL`` with data frames on a ring port  25 (MAC ready every cycle), 40 (every other)
+release of a downed port                                8 cycles a cell and 3 a copy; 4,157 cycles for
+                                                        16 copies of 2,000 bytes, also with ``tready`` low
+cancel at a switchover, MAC ready every cycle           last beat taken 8 cycles after the link's fall,
+                                                        at most 9 beats after it, abort beat 10 to 15
+cancel, MAC taking a beat in 20 cycles                  at most 2 beats, the presented one held
+aging pass over 512 entries                             515 to 1,026 cycles idle, up to 1,376 at full
+                                                        traffic; at ``AGE_PERIOD`` 5 every pass ran into
+                                                        the next
+======================================================  ==================================================
+
+The same runs found a simulation hazard that is not mended here:
+``rtl/slice/ecn_table_engine.sv`` assigns ``index_locked =
+locked(check_index)`` through a function that also reads the engine's own
+state. Icarus re-evaluates that assignment only when the argument changes,
+and under full table traffic during an aging pass it deadlocked the design
+(a learn write never issued and every ``rx<p>_tready`` fell). Verilator
+and synthesis evaluate it correctly. The four-state reset check, which
+runs on Icarus, does not reach that traffic.
+
+Layout
+------
+
+Built in a clean clone under ``/var/cache`` at 8 threads for the top and 4
+for the slice. This machine runs the flow several times faster than the
+one of release-2: the slice from synthesis to its final views took about
+50 minutes.
+
+- The slice floorplan stopped first: the mends add about 2,750 um2 of
+  cells, and the derived height at 53% became 1,701.00 um against the
+  frozen 1,693.44 um. The outline is a locked goal, so the check now stops
+  only when the cells would fill the frozen core beyond 53% plus the
+  floorplan target's 3 points (commit ea884a0); here 53.1% expected, 53.3%
+  at placement.
+- The first slice build missed recovery at sign-off by 0.14 ns (``rst_n``
+  to ``u_bank.in_wdata[61]/RESET_B``, 144 endpoints): the reset pin stands
+  700 um from the buffers that repair hangs on its net, so the top's driver
+  saw 475 fF and 0.72 ns of slew. A ``sg13g2_buf_16`` now stands at the pin
+  (commit 7c6005c). On the first ECO round's extraction the recovery slack
+  went from -0.141 to -0.02 ns.
+- That build's second ECO round left one net unrouted and the final stage
+  stopped (``the database has unrouted nets``): the round's buffer after an
+  overloaded ``sg13g2_nand4_1`` (110 fF at 2.0 ns of slew, 1.67 ns of delay
+  on the worst setup path) had its input net created before the
+  incremental global route was opened (commit b939688).
+- CI on 4dd7492 failed the slice floorplan check on the new pins
+  ``tx<k>_left`` and ``tx<k>_discard``, which the check did not count as
+  stream pins (commit 9306c70).

@@ -8,6 +8,7 @@ read_libraries $level {slow typical fast}
 # A round reads the database and parasitics of the stage before it and writes its own.
 set source $::env(ECO_SOURCE)
 set target $::env(ECO_TARGET)
+set round_name [string range $target 2 end]   ;# eco or eco2, a prefix of the round's own cells
 read_db $build/$source.odb
 set flow_test_controls_free 1
 set ::clock_tree_built 1
@@ -187,8 +188,8 @@ foreach line [split $overloads \n] {
     # A gate with no larger drive gets a buffer beside it, which takes over its net.
     set output [$inst getFirstOutput]
     set net [$output getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_port_buffer] ${target}_drive_[dict size $upsized]]
-    set inner [odb::dbNet_create $block ${target}_drive_[dict size $upsized]_in]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_port_buffer] ${round_name}_drive_[dict size $upsized]]
+    set inner [odb::dbNet_create $block ${round_name}_drive_[dict size $upsized]_in]
     $output disconnect
     $output connect $inner
     [$buffer findITerm A] connect $inner
@@ -263,8 +264,8 @@ foreach name $weak {
     set output [$inst getFirstOutput]
     set net [$output getNet]
     set index [lsearch -exact $weak $name]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_port_buffer] ${target}_weak_$index]
-    set inner [odb::dbNet_create $block ${target}_weak_${index}_in]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_port_buffer] ${round_name}_weak_$index]
+    set inner [odb::dbNet_create $block ${round_name}_weak_${index}_in]
     $output disconnect
     $output connect $inner
     [$buffer findITerm A] connect $inner

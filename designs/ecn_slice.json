@@ -41,7 +41,7 @@
       "+test=flood",
       "+test=latency",
       "+test=workload",
-      "+test=switchover,done_at_mac",
+      "+test=switchover,done_at_mac,held_dispatch",
       "+test=ring_close",
       "+test=flush",
       "+test=errors",

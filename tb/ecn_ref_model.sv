@@ -11,6 +11,10 @@ package ecn_ref_model;
   localparam int MAX_LENGTH = 2000;
   localparam int INIT_CYCLES = 600;
   localparam int FLUSH_BOUND = 1500;
+  // The cancel reaches the port's output 8 cycles after the link falls, and
+  // the link is driven one cycle before the core samples it, so a port may
+  // finish a frame whose last beat it presented within this many cycles.
+  localparam int CANCEL_CYCLES = 9;
   localparam int DEFAULT_QUEUE_LIMIT = 64;
   localparam int ERROR_LIMIT = 40;
   localparam logic [47:0] TEST_DESTINATION = 48'h01154E000001;
@@ -227,6 +231,7 @@ package ecn_ref_model;
   int tx_ready_percent[PORTS];
   int tx_ready_period[PORTS];   // tready once in this many cycles, 0 for tx_ready_percent
   int tx_beats[PORTS];
+  longint unsigned tx_last_presented[PORTS];  // cycle the last beat now at the MAC was first presented
   bit tx_in_frame[PORTS];
   bit ring_loop;               // the bench closes the ring: a test frame sent on one ring port returns on the other
   bit [7:0] link_state;
@@ -268,6 +273,7 @@ package ecn_ref_model;
     int crossed;
     bit expect_abort[PORTS];
     longint unsigned abort_cycle[PORTS];
+    longint unsigned link_fall[PORTS];
 
     function new();
       reset();
@@ -484,6 +490,7 @@ package ecn_ref_model;
     function automatic void link_change(int port, bit up);
       link[port] = up;
       if (up) return;
+      link_fall[port] = cycle;
       if (port >= 2) release_all(port);
       else if (link[1 - port]) splice(port, 1 - port);
       else release_all(port);
@@ -552,6 +559,12 @@ package ecn_ref_model;
         check_test_frame(port, data);
         test_frames_seen[port]++;
         return 1;
+      end
+
+      // a port that is down sends no whole frame once its cancel has arrived
+      if (!link[port] && tx_last_presented[port] > link_fall[port] + CANCEL_CYCLES) begin
+        fail($sformatf("port %0d is down and sent frame id %0d (%0d bytes) whole, its last beat presented %0d cycles after the link fell",
+                       port, frame_id(data), data.size(), tx_last_presented[port] - link_fall[port]));
       end
       if (index < 0 && crossed_cancel(port, data)) return 0;
       if (index < 0) begin

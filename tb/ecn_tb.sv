@@ -2140,11 +2140,6 @@ module ecn_tb;
   endtask
 
   // RUN 5, SECOND TEST: DONE AT MAC
-  // The cancel reaches the port's output 8 cycles after the link falls, and
-  // the link is driven one cycle before the core samples it, so a port may
-  // finish a frame whose last beat it presented within this many cycles.
-  localparam int CANCEL_CYCLES = 9;
-
   int cancels_aborted;
   int cancels_whole;
 
@@ -2304,6 +2299,80 @@ module ecn_tb;
     check_free("done at mac");
   endtask
 
+  // RUN 5, THIRD TEST: HELD DISPATCH
+  // A ring port holds a dispatched frame without starting it while a test
+  // frame or an abort beat is still owed. A switchover withdraws that frame,
+  // so it leaves once on the other ring port and never on the failed one.
+  task automatic wait_first_beat(int port, logic [31:0] data, string what);
+    int waited;
+    waited = 0;
+    while (!(tx_tvalid[port] && tx_tdata[port] == data) && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 2000) fail($sformatf("setup: tx%0d never presented the first beat of %s", port, what));
+  endtask
+
+  task automatic test_held_dispatch();
+    ecn_frame frame;
+    int sent_before;
+    watchdog_cycles = 20000;
+    start_switch();
+    learn_hosts(8'hFF);
+
+    // manager with the ring left open, so both ring ports carry data
+    reg_write(REG_STATION_LO, STATION[31:0]);
+    reg_write(REG_STATION_HI, 32'(STATION[47:32]));
+    model.station = STATION;
+    reg_write(REG_RING_INTERVAL, 300);
+    set_manager(1'b1);
+
+    // a frame held behind a test frame at a stalled MAC
+    tx_ready_percent[0] = 0;
+    wait_first_beat(0, 32'h004E1501, "a test frame");
+    frame = make_frame(4, host(0), host(4), 200);
+    send_wait(frame);
+    cycles(100);
+    sent_before = model.sent[0] - model.test_frames_seen[0];
+    set_link(0, 1'b0);
+    cycles(100);
+    tx_ready_percent[0] = 100;
+    tx_ready_period[0] = 2;
+    cycles(400);
+    drain(3000, "frame held behind a test frame");
+    if (model.sent[0] - model.test_frames_seen[0] != sent_before) fail("tx0 sent a data frame after its link fell");
+    set_link(0, 1'b1);
+    tx_ready_period[0] = 0;
+    reg_write(REG_RING_INTERVAL, 0);
+    set_manager(1'b0);
+
+    // a client frame held behind an abort beat that waits for a stalled
+    // MAC, with the link back up for a while
+    tx_ready_percent[1] = 0;
+    frame = make_frame(5, host(1), host(5), 600);
+    send(frame);
+    wait_first_beat(1, {frame.data[3], frame.data[2], frame.data[1], frame.data[0]}, "a data frame");
+    set_link(1, 1'b0);
+    cycles(40);
+    set_link(1, 1'b1);
+    cycles(20);
+    send_wait(make_frame(6, host(1), host(6), 120));
+    cycles(100);
+    sent_before = model.sent[1] - model.test_frames_seen[1];
+    set_link(1, 1'b0);
+    cycles(100);
+    tx_ready_percent[1] = 100;
+    tx_ready_period[1] = 2;
+    cycles(400);
+    drain(3000, "frame held behind an abort beat");
+    if (model.sent[1] - model.test_frames_seen[1] != sent_before) fail("tx1 sent a data frame after its link fell again");
+    set_link(1, 1'b1);
+    tx_ready_period[1] = 0;
+    cycles(50);
+    check_counters();
+    check_free("held dispatch");
+  endtask
+
   // RUN 9, SECOND TEST: READ RESET
   // A read that a core reset overtakes. The reset asserts at a time swept
   // from the edge that ends the address phase, so that it meets the read in
@@ -2383,6 +2452,7 @@ module ecn_tb;
       "long_release":    test_long_release();
       "stalled_release": test_stalled_release();
       "done_at_mac":     test_done_at_mac();
+      "held_dispatch":   test_held_dispatch();
       "read_reset":      test_read_reset();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase

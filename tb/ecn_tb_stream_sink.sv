@@ -67,6 +67,8 @@ module ecn_tb_stream_sink #(
         fail($sformatf("tx%0d changed a beat that was not accepted", PORT));
       end
 
+      if (tvalid && tlast && !held) tx_last_presented[PORT] = cycle;
+
       tready = ready_draw();
       if (tvalid && tready) begin
         held = 1'b0;

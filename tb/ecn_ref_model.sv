@@ -15,6 +15,9 @@ package ecn_ref_model;
   // the link is driven one cycle before the core samples it, so a port may
   // finish a frame whose last beat it presented within this many cycles.
   localparam int CANCEL_CYCLES = 9;
+  // Under load the cancel also waits for the descriptor engine's current
+  // operation, at the longest an enqueue of seven copies (21 cycles).
+  localparam int LOADED_CANCEL_CYCLES = CANCEL_CYCLES + 21;
   localparam int DEFAULT_QUEUE_LIMIT = 64;
   localparam int ERROR_LIMIT = 40;
   localparam logic [47:0] TEST_DESTINATION = 48'h01154E000001;
@@ -562,7 +565,7 @@ package ecn_ref_model;
       end
 
       // a port that is down sends no whole frame once its cancel has arrived
-      if (!link[port] && tx_last_presented[port] > link_fall[port] + CANCEL_CYCLES) begin
+      if (!link[port] && tx_last_presented[port] > link_fall[port] + LOADED_CANCEL_CYCLES) begin
         fail($sformatf("port %0d is down and sent frame id %0d (%0d bytes) whole, its last beat presented %0d cycles after the link fell",
                        port, frame_id(data), data.size(), tx_last_presented[port] - link_fall[port]));
       end

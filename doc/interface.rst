@@ -398,10 +398,12 @@ ring port.
   ends it with the abort beat and does not report it done. It is still at the
   head of its queue, so it is sent again from its start on the other port.
 * The cancel reaches the port's output 8 cycles after ``rx<p>_link`` falls
-  (7 after ``ring_status[1]`` rises when the ring closes). Beats that the MAC
-  takes by then still leave, and so does the beat presented at that time.
-  Every later beat of the frame is dropped and the abort beat takes its
-  place, so without load at most 9 beats leave after the fall. A frame whose
+  (7 after ``ring_status[1]`` rises when the ring closes) without load. Under
+  load it also waits for the queue manager's descriptor operation in
+  progress, 21 cycles at the longest, so it comes within 29 cycles. Beats
+  that the MAC takes by then still leave, and so does the beat presented at
+  that time. Every later beat of the frame is dropped and the abort beat
+  takes its place, so without load at most 9 beats leave after the fall. A frame whose
   last beat the MAC takes from 4 cycles before the fall onwards (5 before
   the closing) leaves whole and is sent again on the other ring port.
 * A flood frame that was queued to both ring ports carries a twin mark. When

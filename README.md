@@ -16,39 +16,20 @@ instances (three SRAMs each) in the L, the queue
 manager's two SRAMs in the north arm, and the management CPU's notch to
 the northeast.
 
-**This design is not signed off.** The last sign-off of both levels is
-that of runs slice-5 (SIGNOFF PASS, commit f7e1bfc) and top-8 (SIGNOFF
-OPEN on its mutant bar alone, commit 2e7ef87). Since then the register port refuses
-transfers of any size but a word with the ERROR response (an RTL change
-after freeze, commit 59ee4a5), the fast corner's extraction in the flow is
-scaled as sign-off scales it, the top's TopMetal2 supply pins run out to
-the die's edge, and the top's GDS no longer draws the cells under the
-slice twice. The closing run (run release-1, `runs/release-1.rst`) rebuilt
-both levels from those commits. The slice signs off PASS (`make signoff`
-on commit 33d79e6: setup +0.026 ns, hold +0.050 ns, 44.50 mW) and fails
-at release on its mutant bar alone. The top is routed with no router
-marker. Its ECO rounds now bound their detailed route at 16 iterations and
-hand the markers that are left to the next round (run release-2,
-`runs/release-2.rst`): the first round's repairs took setup from -0.744 to +0.187 ns on the
-routed top's extraction (-0.061 ns on the extraction of its own reroute),
-and its route ended with 9 markers at two places
-below slice 0's pin edge; the second round routed those nets again and ended with 0 markers, and
-the final top, GDS and parasitics followed. Sign-off of the final top
-(commit 9b5e57d) read setup +0.098 ns and hold +0.050 ns with every
-timing, electrical, bench, IR, power and mutant check passing, and
-flat timing passes at +0.026 ns; LVS and DRC pass as well, and
-of its checks only `levels` fails: it reads the slice's result at a
-release, which fails on the slice's mutant bar alone. Sign-off's verdict
-on the top is therefore SIGNOFF FAIL (`signoff run signoff/ecn_switch.toml`
-on the final top, run release-2), and the top is not signed off; that item now stands in
-`signoff/pending` with its cause.
-The top's figures in the table below are those of release-2 where the row names it, and of top-8 elsewhere. The top bench now catches 26 of 30 mutants at the top; at a release
-the slice's bar counts the top bench alone, which catches 25 of 30 there.
-`signoff/pending` holds the slice's mutant bar at a release, with each
-survivor's argument, and the top's levels item that follows from it. The views for chip integration are
-built by `make handoff` and described in `doc/integration.rst`. Release
-1.0 has not been made: the top's verdict is FAIL, and one `make handoff`
-with both verdicts in it has not been run.
+**This design is not signed off.** Four RTL defects found by driving the
+core at its ports (a free list broken by the skip release of frames of
+1,985 to 2,000 bytes, a downed port held by its MAC, a frame done before
+its last beat left, a register read overtaken by a core reset) were mended
+in one change (commit b3e7e88, see RTL freeze), and both levels were laid
+out again from synthesis (run release-3, `runs/release-3.rst`). The slice
+signs off PASS, plain and at release (`make signoff` on commit c28a581 in
+a clean clone: setup +0.015 ns, hold +0.050 ns, 44.51 mW; the top bench
+alone now catches 27 of 30 of its mutants, over the release bar). The top
+had not finished its layout when this was written; the last sign-off of
+the top is that of run release-2 on the RTL before the mends (SIGNOFF FAIL
+on `levels` alone), so no figure of the top in the table below describes
+the current RTL unless its row names release-3. Release 1.0 has not been
+made.
 
 ## RTL freeze
 
@@ -72,32 +53,32 @@ the die area.
 
 | level | cells at synthesis | die | core margin | channels |
 |---|---|---|---|---|
-| `ecn_slice` | 21,284 | 1,100 x 1,693.44 um (1,862,784 um2), 53% used at placement | 10 um | 53.5 um between SRAMs |
+| `ecn_slice` | 21,437 | 1,100 x 1,693.44 um (1,862,784 um2), 53.3% used at placement | 10 um | 53.5 um between SRAMs |
 | `ecn_switch` | 29,295 (29,289 standard cells, 2 SRAMs, 4 slices) | L polygon, S = 4,248.72 um, 13.54 mm2 | 4 um | 50 um between slices |
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.026 ns at sign-off, every mode and corner (release-1, dd14c73); top +0.098 ns at sign-off (the crossbar's return stage), every mode and corner; flat +0.026 ns | slice release-1 dd14c73, top release-2 9b5e57d |
-| hold at fast, 50 ps | >= 0 | slice +0.050 ns at sign-off (release-1); top +0.050 ns at fast, +0.107 ns at typical at sign-off; flat +0.050 ns at fast, +0.107 ns at typical | slice release-1, top release-2 |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.015 ns at sign-off, every mode and corner (release-3, c28a581); top +0.098 ns at sign-off (the crossbar's return stage), every mode and corner; flat +0.026 ns | slice release-3 c28a581, top release-2 9b5e57d |
+| hold at fast, 50 ps | >= 0 | slice +0.050 ns at sign-off (release-3); top +0.050 ns at fast, +0.107 ns at typical at sign-off; flat +0.050 ns at fast, +0.107 ns at typical | slice release-3, top release-2 |
 | lookup and buffer-read latency, every slice and bank | <= 9 cycles | 7 for all 16 pairs and 3 targets | make latency at 9b5e57d, release-2 (runs/latency.txt) |
-| sustained forwarding, 64-byte frames, all ports | <= 10 cycles per frame | 8.98 | bench-2, and sign-off of slice-5 and top-8 |
+| sustained forwarding, 64-byte frames, all ports | <= 10 cycles per frame | 9.62 (8.98 before the transmit port waited for the MAC's last beat) | sign-off of the slice, release-3 |
 | ring-learned flush under traffic | <= 1,500 cycles | 561; 1,174 to 1,200 under the heavier flush load of ad9d4be | bench-2, ad9d4be |
-| slice utilization | 53% | 53.1% at placement | slice-4 |
-| slice cells | 16,000 planned, 32,000 ceiling | 21,284 at synthesis | slice-4 |
+| slice utilization | 53% | 53.3% at placement, 55.4% final | release-3 |
+| slice cells | 16,000 planned, 32,000 ceiling | 21,437 at synthesis | release-3 |
 | top cells (own logic) | 15,000 planned, 30,000 ceiling (45,000 at synthesis) | 29,295 at synthesis, 47,770 placed | top-4 |
 | outline | L, northeast quarter notched | L polygon, S = 4,248.72 um, 13.54 mm2 | top-4 |
 | channels between partitions | <= 50 um | 50 um | top-4 |
 | pin edges, macro orientation, utilization | as planned | floorplan check passes on the placed and the routed databases of both levels | make check, top-8 |
-| slice route | no overflow, no marker | overflow 0, 0 router markers, DRC and LVS pass | slice-5 |
+| slice route | no overflow, no marker | overflow 0, 0 router markers, DRC and LVS pass at sign-off | release-3 |
 | top route | no overflow | overflow 0 at global route, 0 router markers after the second ECO round, no antenna net, LVS passes at sign-off; DRC passes at sign-off | release-2 |
-| static IR drop | 3% per rail, 1.5% per level | both levels pass sign-off's ir check; slice VDD 0.072%, VSS 0.847%; top VDD 0.569% (6.83 mV), VSS 0.583% (6.99 mV), SRAM array supply 0.019% (make report-ir) | slice figures from the slice built at 59ee4a5; top release-2 |
-| slice power on the workload | | 44.5 mW, of which the clock network 15.7 mW (35%) | release-1 |
+| static IR drop | 3% per rail, 1.5% per level | both levels pass sign-off's ir check; slice VDD 0.083%, VSS 0.741% (release-3); top VDD 0.569% (6.83 mV), VSS 0.583% (6.99 mV), SRAM array supply 0.019% (make report-ir) | slice release-3; top release-2 |
+| slice power on the workload | | 44.51 mW | release-3 |
 | top power on the workload | | 249.9 mW, each slice counted with its own 44.5 mW | top-8 |
 | flat timing, every mode | met | passes: setup +0.026 ns at slow, boundary paths +0.071 ns, hold +0.050 ns at fast (tests/flat/run.sh on both final netlists and parasitics) | release-2 |
 | testbench, coverage | 90% of lines and branches | top 97.4% / 96.0%, slice 98.9% / 98.4% | ad9d4be |
-| mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 18 of 20; slice 26 of 30 and 20 of 20 with the slice bench of `tb/slice` (an extra bench, which sign-off does not count at a release; the top bench alone catches 25, a miss at a release) | `signoff run --only bench,mutants` at 29dda36 |
+| mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 17 of 20; slice 28 of 30 by the top bench alone (over the release bar) and 20 of 20 | make check (CI) at cc86ba3 |
 | four-state reset check | no unknown control output | passes | make check |
 | scan shift through every chain | every chain shifts | passes on the final slice (4 chains) and the final top (20 chains, the slices' included) | tests/scan, release-2 |
 | protocol models of the queue manager | no error | both pass (2.84 and 2.41 million states) | make model, b4a68a9 |

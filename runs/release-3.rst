@@ -117,3 +117,40 @@ one of release-2: the slice from synthesis to its final views took about
 - CI on 4dd7492 failed the slice floorplan check on the new pins
   ``tx<k>_left`` and ``tx<k>_discard``, which the check did not count as
   stream pins (commit 9306c70).
+- With the weak-gate buffers of commit df80c5b the slice's first round buffered
+  two gates and read -0.102 ns on its own extraction (-0.467 ns before); the
+  second round's sizing reported +0.013 ns. The first try of that step
+  stopped with a segmentation fault in ``PathExpanded::expand``: it queried
+  pin properties between reads of the path ends. Its round buffers were then
+  named after the stage (``8_eco_drive_0_in``), which no Verilog reader
+  takes, and sign-off's netlist checks stopped on them (commit c28a581).
+
+Slice sign-off
+--------------
+
+``make signoff THREADS=8`` in the clone at c28a581 (07:51 to 08:34 for the
+slice part; the slice's stages up to its route were those built before, and
+its views came out byte for byte equal to those written at 07:25)::
+
+    SIGNOFF PASS ecn_slice: 28 passed                        (plain, 08:04 to 08:21)
+    SIGNOFF PASS ecn_slice: 29 passed                        (release, 08:21 to 08:33)
+
+    figures: synth_cells=21437 power_mw=44.514 setup_slack_ns=0.014882
+             hold_slack_ns=0.050497 bench_cycles_per_frame=9.62
+
+Static IR (``tests/report/ir_share.py``): VDD 1.0 mV (0.083%), VSS 8.9 mV
+(0.741%), SRAM array supply 0.013 mV. Scan shift: 4 chains of 1,203,
+1,203, 1,203 and 1,202 flops. Floorplan check on the final slice: pass,
+55.4% of the core.
+
+The bench then gained the held dispatch test and the check that a port
+that is down sends no whole frame once its cancel has arrived (merge
+ecc80f4, interface figure of cc86ba3), so the slice's sign-off ran again on
+cc86ba3, plain with ``--record`` (SIGNOFF PASS, same figures). Its release
+run, started beside the plain one, failed on ``record`` alone: it compared
+9.62 cycles a frame with the 8.98 recorded before the plain run wrote the
+new figures. It was run again after it.
+
+CI (``env -u HOME CI=true bash .ci/run`` on clean clones): ebd49d0
+(07:26 to 07:48) and cc86ba3 (08:35 to 09:00), ``check: 10 passed, 0
+failed`` both.

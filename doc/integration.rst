@@ -9,7 +9,13 @@ sources and to the scan tester. Its ports, registers and behaviour are
 specified in Switch core interface, and its structure in Switch core plan.
 These notes give what the chip needs and cannot read from the views.
 A figure given as open comes from the closing run of both levels, which
-had not finished when these notes were last written.
+had not finished when these notes were last written. The figures of the
+final top below are those of run release-2, on the RTL before the
+transmit port and register port mends of commit b3e7e88; the top laid out
+from that RTL (run release-3) had not finished its layout when they were
+last checked, so they describe the earlier top. The block's ports gained
+no pin, and the slice gained ``tx<k>_left`` and ``tx<k>_discard`` and lost
+``tx<k>_sent``.
 
 Outline
 -------

@@ -173,6 +173,17 @@ with ideal clocks. A dash means the figure does not exist at that stage.
      - top: 0 markers after the second ECO round; DRC and LVS pass at sign-off
      - L of 13.54 mm2
 
+   * - release-3
+     - b3e7e88 to cc86ba3 (RTL mends, then flow fixes)
+     - both
+     - slice: GDS, sign-off PASS plain and at release; top: detailed route with antenna rounds when this row was written
+     - slice +0.015 (sign-off); top -0.109 (global route, after repair)
+     - slice 0.000; top -0.143 (global route)
+     - slice +0.050 (sign-off); top +0.047 (global route)
+     - 0
+     - slice: 0 markers, DRC and LVS pass at sign-off
+     - slice 1,862,784 um2; L of 13.54 mm2
+
 Records: slice-1 and top-1 (the trial placement of both levels), bench-1
 (the testbench on the RTL, with the latency record in ``latency.txt``),
 bench-2 (the sustained workload, from 12.30 to 8.70 cycles a frame),
@@ -187,5 +198,6 @@ arcs), top-6 (the top's regional clock tree and its first ECO rounds) and top-7
 (the clock balanced on a calibrated wire and trimmed on extraction) and top-8
 (sizing of weak paths in the ECO, and the sign-off that meets timing), and
 release-1 (the closing build after the register port, extraction, grid and
-GDS fixes) and release-2 (the top's ECO rounds with a bounded route).
+GDS fixes), release-2 (the top's ECO rounds with a bounded route) and
+release-3 (four RTL defects mended, both levels laid out again).
 Sign-off's own figures of both levels are in ``signoff.csv``.

@@ -149,7 +149,9 @@ ecc80f4, interface figure of cc86ba3), so the slice's sign-off ran again on
 cc86ba3, plain with ``--record`` (SIGNOFF PASS, same figures). Its release
 run, started beside the plain one, failed on ``record`` alone: it compared
 9.62 cycles a frame with the 8.98 recorded before the plain run wrote the
-new figures. It was run again after it.
+new figures. Run again after it (09:10 to 09:43), it passed: ``SIGNOFF
+PASS ecn_slice: 29 passed``, the top bench alone catching 28 of 30 of the
+slice's mutants.
 
 CI (``env -u HOME CI=true bash .ci/run`` on clean clones): ebd49d0
 (07:26 to 07:48) and cc86ba3 (08:35 to 09:00), ``check: 10 passed, 0

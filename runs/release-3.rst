@@ -156,3 +156,23 @@ slice's mutants.
 CI (``env -u HOME CI=true bash .ci/run`` on clean clones): ebd49d0
 (07:26 to 07:48) and cc86ba3 (08:35 to 09:00), ``check: 10 passed, 0
 failed`` both.
+
+Top layout
+----------
+
+``make signoff THREADS=8`` went on to the top after the slice's steps
+(08:04): its synthesis and placement from 05:51 to 06:01 (placement WNS
+-0.57 ns), the clock tree (-0.028 ns) and global route (-0.109 ns after
+repair, hold +0.047 ns, no overflow) on the slice's final views, and the
+detailed route from 08:04 to 09:43: 38,178 violations after the first
+pass, 0 markers after three antenna rounds (60, 3 and 1 nets).
+
+The first ECO round read -0.440 ns (TNS -8.6 ns) on the routed top's
+extraction. Sizing took it to -0.226 ns on the crossbar's request path
+(69 cells up, 14 pin swaps); path sizing made it worse and was undone; one
+weak gate got a buffer; 114 hold buffers; 304 nets lost their wires. Its
+detailed route went 6,642, 1,687, 1,516, 937, 808, 780, 703, 702, 671, 479
+violations in its first ten iterations (about 4 minutes each). The
+iteration-8 report puts 669 of its 671 markers (514 shorts, 156 spacing) in
+x 750 to 1,500 um and y 2,250 to 2,500 um, below slice 0's pin edge at
+y 2,324.70 um, the same band as in runs release-1 and release-2.

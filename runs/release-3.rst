@@ -175,4 +175,17 @@ detailed route went 6,642, 1,687, 1,516, 937, 808, 780, 703, 702, 671, 479
 violations in its first ten iterations (about 4 minutes each). The
 iteration-8 report puts 669 of its 671 markers (514 shorts, 156 spacing) in
 x 750 to 1,500 um and y 2,250 to 2,500 um, below slice 0's pin edge at
-y 2,324.70 um, the same band as in runs release-1 and release-2.
+y 2,324.70 um, the same band as in runs release-1 and release-2. The
+last six iterations went 224, 145, 64, 52, 50 and 1: one marker at the
+bound of 16 iterations (11:00). Five nets then broke the antenna ratio, and
+the round's antenna route was running at 11:05, when this record was last
+written; the second round, the final top and its sign-off were still to
+come, and at this machine's pace (the antenna route, the second round and
+sign-off together near an hour and a half) they could not end in the
+session. The top's figures in the README stay those of release-2.
+
+Not done in this run: the top's second ECO round, final database, GDS and
+sign-off (plain and at release), the top's IR, flat timing, scan, floorplan
+and cell checks on the final top, ``make handoff``, release 1.0. The wider
+keep-out below slice 0's pin edge, where every top route of runs release-1
+to release-3 had its last markers, has not been tried at placement.

@@ -65,16 +65,14 @@ step "top flow to GDS" make gds spef LEVEL=ecn_switch THREADS="$THREADS" SLICE_T
 wait "$slice_checks"
 cat "$release/slice_checks.log"
 
-# The plain and the release runs of the top share the cores, each in its own folder.
-top_jobs=$((15 / 2))
+# The plain run records the figures and the release run's record check compares against them, so the
+# release run starts only after the plain one has ended; each has every core.
+top_jobs=14
 count=20
-step "top sign-off" signoff_full signoff/ecn_switch.toml "$release/ecn_switch.log" "$top_jobs" --record &
-top_plain=$!
+step "top sign-off" signoff_full signoff/ecn_switch.toml "$release/ecn_switch.log" "$top_jobs" --record
 count=21
 step "top sign-off at release" signoff_full signoff/ecn_switch.toml "$release/ecn_switch_release.log" "$top_jobs" \
-    --release --out build/signoff/ecn_switch_release &
-top_release=$!
-wait "$top_plain" "$top_release"
+    --release --out build/signoff/ecn_switch_release
 count=40
 step "top IR drop by rail" tests/report/ir_share.py build/signoff/ecn_switch --write
 step "top floorplan check" make check-floorplan LEVEL=ecn_switch THREADS="$THREADS" SLICE_THREADS="$SLICE_THREADS" CHECK_DESIGN=build/ecn_switch/8_final.odb

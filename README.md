@@ -147,7 +147,9 @@ takes the routed slice's views from its clock tree on.
 
 `make signoff` has not yet been run as one command to its end. It builds
 the slice (four threads), runs the slice's sign-off, plain and at release,
-beside the top's build, then both top sign-offs side by side, static IR by
+beside the top's build, then the top's sign-off, plain with `--record` and
+then at release (the release run's record check reads the figures that the
+plain run writes), static IR by
 rail, the floorplan check and scan shift on both final levels, flat timing,
 the four-state reset check, the latency record, cell breakdowns and the
 slice view's error against flat timing, and prints one line a step. In

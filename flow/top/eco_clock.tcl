@@ -1,3 +1,7 @@
+# TOP STEPS AHEAD OF THE ECO'S REPAIRS
+# Slice output buffers (flow/top/eco_pins.tcl), then the clock trim.
+source flow/top/eco_pins.tcl
+
 # TOP CLOCK TRIM IN THE ECO
 # The tree's balance ran on the placement estimate; here each tap's chain of delay buffers is
 # trimmed against the arrivals that the routed database's extraction gives (trim_top_clock in

@@ -114,9 +114,19 @@ $(BUILD_DIR)/8_eco2.odb: $(BUILD_DIR)/8_eco2.sum
 	EXTRACT_STAGE=8_eco $(OPENROAD) -log $(BUILD_DIR)/logs/8_eco_extract.log flow/common/extract.tcl
 	ECO_SOURCE=8_eco ECO_TARGET=8_eco2 $(OPENROAD) -log $(BUILD_DIR)/logs/8_eco2.log flow/common/eco.tcl
 
-# The final database comes from the last ECO round. FINAL_SOURCE = 8_route takes the routed one as
-# it is.
-FINAL_SOURCE ?= 8_eco2
+# Nets that the routes left open, which the router reports no marker for, are found in the second
+# round's extraction (flow/check/open_nets.py) and routed again (flow/common/open_nets.tcl).
+$(BUILD_DIR)/8_opens.sum: $(BUILD_DIR)/8_eco2.odb flow/common/extract.tcl flow/check/open_nets.py flow/common/open_nets.tcl $(SETTINGS) FORCE
+	$(checksum)
+$(BUILD_DIR)/8_opens.odb: $(BUILD_DIR)/8_opens.sum
+	EXTRACT_STAGE=8_eco2 $(OPENROAD) -log $(BUILD_DIR)/logs/8_eco2_extract.log flow/common/extract.tcl
+	$(PYTHON_EXE) flow/check/open_nets.py $(BUILD_DIR)/8_eco2_slow.spef --list $(BUILD_DIR)/reports/8_eco2_open_nets.txt
+	OPEN_SOURCE=8_eco2 OPEN_TARGET=8_opens $(OPENROAD) -log $(BUILD_DIR)/logs/8_opens.log flow/common/open_nets.tcl
+
+# The final database comes from the last stage before it: the top's open-net stage, and the slice's
+# second ECO round (the slice's final extraction of run release-3 has no open net, and its stages
+# were left as they were signed off). FINAL_SOURCE = 8_route takes the routed one as it is.
+FINAL_SOURCE ?= $(if $(filter ecn_switch,$(LEVEL)),8_opens,8_eco2)
 export FINAL_SOURCE
 $(BUILD_DIR)/8_final.sum: $(BUILD_DIR)/$(FINAL_SOURCE).odb flow/common/final.tcl flow/common/final_db.tcl $(SETTINGS) FORCE
 	$(checksum)
@@ -129,8 +139,9 @@ $(BUILD_DIR)/8_final.v $(BUILD_DIR)/8_final.def: $(BUILD_DIR)/8_final.odb
 FINAL_SPEF := $(foreach corner,slow typical fast,$(BUILD_DIR)/8_final_$(corner).spef)
 .PHONY: spef
 spef: $(FINAL_SPEF)
-$(FINAL_SPEF) &: $(BUILD_DIR)/8_final.odb flow/common/extract.tcl
+$(FINAL_SPEF) &: $(BUILD_DIR)/8_final.odb flow/common/extract.tcl flow/check/open_nets.py
 	EXTRACT_STAGE=8_final $(OPENROAD) -log $(BUILD_DIR)/logs/8_final_extract.log flow/common/extract.tcl
+	$(PYTHON_EXE) flow/check/open_nets.py $(BUILD_DIR)/8_final_slow.spef
 
 # GDS
 # Each cell's own layout: the kit's standard cells and SRAMs, and at the top the routed slice.
@@ -189,7 +200,7 @@ slice-early-views:
 slice-final-views:
 	$(MAKE) LEVEL=ecn_slice THREADS=$(SLICE_THREADS) abstract
 $(foreach stage,1_synth 2_scan 3_floorplan 4_pdn 5_place,$(BUILD_DIR)/$(stage).sum): $(SLICE_EARLY_VIEWS)
-$(foreach stage,6_cts 7_grt 8_route 8_eco 8_eco2 8_final,$(BUILD_DIR)/$(stage).sum): $(SLICE_FINAL_VIEWS)
+$(foreach stage,6_cts 7_grt 8_route 8_eco 8_eco2 8_opens 8_final,$(BUILD_DIR)/$(stage).sum): $(SLICE_FINAL_VIEWS)
 endif
 
 # SIGN-OFF

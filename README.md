@@ -118,8 +118,9 @@ model` also needs Debian's `rumur` (`apt-get install rumur`).
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state
 reset check, the slice flow through placement and its early views, the top's
-synthesis, `signoff run --early` on both levels, and the floorplan check with
-its bad cases. `.ci/run` calls it on a clean checkout.
+synthesis, `signoff run --early` on both levels, the floorplan check with
+its bad cases, and the open-net check (`flow/check/open_nets.py`) on its
+cases. `.ci/run` calls it on a clean checkout.
 
 ## Building
 

@@ -126,12 +126,13 @@ $(BUILD_DIR)/8_opens.odb: $(BUILD_DIR)/8_opens.sum
 # The final database comes from the last stage before it: the top's open-net stage, and the slice's
 # second ECO round (the slice's final extraction of run release-3 has no open net, and its stages
 # were left as they were signed off). FINAL_SOURCE = 8_route takes the routed one as it is.
+# It is passed to the stage's command and not exported, since a make of one level calls a make of the
+# other (the top's views, flat timing), which must choose its own.
 FINAL_SOURCE ?= $(if $(filter ecn_switch,$(LEVEL)),8_opens,8_eco2)
-export FINAL_SOURCE
 $(BUILD_DIR)/8_final.sum: $(BUILD_DIR)/$(FINAL_SOURCE).odb flow/common/final.tcl flow/common/final_db.tcl $(SETTINGS) FORCE
 	$(checksum)
 $(BUILD_DIR)/8_final.odb: $(BUILD_DIR)/8_final.sum
-	$(OPENROAD) -log $(BUILD_DIR)/logs/8_final.log flow/common/final.tcl
+	FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) -log $(BUILD_DIR)/logs/8_final.log flow/common/final.tcl
 	$(OPENROAD) -log $(BUILD_DIR)/logs/8_final_db.log flow/common/final_db.tcl
 $(BUILD_DIR)/8_final.v $(BUILD_DIR)/8_final.def: $(BUILD_DIR)/8_final.odb
 

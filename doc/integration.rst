@@ -8,14 +8,13 @@ management CPU's AHB-Lite fabric and interrupt, to the clock and reset
 sources and to the scan tester. Its ports, registers and behaviour are
 specified in Switch core interface, and its structure in Switch core plan.
 These notes give what the chip needs and cannot read from the views.
-A figure given as open comes from the closing run of both levels, which
-had not finished when these notes were last written. The figures of the
-final top below are those of run release-2, on the RTL before the
-transmit port and register port mends of commit b3e7e88; the top laid out
-from that RTL (run release-3) had not finished its layout when they were
-last checked, so they describe the earlier top. The block's ports gained
-no pin, and the slice gained ``tx<k>_left`` and ``tx<k>_discard`` and lost
-``tx<k>_sent``.
+A figure given as open had not been measured when these notes were last
+written. The block described here is the final top of run release-3, on
+the RTL with the transmit port and register port mends of commit b3e7e88,
+signed off plain and at release. Where a section still names run release-2
+(the view's error against flat timing), its figures are those of the earlier top and have not been taken
+again on this one. The block's ports gained no pin in the mends, and the
+slice gained ``tx<k>_left`` and ``tx<k>_discard`` and lost ``tx<k>_sent``.
 
 Outline
 -------
@@ -151,15 +150,14 @@ workload. The chip grid's drop to the block's pins comes on top.
 =====  ======================  ====================  ====================  ====================
 rail   slice (limit 1.5%)      top (limit 1.5%)      block                 left to the chip
 =====  ======================  ====================  ====================  ====================
-VDD    0.072%                  0.569%                0.641%                2.359%
-VSS    0.847%                  0.583%                1.430%                1.570%
+VDD    0.083%                  0.495%                0.578%                2.422%
+VSS    0.741%                  0.606%                1.347%                1.653%
 =====  ======================  ====================  ====================  ====================
 
 The top's figures are from sign-off's ir check of the final top of run
-release-2 (commit 9b5e57d), where the SRAMs' array supply drops 0.019%.
-The slice's figures are from sign-off's ir check of the slice built at
-commit 59ee4a5, before its ECO rounds were run again with the corrected
-fast-corner extraction. The SRAMs' array supply is joined to ``VDD`` and
+release-3 (flow of commit 2788367), where the SRAMs' array supply drops
+0.019%. The slice's figures are from sign-off's ir check of the final
+slice of the same run (commit c28a581). The SRAMs' array supply is joined to ``VDD`` and
 drops 0.013 mV at the slice. The block's drop is the slice's and the top's together, and the share left
 to the chip is 3% less the block's drop. The chip grid must stay within it
 between its supply and the block's TopMetal2 pins.
@@ -189,32 +187,32 @@ Liberty views state it (the range of the clock tree paths, in ns):
      - typical 1.20 V 25 C
      - fast 1.32 V -40 C
    * - ``clk_core``
-     - 2.813 to 4.719
-     - 1.774 to 2.962
-     - 1.208 to 2.027
+     - 2.735 to 4.648
+     - 1.723 to 2.916
+     - 1.175 to 1.999
    * - ``clk_fabric``
-     - 1.172 to 1.363
-     - 0.820 to 0.951
-     - 0.599 to 0.695
+     - 1.214 to 1.398
+     - 0.850 to 0.974
+     - 0.627 to 0.716
 
-These are the rising clock's ranges of the block's views written by make
-handoff from the final top of run release-2 (commit 9b5e57d). Each range
-is the timer's clock latency report over every clock pin of the block, the
-slices' own insertion included, because the view writer gave ``clk_core``'s
-maximum as a slice clock pin's arrival. At the slow corner the low end of
-``clk_core`` is the clock pin of the queue manager's descriptor SRAM and
-the high end a register of the crossbar's return stage (a timer session on
-the same database and extraction).
+These are the clock tree path ranges of the block's Liberty views written
+by make handoff from the final top of run release-3, as its read-back
+reports them (``build/handoff/readback.txt``). In the views of run
+release-2 each range matched the timer's clock latency report over every
+clock pin of the block, the slices' own insertion included, with the
+descriptor SRAM's clock pin at the low end of ``clk_core`` and a register
+of the crossbar's return stage at the high end at the slow corner; that
+timer session was not repeated on the final top of release-3.
 
 Inside the block each slice's own tree adds its insertion delay behind the
 slice's clock pin, and the top's tree brings each slice pin that much ahead
-of the top's registers. The slice's views state (ns, release build of the
-slice at commit 59ee4a5):
+of the top's registers. The slice's views state (ns, the final slice of
+run release-3, as make handoff's read-back reports them):
 
 ==============  ===============  ===============  ===============
 clock pin       slow             typical          fast
 ==============  ===============  ===============  ===============
-``clk_core``    2.781 to 3.048   1.704 to 1.859   1.106 to 1.223
+``clk_core``    2.745 to 3.034   1.684 to 1.853   1.095 to 1.212
 ==============  ===============  ===============  ===============
 
 ======================================  ======================
@@ -453,12 +451,12 @@ clock gates' test enable is ``scan_en``, so every flop shifts. Each
      - ``clk_core``
      - ``u_slice<s>``
      - ``scan_in[4s+3:4s]``
-     - 1,197, 1,197, 1,197 and 1,196
+     - 1,203, 1,203, 1,203 and 1,202
    * - 16, 17, 18
      - ``clk_core``
      - top, core logic
      - ``scan_in[18:16]``
-     - 3,498, 3,498, 3,498
+     - 3,504, 3,504, 3,504
    * - 19
      - ``clk_fabric``
      - top, AHB-Lite slave
@@ -468,7 +466,7 @@ clock gates' test enable is ``scan_en``, so every flop shifts. Each
 ``scan_out`` follows the numbering of ``scan_in``. A chain has one clock,
 and no chain ends on the first stage of a synchronizer. The lengths are
 those that the scan shift simulation of the final top counted (tests/scan,
-run release-2, every chain passing).
+run release-3, every chain passing).
 
 Sustained workload
 ------------------
@@ -480,11 +478,11 @@ every transmit port ready, at 120 MHz. Power is taken at the typical corner.
 =====================================  =========================
 figure                                 value
 =====================================  =========================
-cycles per forwarded frame             8.98 (testbench at commit 59ee4a5)
+cycles per forwarded frame             9.62 (sign-off's workload run, release-3)
 workload simulated                     open
-block power, each slice included       249.75 mW (sign-off, release-2)
-slice power, one instance              44.5 mW (slice-5)
-clock network                          top's own 28.8 mW; 15.7 mW a slice
+block power, each slice included       249.89 mW (sign-off, release-3)
+slice power, one instance              44.5 mW (sign-off, release-3)
+clock network                          top's own 29.0 mW (make report-cells, release-3); 15.7 mW a slice (slice-5)
 SRAMs                                  open
 leakage                                open
 =====================================  =========================

@@ -174,14 +174,14 @@ with ideal clocks. A dash means the figure does not exist at that stage.
      - L of 13.54 mm2
 
    * - release-3
-     - b3e7e88 to cc86ba3 (RTL mends, then flow fixes)
+     - b3e7e88 to cc86ba3 (RTL mends, then flow fixes); top's ECO and open-net stage from 23c4898 to 2788367
      - both
-     - slice: GDS, sign-off PASS plain and at release; top: detailed route with antenna rounds when this row was written
-     - slice +0.015 (sign-off); top -0.109 (global route, after repair)
-     - slice 0.000; top -0.143 (global route)
-     - slice +0.050 (sign-off); top +0.047 (global route)
+     - slice: GDS, sign-off PASS plain and at release; top: slice output buffers in the ECO rounds, 36 markers after the first, 0 after the second, one open net routed again; sign-off PASS plain and at release
+     - slice +0.015, top +0.079 (sign-off, slow)
+     - 0.000
+     - slice +0.050, top +0.050 (sign-off, fast)
      - 0
-     - slice: 0 markers, DRC and LVS pass at sign-off
+     - both: 0 markers, no open net, DRC and LVS pass at sign-off
      - slice 1,862,784 um2; L of 13.54 mm2
 
 Records: slice-1 and top-1 (the trial placement of both levels), bench-1

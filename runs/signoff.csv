@@ -13,18 +13,18 @@ ecn_slice,setup_slack_ns,0.014882
 ecn_slice,synth_cells,21437
 ecn_slice,timed_endpoints,22585
 ecn_slice,wire_length_um,2.2617e+06
-ecn_switch,bench_cycles_per_frame,8.98
+ecn_switch,bench_cycles_per_frame,9.62
 ecn_switch,bench_latency_max_cycles,7
-ecn_switch,cell_area_um2,1.27044e+06
+ecn_switch,cell_area_um2,1.27841e+06
 ecn_switch,core_area_um2,1.79518e+07
 ecn_switch,die_area_um2,1.80516e+07
 ecn_switch,excepted_endpoints,1154
 ecn_switch,exceptions,15
-ecn_switch,hold_slack_ns,0.0497
+ecn_switch,hold_slack_ns,0.050103
 ecn_switch,max_delays_ns,8
 ecn_switch,period_ns,8.333
-ecn_switch,power_mw,249.752
-ecn_switch,setup_slack_ns,0.098118
-ecn_switch,synth_cells,29251
-ecn_switch,timed_endpoints,50649
-ecn_switch,wire_length_um,7.33934e+06
+ecn_switch,power_mw,249.886
+ecn_switch,setup_slack_ns,0.079217
+ecn_switch,synth_cells,29395
+ecn_switch,timed_endpoints,50723
+ecn_switch,wire_length_um,7.3935e+06

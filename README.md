@@ -11,25 +11,24 @@ register port on its own 50 MHz clock.
 
 ![routed top](runs/ecn_switch_final.png)
 
-The routed top of run top-8, drawn from its GDS by KLayout: four slice
+The routed top of run release-3, drawn from its GDS by KLayout: four slice
 instances (three SRAMs each) in the L, the queue
 manager's two SRAMs in the north arm, and the management CPU's notch to
 the northeast.
 
-**This design is not signed off.** Four RTL defects found by driving the
-core at its ports (a free list broken by the skip release of frames of
+**Both levels sign off PASS, plain and at release, on the mended RTL**
+(run release-3, `runs/release-3.rst`). Four RTL defects found by driving
+the core at its ports (a free list broken by the skip release of frames of
 1,985 to 2,000 bytes, a downed port held by its MAC, a frame done before
 its last beat left, a register read overtaken by a core reset) were mended
 in one change (commit b3e7e88, see RTL freeze), and both levels were laid
-out again from synthesis (run release-3, `runs/release-3.rst`). The slice
-signs off PASS, plain and at release (`make signoff` on commit c28a581 in
-a clean clone: setup +0.015 ns, hold +0.050 ns, 44.51 mW; the top bench
-alone now catches 27 of 30 of its mutants, over the release bar). The top
-had not finished its layout when this was written; the last sign-off of
-the top is that of run release-2 on the RTL before the mends (SIGNOFF FAIL
-on `levels` alone), so no figure of the top in the table below describes
-the current RTL unless its row names release-3. Release 1.0 has not been
-made.
+out again from synthesis. The slice signs off on commit c28a581's flow
+(setup +0.015 ns, hold +0.050 ns, 44.51 mW; the top bench alone catches 28
+of 30 of its mutants, over the release bar), the top on commit 2788367's
+flow (`SIGNOFF PASS ecn_switch: 29 passed` plain, `30 passed` at release;
+setup +0.079 ns, hold +0.050 ns, 249.89 mW), each in a clean clone with
+its build folder under `/var/cache`, the steps of `make signoff` run one by
+one. `signoff/pending` is empty. Release 1.0 has not been made.
 
 ## RTL freeze
 
@@ -60,27 +59,27 @@ the die area.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.015 ns at sign-off, every mode and corner (release-3, c28a581); top +0.098 ns at sign-off (the crossbar's return stage), every mode and corner; flat +0.026 ns | slice release-3 c28a581, top release-2 9b5e57d |
-| hold at fast, 50 ps | >= 0 | slice +0.050 ns at sign-off (release-3); top +0.050 ns at fast, +0.107 ns at typical at sign-off; flat +0.050 ns at fast, +0.107 ns at typical | slice release-3, top release-2 |
-| lookup and buffer-read latency, every slice and bank | <= 9 cycles | 7 for all 16 pairs and 3 targets | make latency at 9b5e57d, release-2 (runs/latency.txt) |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.015 ns at sign-off, every mode and corner (release-3, c28a581); top +0.079 ns at sign-off (the descriptor SRAM's data input), every mode and corner; flat +0.079 ns | release-3: slice c28a581, top 2788367 |
+| hold at fast, 50 ps | >= 0 | slice +0.050 ns at sign-off; top +0.050 ns at fast, +0.090 ns at typical at sign-off; flat +0.050 ns at fast, +0.090 ns at typical | release-3 |
+| lookup and buffer-read latency, every slice and bank | <= 9 cycles | 7 for all 16 pairs and 3 targets | make latency at 2788367, release-3 (runs/latency.txt) |
 | sustained forwarding, 64-byte frames, all ports | <= 10 cycles per frame | 9.62 (8.98 before the transmit port waited for the MAC's last beat) | sign-off of the slice, release-3 |
 | ring-learned flush under traffic | <= 1,500 cycles | 561; 1,174 to 1,200 under the heavier flush load of ad9d4be | bench-2, ad9d4be |
 | slice utilization | 53% | 53.3% at placement, 55.4% final | release-3 |
 | slice cells | 16,000 planned, 32,000 ceiling | 21,437 at synthesis | release-3 |
-| top cells (own logic) | 15,000 planned, 30,000 ceiling (45,000 at synthesis) | 29,295 at synthesis, 47,770 placed | top-4 |
+| top cells (own logic) | 15,000 planned, 30,000 ceiling (45,000 at synthesis) | 29,401 at synthesis (make report-cells; 29,395 of them in the final database), 61,715 standard cells in the final database besides fillers (7,646 antenna diodes and 6,961 tie cells among them) | release-3 |
 | outline | L, northeast quarter notched | L polygon, S = 4,248.72 um, 13.54 mm2 | top-4 |
 | channels between partitions | <= 50 um | 50 um | top-4 |
-| pin edges, macro orientation, utilization | as planned | floorplan check passes on the placed and the routed databases of both levels | make check, top-8 |
+| pin edges, macro orientation, utilization | as planned | floorplan check passes on the placed and the routed databases of both levels | make check; final databases of release-3 |
 | slice route | no overflow, no marker | overflow 0, 0 router markers, DRC and LVS pass at sign-off | release-3 |
-| top route | no overflow | overflow 0 at global route, 0 router markers after the second ECO round, no antenna net, LVS passes at sign-off; DRC passes at sign-off | release-2 |
-| static IR drop | 3% per rail, 1.5% per level | both levels pass sign-off's ir check; slice VDD 0.083%, VSS 0.741% (release-3); top VDD 0.569% (6.83 mV), VSS 0.583% (6.99 mV), SRAM array supply 0.019% (make report-ir) | slice release-3; top release-2 |
+| top route | no overflow | overflow 0 at global route, 0 router markers after the second ECO round, no antenna net, no open net after the open-net stage; DRC and LVS pass at sign-off | release-3 |
+| static IR drop | 3% per rail, 1.5% per level | both levels pass sign-off's ir check; slice VDD 0.083%, VSS 0.741%; top VDD 0.495% (5.94 mV), VSS 0.606% (7.27 mV), SRAM array supply 0.019% (make report-ir) | release-3 |
 | slice power on the workload | | 44.51 mW | release-3 |
-| top power on the workload | | 249.9 mW, each slice counted with its own 44.5 mW | top-8 |
-| flat timing, every mode | met | passes: setup +0.026 ns at slow, boundary paths +0.071 ns, hold +0.050 ns at fast (tests/flat/run.sh on both final netlists and parasitics) | release-2 |
+| top power on the workload | | 249.89 mW, each slice counted with its own 44.5 mW | release-3 |
+| flat timing, every mode | met | passes: setup +0.079 ns at slow, boundary paths +0.083 ns, hold +0.050 ns at fast (tests/flat/run.sh on both final netlists and parasitics) | release-3 |
 | testbench, coverage | 90% of lines and branches | top 97.4% / 96.0%, slice 98.9% / 98.4% | ad9d4be |
 | mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 17 of 20; slice 28 of 30 by the top bench alone (over the release bar) and 20 of 20 | make check (CI) at cc86ba3 |
 | four-state reset check | no unknown control output | passes | make check |
-| scan shift through every chain | every chain shifts | passes on the final slice (4 chains) and the final top (20 chains, the slices' included) | tests/scan, release-2 |
+| scan shift through every chain | every chain shifts | passes on the final slice (4 chains) and the final top (20 chains, the slices' included) | tests/scan, release-3 |
 | protocol models of the queue manager | no error | both pass (2.84 and 2.41 million states) | make model, b4a68a9 |
 
 Open items stand in `signoff/pending`. The runs and their records are in
@@ -142,9 +141,14 @@ content of its inputs changes, thread count included. A target that reads a leve
 get the thread count that the level was built with, or the level is built
 again. The slice's stages are
 synthesis, scan, floorplan, power grid, placement, clock tree, global route,
-detailed route, ECO on the extracted database, final database and GDS. The
-top places against the slice's early views (from its placed database) and
-takes the routed slice's views from its clock tree on.
+detailed route, two ECO rounds on the extracted database, final database
+and GDS. The top's are the same with a stage between the second ECO round
+and the final database that routes again any net that the extraction
+finds open (`flow/check/open_nets.py`, which `make spef` also runs on each
+level's final extraction); its ECO rounds also buffer slice outputs that
+drive heavy loads on failing paths. The top places against the slice's
+early views (from its placed database) and takes the routed slice's views
+from its clock tree on.
 
 `make signoff` has not yet been run as one command to its end. It builds
 the slice (four threads), runs the slice's sign-off, plain and at release,
@@ -168,12 +172,13 @@ four threads byte for byte equal to the first build.
 
 `make handoff` (after `make signoff`) writes the views for chip
 integration into `build/handoff/` with a manifest, and reads each back in
-a fresh session. It has been run on the slice's final views. Its top-level
-targets (LEF on the L outline, Liberty at each corner, the netlists, SPEF
-and SDC of both modes, and the read-back of netlist, supply pins and views)
-were run once on the top's routed database of release-1 standing in for
-the final one, in a scratch folder; the top's GDS read-back, the records
-and the manifest of a full run wait for the final top.
+a fresh session. In run release-3 it ran on both final levels in the
+build clone (`make handoff THREADS=8`, 15:59 to 16:01): 35 files in the
+manifest, the top's GDS read back with the four slices equal to the
+slice's own GDS, the netlist linked with 0 cells missing from Liberty, the
+three corners' parasitics read (func slow setup +0.079 ns, fast hold
++0.050 ns), 123,444 supply connections for as many supply pins, and LEF and
+Liberty pins equal to the 785 signal ports.
 
 ## Documents
 

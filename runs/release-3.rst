@@ -261,11 +261,14 @@ sign-off read is that of 14:49, from the same stage's database.
 Sign-off of the top
 -------------------
 
-On the final top of the open-net stage, in the clone at 2788367's flow
-(the slice's result of this run in place), ``signoff run
-signoff/ecn_switch.toml -j 14 --record`` from 14:51, and at release with
-``--out build/signoff/ecn_switch_release`` from 15:39 beside it (its
-``record`` check ran after the plain run had written the figures)::
+On the final top of the open-net stage (the slice's result of this run in
+place), ``signoff run signoff/ecn_switch.toml -j 14 --record`` from 14:51
+in the clone at 766de7f, and at release with ``--out
+build/signoff/ecn_switch_release`` from 15:39 beside it, in the clone at
+2788367 (which changes only how the Makefile passes the final stage's
+source; the final database was built again at 15:24 with it, see above).
+The release run's ``record`` check ran after the plain run had written the
+figures::
 
     PASS  parasitics   3 of 3 items passed
     PASS  slack        36 of 36 items passed

@@ -24,11 +24,17 @@ its last beat left, a register read overtaken by a core reset) were mended
 in one change (commit b3e7e88, see RTL freeze), and both levels were laid
 out again from synthesis. The slice signs off on commit c28a581's flow
 (setup +0.015 ns, hold +0.050 ns, 44.51 mW; the top bench alone catches 28
-of 30 of its mutants, over the release bar), the top on commit 2788367's
-flow (`SIGNOFF PASS ecn_switch: 29 passed` plain, `30 passed` at release;
-setup +0.079 ns, hold +0.050 ns, 249.89 mW), each in a clean clone with
-its build folder under `/var/cache`, the steps of `make signoff` run one by
-one. `signoff/pending` is empty. Release 1.0 has not been made.
+of 30 of its mutants, over the release bar), the top on the flow of
+commits 766de7f (plain run) and 2788367 (release run), which differ only in
+how the Makefile passes the final stage's source (`SIGNOFF PASS
+ecn_switch: 29 passed` plain, `30 passed` at release; setup +0.079 ns,
+hold +0.050 ns, 249.89 mW). Both were built in one clone with its build
+folder under `/var/cache`, each stage made again by make when its inputs'
+content changed, and the steps of `make signoff` were run one by one. The
+requirements count the design as signed off when one `make signoff` run
+from a clean checkout passes at every level; that single run has not been
+made, so the design is not yet signed off in that sense. `signoff/pending`
+is empty. Release 1.0 has not been made.
 
 ## RTL freeze
 
@@ -59,7 +65,7 @@ the die area.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.015 ns at sign-off, every mode and corner (release-3, c28a581); top +0.079 ns at sign-off (the descriptor SRAM's data input), every mode and corner; flat +0.079 ns | release-3: slice c28a581, top 2788367 |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.015 ns at sign-off, every mode and corner (release-3, c28a581); top +0.079 ns at sign-off (the descriptor SRAM's data input), every mode and corner; flat +0.079 ns | release-3: slice c28a581, top 766de7f and 2788367 |
 | hold at fast, 50 ps | >= 0 | slice +0.050 ns at sign-off; top +0.050 ns at fast, +0.090 ns at typical at sign-off; flat +0.050 ns at fast, +0.090 ns at typical | release-3 |
 | lookup and buffer-read latency, every slice and bank | <= 9 cycles | 7 for all 16 pairs and 3 targets | make latency at 2788367, release-3 (runs/latency.txt) |
 | sustained forwarding, 64-byte frames, all ports | <= 10 cycles per frame | 9.62 (8.98 before the transmit port waited for the MAC's last beat) | sign-off of the slice, release-3 |

@@ -11,9 +11,7 @@ These notes give what the chip needs and cannot read from the views.
 A figure given as open had not been measured when these notes were last
 written. The block described here is the final top of run release-3, on
 the RTL with the transmit port and register port mends of commit b3e7e88,
-signed off plain and at release. Where a section still names run release-2
-(the view's error against flat timing), its figures are those of the earlier top and have not been taken
-again on this one. The block's ports gained no pin in the mends, and the
+signed off plain and at release. The block's ports gained no pin in the mends, and the
 slice gained ``tx<k>_left`` and ``tx<k>_discard`` and lost ``tx<k>_sent``.
 
 Outline
@@ -317,20 +315,20 @@ slack of the paths that cross a slice's pins, in the functional mode:
      - hold at fast (ns)
    * - ``u_slice0``
      - northwest, MX, next to the notch
-     - 0.071
-     - 0.154
+     - 0.109
+     - 0.171
    * - ``u_slice1``
      - bottom row, west end
-     - 0.103
-     - 0.123
+     - 0.254
+     - 0.161
    * - ``u_slice2``
      - bottom row, middle
-     - 0.112
-     - 0.097
+     - 0.137
+     - 0.147
    * - ``u_slice3``
      - bottom row, east end
-     - 0.322
-     - 0.073
+     - 0.083
+     - 0.157
 
 .. list-table::
    :header-rows: 1
@@ -339,19 +337,19 @@ slack of the paths that cross a slice's pins, in the functional mode:
      - setup at slow (ns)
      - hold at fast (ns)
    * - flat
-     - +0.071 (``u_slice0`` output)
-     - +0.073 (``u_slice3`` output)
+     - +0.083 (``u_slice3`` output)
+     - +0.147 (``u_slice2`` output)
    * - the same path through the slice's view
-     - +0.098
-     - +0.069
+     - +0.103
+     - +0.145
    * - error of the view
-     - +0.027
-     - -0.004
+     - +0.020
+     - -0.002
 
 The error is the slack through the view less the flat slack, so a
 positive error means that the view is optimistic. The figures of both
 tables are from flat timing (tests/flat/run.sh) and make report-view-error
-on the final top of run release-2 (commit 9b5e57d); the view's row is on
+on the final top of run release-3; the view's row is on
 the view's own worst path of the slice and direction named in the flat row.
 
 The cause was measured on the slice alone, its own ports timed once

@@ -63,22 +63,22 @@ Figures measured for the interface
 Measured by simulating the mended RTL at its ports (Verilator), one cycle
 at a time against each event:
 
-======================================================  ==================================================
-figure                                                  value
-======================================================  ==================================================
-beat with bytes 12 to 15 to a change that still counts   ring closing 9, opening 9, flush order 12, egress
-(without load)                                          link 27 (ports 2 to 7) and 29 (ports 0 and 1)
-own test frame's last beat to the timeout's start        12 cycles (64-byte frames)
-least ``RING_INTERVAL`` with data frames on a ring port  25 (MAC ready every cycle), 40 (every other)
-release of a downed port                                8 cycles a cell and 3 a copy; 4,157 cycles for
-                                                        16 copies of 2,000 bytes, also with ``tready`` low
-cancel at a switchover, MAC ready every cycle           last beat taken 8 cycles after the link's fall,
-                                                        at most 9 beats after it, abort beat 10 to 15
-cancel, MAC taking a beat in 20 cycles                  at most 2 beats, the presented one held
-aging pass over 512 entries                             515 to 1,026 cycles idle, up to 1,376 at full
-                                                        traffic; at ``AGE_PERIOD`` 5 every pass ran into
-                                                        the next
-======================================================  ==================================================
+========================================================  ====================================================
+figure                                                    value
+========================================================  ====================================================
+beat with bytes 12 to 15 to a change that still counts    ring closing 9, opening 9, flush order 12, egress
+(without load)                                            link 27 (ports 2 to 7) and 29 (ports 0 and 1)
+own test frame's last beat to the timeout's start         12 cycles (64-byte frames)
+least ``RING_INTERVAL`` with data frames on a ring port   25 (MAC ready every cycle), 40 (every other)
+release of a downed port                                  8 cycles a cell and 3 a copy; 4,157 cycles for
+                                                          16 copies of 2,000 bytes, also with ``tready`` low
+cancel at a switchover, MAC ready every cycle             last beat taken 8 cycles after the link's fall,
+                                                          at most 9 beats after it, abort beat 10 to 15
+cancel, MAC taking a beat in 20 cycles                    at most 2 beats, the presented one held
+aging pass over 512 entries                               515 to 1,026 cycles idle, up to 1,376 at full
+                                                          traffic; at ``AGE_PERIOD`` 5 every pass ran into
+                                                          the next
+========================================================  ====================================================
 
 The same runs found a simulation hazard that is not mended here:
 ``rtl/slice/ecn_table_engine.sv`` assigns ``index_locked =
@@ -240,6 +240,7 @@ top floorplan check (``8_final``)  pass    every item, 55,055 routed signal nets
 top scan shift (``8_final``)       pass    20 of 20 chains in 187 s; the slices' 16 of 1,202 to 1,203 flops, the top's 3,504, 3,504, 3,504 and 89
 flat timing                        pass    func slow setup +0.079 ns; func fast hold +0.050 ns; typical hold +0.090 ns; shift slow setup +2.732 ns
 latency record                     pass    48 pairs and targets, worst 7 cycles against 9 (``runs/latency.txt``)
+slice view against flat timing     pass    worst boundary paths: setup +0.083 ns flat, +0.103 through the view (error +0.020, ``u_slice3`` output); hold +0.147 flat, +0.145 through the view (``u_slice2`` output)
 top cell breakdown                 pass    388,888 cells with 327,167 fillers; 2,673 clock tree buffers and inverters, 736 in balancing chains, 11,792 repair and ECO buffers (12 of them at slice outputs), 1,621 hold buffers, 6,961 tie cells, 7,646 antenna diodes; the top's own cells 67.98 mW at typical
 =================================  ======  ================================================================
 

@@ -73,8 +73,8 @@ the die area.
 | slice utilization | 53% | 53.3% at placement, 55.4% final | release-3 |
 | slice cells | 16,000 planned, 32,000 ceiling | 21,437 at synthesis | release-3 |
 | top cells (own logic) | 15,000 planned, 30,000 ceiling (45,000 at synthesis) | 29,401 at synthesis (make report-cells; 29,395 of them in the final database), 61,715 standard cells in the final database besides fillers (7,646 antenna diodes and 6,961 tie cells among them) | release-3 |
-| outline | L, northeast quarter notched | L polygon, S = 4,248.72 um, 13.54 mm2 | top-4 |
-| channels between partitions | <= 50 um | 50 um | top-4 |
+| outline | L, northeast quarter notched | L polygon, S = 4,248.72 um, 13.54 mm2 (floorplan check on the final top) | release-3 |
+| channels between partitions | <= 50 um | 49.9 um between slices 1, 2 and 3 (floorplan check on the final top) | release-3 |
 | pin edges, macro orientation, utilization | as planned | floorplan check passes on the placed and the routed databases of both levels | make check; final databases of release-3 |
 | slice route | no overflow, no marker | overflow 0, 0 router markers, DRC and LVS pass at sign-off | release-3 |
 | top route | no overflow | overflow 0 at global route, 0 router markers after the second ECO round, no antenna net, no open net after the open-net stage; DRC and LVS pass at sign-off | release-3 |

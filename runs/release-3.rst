@@ -314,7 +314,9 @@ and 1.347% of 3%. ``runs/signoff.csv`` holds the top's figures of this run
 
 CI (``env -u HOME CI=true bash .ci/run`` on a clean clone of ed82bfe, with
 the open-net check's cases, 15:00 to 15:23): ``check: 11 passed, 0
-failed``.
+failed``; on a clean clone of cb12a69 (the Makefile's final-source change
+and the records, 16:05 to 16:23): ``check: 11 passed, 0 failed``. The
+commits after cb12a69 change documents only.
 
 ``make handoff THREADS=8`` on both final levels in the clone (to 16:01):
 35 files in ``build/handoff/manifest.txt``; every read-back passed (the

@@ -174,10 +174,10 @@ path sizing made it worse and was undone; one weak gate got a buffer; 114
 hold buffers; 304 nets lost their wires. Its detailed route ended at the
 bound of 16 iterations with one marker (11:00), in x 750 to 1,500 um and
 y 2,250 to 2,500 um below slice 0's pin edge at y 2,324.70 um, the band of
-runs release-1 and release-2. The session ended in the round's antenna
+runs release-1 and release-2. The run was stopped in the round's antenna
 route.
 
-The next session read the worst paths on the routed top's extraction in a
+The worst paths on the routed top's extraction were then read in a
 scratch OpenSTA session (slow corner). Both ends of the worst paths were
 slice outputs driving far more than the 20 fF that the slice's output
 budgets assume: ``u_slice0/xreq_bank[1]`` drove 191 fF and ten loads with

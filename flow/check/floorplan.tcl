@@ -110,7 +110,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-set stream_fields {(valid|data|keep|last|user|credit|left|discard)}
+set stream_fields {(valid|data|keep|last|user|credit|left|discard|whole)}
 proc is_stream {name} {
     global level stream_fields
     if {$level eq "ecn_slice"} {

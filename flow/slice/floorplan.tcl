@@ -150,9 +150,9 @@ proc ports_matching {pattern} {
 
 set south_groups [list \
     [ports_matching {^rx0_(valid|data|keep|last|user|credit)}] \
-    [ports_matching {^tx0_(valid|data|keep|last|user|credit|left|discard)}] \
+    [ports_matching {^tx0_(valid|data|keep|last|user|credit|left|discard|whole)}] \
     [ports_matching {^rx1_(valid|data|keep|last|user|credit)}] \
-    [ports_matching {^tx1_(valid|data|keep|last|user|credit|left|discard)}]]
+    [ports_matching {^tx1_(valid|data|keep|last|user|credit|left|discard|whole)}]]
 set south [concat {*}$south_groups]
 
 set bank [ports_matching {^b(req|ret)_}]

@@ -86,7 +86,7 @@ foreach inst [$block getInsts] {
 # STATIONS
 # A station that touches port p's pins serves port p at the south edge. One that touches only a
 # slice's stream pins stands beside that slice's stream edge.
-set slice_stream_fields {(valid|data|keep|last|user|credit|left|discard)}
+set slice_stream_fields {(valid|data|keep|last|user|credit|left|discard|whole)}
 
 proc station_place {insts} {
     global slice_stream_fields

@@ -34,6 +34,7 @@ module ecn_slice (
     input  logic        tx0_credit,
     input  logic        tx0_left,
     output logic        tx0_discard,
+    input  logic        tx0_whole,
     output logic        tx1_valid,
     output logic [31:0] tx1_data,
     output logic [3:0]  tx1_keep,
@@ -42,6 +43,7 @@ module ecn_slice (
     input  logic        tx1_credit,
     input  logic        tx1_left,
     output logic        tx1_discard,
+    input  logic        tx1_whole,
 
     // CROSSBAR REQUESTER PORT
     output logic        xreq_valid,
@@ -135,6 +137,7 @@ module ecn_slice (
     logic        rx1_user_q;
     logic [1:0]  tx_credit_q;
     logic [1:0]  tx_left_q;
+    logic [1:0]  tx_whole_q;
     logic        xreq_credit_q;
     logic        bret_credit_q;
     logic        qreq_credit_q;
@@ -175,6 +178,7 @@ module ecn_slice (
             rx1_user_q     <= 1'b0;
             tx_credit_q    <= '0;
             tx_left_q      <= '0;
+            tx_whole_q     <= '0;
             xreq_credit_q  <= 1'b0;
             bret_credit_q  <= 1'b0;
             qreq_credit_q  <= 1'b0;
@@ -207,6 +211,7 @@ module ecn_slice (
             rx1_user_q     <= rx1_user;
             tx_credit_q    <= {tx1_credit, tx0_credit};
             tx_left_q      <= {tx1_left, tx0_left};
+            tx_whole_q     <= {tx1_whole, tx0_whole};
             xreq_credit_q  <= xreq_credit;
             bret_credit_q  <= bret_credit;
             qreq_credit_q  <= qreq_credit;
@@ -404,7 +409,8 @@ module ecn_slice (
         .tx_user    (tx0_user),
         .tx_credit  (tx_credit_q[0]),
         .tx_left    (tx_left_q[0]),
-        .tx_discard (tx0_discard)
+        .tx_discard (tx0_discard),
+        .tx_whole   (tx_whole_q[0])
     );
 
     ecn_tx_port u_tx1 (
@@ -442,7 +448,8 @@ module ecn_slice (
         .tx_user    (tx1_user),
         .tx_credit  (tx_credit_q[1]),
         .tx_left    (tx_left_q[1]),
-        .tx_discard (tx1_discard)
+        .tx_discard (tx1_discard),
+        .tx_whole   (tx_whole_q[1])
     );
 
     assign req_write[3] = 1'b0;

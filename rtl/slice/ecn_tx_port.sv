@@ -40,7 +40,8 @@ module ecn_tx_port (
     output logic        tx_user,
     input  logic        tx_credit,
     input  logic        tx_left,         // a beat left the port's last station
-    output logic        tx_discard
+    output logic        tx_discard,
+    input  logic        tx_whole         // the discard found the last beat offered to the MAC
 );
 
     // Four words cover about 30 cycles of read latency at the 1 Gb/s beat rate.
@@ -49,6 +50,7 @@ module ecn_tx_port (
 
     localparam logic [2:0] OP_NEXT = 3'd1;
     localparam logic [2:0] OP_DONE = 3'd4;
+    localparam logic [2:0] OP_CUT  = 3'd5;
     localparam logic [1:0] RSP_NEXT     = 2'd1;
     localparam logic [1:0] RSP_DISPATCH = 2'd2;
 
@@ -56,6 +58,7 @@ module ecn_tx_port (
         IDLE,
         DATA,
         SENT,
+        JUDGE,
         SKIP,
         DONE,
         DRAIN
@@ -95,6 +98,7 @@ module ecn_tx_port (
     logic [PW:0] outstanding;       // reads sent and not yet returned
     logic [3:0]  credits;
     logic [4:0]  line_beats;        // beats loaded and not yet out of the last station
+    logic [1:0]  judge_count;
 
     // WORD BUFFER
     // Reads return in any order across banks, so each word is placed in the
@@ -147,7 +151,7 @@ module ecn_tx_port (
     logic        test_last;
     logic [63:0] head_word;
 
-    assign line_held  = (state == DATA) || (state == SENT);
+    assign line_held  = (state == DATA) || (state == SENT) || (state == JUDGE);
     assign abort_send = abort_owed && !line_held && !test_active && init_done && (credits != 4'd0);
     assign test_start = test_pending && !abort_owed && !line_held && !test_active;
     assign head_word  = word_buffer[read_ptr];
@@ -221,12 +225,18 @@ module ecn_tx_port (
     end
 
     // CONTROL
+    // A cancel cuts a frame whose last beat is not yet in the line. Once it
+    // is, the last station answers the discard and the frame is either cut
+    // or let go whole, which then ends with its done. A frame in DONE has
+    // left and keeps its done. Each cancel is answered with a done or a cut.
     logic dispatch_cancel;
     logic frame_cancel;
+    logic sent_cancel;
     logic data_start;
 
     assign dispatch_cancel = cancel && held_valid;
-    assign frame_cancel    = cancel && ((state == DATA) || (state == SENT) || (state == SKIP) || (state == DONE));
+    assign frame_cancel    = cancel && ((state == DATA) || (state == SKIP));
+    assign sent_cancel     = cancel && (state == SENT);
 
     // A skip moves no beat, so it never waits for the MAC.
     assign data_start = held_valid && !dispatch_cancel
@@ -240,7 +250,7 @@ module ecn_tx_port (
             line_beats <= '0;
         end else begin
             tx_valid   <= beat_load;
-            tx_discard <= frame_cancel && line_held;
+            tx_discard <= (frame_cancel && line_held) || sent_cancel;
             credits    <= credits - {3'b0, beat_load} + {3'b0, tx_credit};
             line_beats <= line_beats + 5'(beat_load) - 5'(tx_left);
         end
@@ -280,6 +290,7 @@ module ecn_tx_port (
             q_valid       <= 1'b0;
             q_op          <= '0;
             q_cell        <= '0;
+            judge_count   <= '0;
         end else begin
             // dispatch hold
             if (dispatch_in) begin
@@ -292,7 +303,7 @@ module ecn_tx_port (
             end
 
             // abort beat and test frames
-            if (dispatch_cancel || frame_cancel) begin
+            if (dispatch_cancel || frame_cancel || sent_cancel) begin
                 abort_owed <= 1'b1;
             end else if (abort_send) begin
                 abort_owed <= 1'b0;
@@ -425,6 +436,19 @@ module ecn_tx_port (
                         q_cell  <= next_cell;
                     end
                 end
+                // The last station's answer arrives by the fourth cycle here,
+                // on the ring ports through their relay.
+                JUDGE: begin
+                    judge_count <= judge_count + 2'd1;
+                    if (tx_whole) begin
+                        state <= SENT;
+                    end else if (judge_count == 2'd3) begin
+                        state   <= DRAIN;
+                        q_valid <= 1'b1;
+                        q_op    <= OP_CUT;
+                        q_cell  <= cur_cell;
+                    end
+                end
                 DONE: begin
                     if (q_valid && q_ready) begin
                         state <= IDLE;
@@ -447,7 +471,15 @@ module ecn_tx_port (
                 state      <= DRAIN;
                 next_valid <= 1'b0;
                 cell_ready <= 1'b0;
-                q_valid    <= 1'b0;
+            end
+            if (frame_cancel || dispatch_cancel) begin
+                q_valid <= 1'b1;
+                q_op    <= OP_CUT;
+                q_cell  <= cur_cell;
+            end
+            if (sent_cancel) begin
+                state       <= JUDGE;
+                judge_count <= '0;
             end
         end
     end

@@ -41,6 +41,7 @@ module ecn_queue_manager #(
     localparam logic [2:0] OP_ENQUEUE = 3'd2;
     localparam logic [2:0] OP_DISCARD = 3'd3;
     localparam logic [2:0] OP_DONE = 3'd4;
+    localparam logic [2:0] OP_CUT = 3'd5;
 
     localparam logic [1:0] RSP_ALLOC = 2'd0;
     localparam logic [1:0] RSP_NEXT = 2'd1;
@@ -192,6 +193,7 @@ module ecn_queue_manager #(
     logic [7:0]            sent_origin;     // origin mark of the dispatched copy
     logic [7:0]            sent_drained;    // the port was drained when the read data came
     logic [7:0]            sent_skip;
+    logic [7:0]            answer_owed;     // a cancel went out and its done or cut has not come
 
     // The SRAM's read data goes into registers unchanged, because it arrives
     // late in the cycle. A twin copy is skipped on the ring port that it was
@@ -337,9 +339,10 @@ module ecn_queue_manager #(
             end
             port_idle[p] = !sent_valid[p]
                            || ((desc_step == DESC_DONE) && ({op_slice, op_local} == 3'(p)) && !last_frame[p]);
-            dispatch_ready[p] = port_idle[p] && !fenced[p / 2] && (usable[p] || drained[p]) && nonempty[p];
+            dispatch_ready[p] = port_idle[p] && !fenced[p / 2] && !answer_owed[p] && (usable[p] || drained[p])
+                                && nonempty[p];
             cancel_ready[p] = drained[p] && sent_valid[p] && !sent_skip[p] && !sent_cancelled[p];
-            uncancel_ready[p] = sent_valid[p] && sent_cancelled[p] && !fenced[p / 2];
+            uncancel_ready[p] = sent_valid[p] && sent_cancelled[p] && !fenced[p / 2] && !answer_owed[p];
         end
     end
 
@@ -935,6 +938,33 @@ module ecn_queue_manager #(
 
     always_comb begin
         chosen_entry = buffer_data[request_slice];
+    end
+
+    // CANCEL ANSWERS
+    // A port answers each cancel once, with the done of a frame that left or
+    // with a cut. A done can come long after the fence, when the MAC takes a
+    // last beat that the cancel could not cut, so the port gets no dispatch
+    // and its frame is not returned until the answer is chosen. A done that
+    // crossed the cancel is its answer.
+    logic       answer_in;
+    logic [2:0] answer_port;
+
+    assign answer_in   = choose_request && ((chosen_entry[ENTRY_BITS-1 -: 3] == OP_DONE)
+                                            || (chosen_entry[ENTRY_BITS-1 -: 3] == OP_CUT));
+    assign answer_port = {request_slice, chosen_entry[ENTRY_BITS-4]};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            answer_owed <= '0;
+        end else begin
+            for (int p = 0; p < 8; p++) begin
+                if (answer_in && (answer_port == 3'(p))) begin
+                    answer_owed[p] <= 1'b0;
+                end else if (cancel_local[p]) begin
+                    answer_owed[p] <= 1'b1;
+                end
+            end
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -13,6 +13,7 @@ module ecn_tx_station #(
     input  logic        in_discard,     // drop beats up to the next abort beat
     output logic        in_credit,
     output logic        sent,           // the MAC took the last beat of a frame
+    output logic        whole,          // a discard came after the frame's last beat was offered
     output logic [31:0] tdata,
     output logic [3:0]  tkeep,
     output logic        tlast,
@@ -27,6 +28,8 @@ module ecn_tx_station #(
     logic                        drop;
     logic                        discarding;
     logic                        taken;
+    logic                        ended;
+    logic                        end_load;
 
     // The output register is one of the BUFFER entries, and its beat returns
     // its credit when the MAC takes it.
@@ -60,6 +63,27 @@ module ecn_tx_station #(
             discarding <= 1'b1;
         end else if (load && head[0]) begin
             discarding <= 1'b0;
+        end
+    end
+
+    // FRAME END
+    // The port cancels a frame whose last beat is in the line only through
+    // this answer: a last beat that was offered before the discard arrived
+    // still leaves, so the frame is whole. The first beat of the next frame
+    // enters only after the last beat has left.
+    assign end_load = load && head[1] && !head[0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ended <= 1'b0;
+            whole <= 1'b0;
+        end else begin
+            if (in_valid && !in_last) begin
+                ended <= 1'b0;
+            end else if (end_load) begin
+                ended <= 1'b1;
+            end
+            whole <= in_discard && (ended || end_load);
         end
     end
 

@@ -63,8 +63,8 @@ first global route of the top (Switch core plan, section Crossbar band).
        1 replays it, and port 1's done frees them again.
      - serious
      - The splice cancels the failed port's transmit engine, which ends the
-       frame with the abort beat and reports no done. A done from a port
-       with nothing dispatched is ignored.
+       frame with the abort beat. A done from a port with nothing dispatched,
+       as after the splice, is ignored.
      - switchover, qm_messages, qm_pipeline
      - passes (bench-1, models)
    * - R5

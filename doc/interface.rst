@@ -395,8 +395,8 @@ opens the ring in the same cycle, so its queues are spliced onto the other
 ring port.
 
 * A frame that was being sent on the failed port is cancelled there. The port
-  ends it with the abort beat and does not report it done. It is still at the
-  head of its queue, so it is sent again from its start on the other port.
+  ends it with the abort beat, and a done for it is ignored. It is still at
+  the head of its queue, so it is sent again from its start on the other port.
 * The cancel reaches the port's output 8 cycles after ``rx<p>_link`` falls
   (7 after ``ring_status[1]`` rises when the ring closes) without load. Under
   load it also waits for the queue manager's descriptor operation in
@@ -417,7 +417,9 @@ Port down. A non-ring port whose link is down, and a ring port whose
 counterpart is also down or blocked, keep no frames: a frame being sent is
 cancelled with the abort beat, every queued copy is released in order, and
 later copies to it are dropped at enqueue. The release does not wait for the
-MAC. Without contention it takes 8 cycles for each cell of a copy and 3 for
+MAC, except that a frame whose last beat had been offered when the discard
+reached the last station leaves whole and is done once the MAC takes that
+beat. Without contention it takes 8 cycles for each cell of a copy and 3 for
 each copy, so a port that holds all 512 cells in 16 copies frees them within
 about 4,200 cycles. A beat presented when the link fell stays until the MAC
 takes it, and the abort beat follows it.
@@ -644,12 +646,13 @@ Where requests meet
      - atomic per entry, order free (see Table access)
    * - done and splice
      - a done from a port with no frame dispatched is ignored; a splice
-       cancels the port's frame, which reports no done; a done that crossed
-       the cancel is ignored and the frame is still sent on the other ring
-       port, so it can leave twice
+       cancels the port's frame; the done of a frame that left whole, before
+       or after the cancel, is ignored and the frame is still sent on the
+       other ring port, so it can leave twice
    * - done and drain cancel
-     - a done that crossed the cancel of a port going down completes the
-       frame, which is not sent again
+     - a done that crossed the cancel of a port going down, or that came
+       after it because the frame left whole, completes the frame, which is
+       not sent again
    * - enqueue and splice
      - serialized; an enqueue after the splice uses ring-port substitution
    * - two enqueues to one queue
@@ -732,6 +735,11 @@ it removes from its buffer. No ready signal crosses the boundary.
      - 1
      - one-cycle pulse at a cancel: the last station drops the frame's beats
        that the MAC has not been offered, up to the abort beat
+   * - ``tx{0,1}_whole``
+     - in
+     - 1
+     - one-cycle pulse from the last station: the discard arrived after the
+       frame's last beat had been offered, so the frame leaves whole
    * - ``xreq_valid``, ``xreq_bank[1:0]``, ``xreq_target[1:0]``,
        ``xreq_addr[8:0]``, ``xreq_write``, ``xreq_wdata[63:0]``,
        ``xreq_tag[4:0]``
@@ -865,6 +873,10 @@ Queue manager requests (``qreq_op``):
      - ``done``
      - ``port`` (transmit), ``cell`` = last cell
      - the dispatched frame has left; ignored if none is dispatched
+   * - 5
+     - ``cut``
+     - ``port`` (transmit)
+     - answer to a cancel whose frame did not leave; no other effect
 
 Queue manager responses (``qrsp_op``): 0 ``alloc`` (``ok``, ``cell``), 1
 ``next`` (``cell``), 2 ``dispatch`` (``port``, ``cell`` = head, ``length``,
@@ -872,4 +884,7 @@ Queue manager responses (``qrsp_op``): 0 ``alloc`` (``ok``, ``cell``), 1
 A management op other than 0, 1 and 2 is answered at once with
 ``mgmt_rdata`` = 0. A dispatch with ``skip`` = 1 asks the port to walk the frame's
 chain and report it done without sending it. The queue manager has at most
-one frame dispatched per transmit port.
+one frame dispatched per transmit port. A transmit port answers each
+``qrsp_cancel`` exactly once, with the ``done`` of a frame that left whole
+(a done already sent when the cancel arrived counts) or with a ``cut``, and
+the queue manager dispatches nothing to that port until the answer arrives.

@@ -225,7 +225,7 @@ section Ring. The points that shape the structure are:
   unblocked, an interrupt is raised and a flush is ordered.
 * On switchover the failed port's queues are spliced onto the other ring
   port's queues of the same priority, one write per priority. Its frame in
-  flight is cancelled with the abort beat and reports no done. Because
+  flight is cancelled with the abort beat, and a done for it is ignored. Because
   descriptors are freed only after transmission, that frame is still at the
   head of its queue and is replayed from its start.
 * When the ring closes again, port 1's queues are spliced onto port 0 before

@@ -254,13 +254,18 @@ buffer, and every request driven in the cycle of the cancel or the four
 cycles after it (up to the third cycle after ``qrsp_cancel`` is high), is
 marked. While a marked request waits or the four cycles run, no port of
 that slice is dispatched and no cancel ends. A done that crossed the cancel
-is such a marked request:
+is such a marked request.
 
-* after a drain cancel the dispatched state stays (marked cancelled) until
-  the fence ends, so a crossing done pops the frame that did leave. The
-  frame is returned to the idle head of its queue only when the fence ends
-  without a done.
-* after a splice cancel the frame has moved, so a crossing done is ignored.
+The port answers each cancel once, with a done or a ``cut`` (op 5). A
+frame whose last beat had been offered before the discard reached the last
+station leaves whole, and its done comes when the MAC takes that beat, which
+can be long after the fence. The port therefore gets no dispatch, and its
+cancelled frame stays dispatched, until the answer is taken from the buffer:
+
+* after a drain cancel the dispatched state stays (marked cancelled), so a
+  done pops the frame that did leave. The frame is returned to the idle head
+  of its queue only when the answer is a cut and the fence has ended.
+* after a splice cancel the frame has moved, so a done is ignored.
 
 Init
 ~~~~
@@ -275,11 +280,11 @@ Rules for the neighbours
 The queue manager depends on these rules. They are part of the slice and
 ring manager specification.
 
-* A done for a cancelled port may be driven on ``qreq_valid`` at the
-  latest in the third cycle after the cycle in which the port's
-  ``qrsp_cancel`` bit is high. After that the slice sends none, and a done
-  that still waits for a credit is withdrawn.
-* A cancel during a skip walk ends the walk without a done.
+* A transmit port answers each cancel exactly once, with the done of a
+  frame that left whole or with a cut. A done already sent when the cancel
+  arrives is the answer.
+* A cancel during a skip walk ends the walk, and the port answers it with a
+  cut.
 * ``discard`` carries in ``length`` 64 for each cell held in the chain,
   less one, so that the cells freed are ``ceil(length / 64)``. It does not
   carry the bytes received: a frame cut at 2,000 bytes holds 32 cells, and
@@ -299,16 +304,16 @@ Outcomes where requests meet
    * - case
      - outcome
    * - done and splice on one port
-     - the frame is sent again on the other ring port. A done that crossed
-       the cancel is ignored, so the frame can leave twice, once on each
-       port, or twice on one port after a second splice brings it back.
+     - the frame is sent again on the other ring port. The cancelled port's
+       done is ignored, so the frame can leave twice, once on each port, or
+       twice on one port after a second splice brings it back.
    * - splice or drain just after a dispatch, before its answer
      - the dispatch is taken back without a cancel and the frame is sent
        from the head of its queue as if it had not been dispatched
    * - done and drain cancel on one port
-     - a crossing done completes the frame. Without one, the frame is
-       released with a skip dispatch (or sent, if the port is back up
-       first).
+     - the port's answer decides. A done, crossing or later, completes the
+       frame. After a cut, the frame is released with a skip dispatch (or
+       sent, if the port is back up first).
    * - enqueue and splice
      - serialized. An enqueue before the splice moves with it, and one
        after it is substituted and queued behind the moved frames.

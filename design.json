@@ -47,7 +47,7 @@
       "+test=flood",
       "+test=latency",
       "+test=workload",
-      "+test=switchover,done_at_mac,held_dispatch",
+      "+test=switchover,done_at_mac,held_dispatch,resend_after_flap,flap_sweep",
       "+test=ring_close",
       "+test=flush",
       "+test=errors",

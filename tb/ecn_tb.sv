@@ -491,6 +491,79 @@ module ecn_tb;
     end
   end
 
+  // TRANSMIT LOG
+  // Frame ends and traced beats as the MACs take them. The log samples at the
+  // falling edge of clk_core, where tvalid and tready stand for the rising
+  // edge that takes the beat, so it sees no race with the sinks.
+  typedef struct {
+    longint unsigned cycle;
+    int id;
+    int bytes;
+    bit aborted;
+  } frame_end;
+
+  typedef struct {
+    int cycle;                          // counted from the start of the trace
+    int beat;
+    bit last;
+    bit user;
+  } traced_beat;
+
+  frame_end tx_log[PORTS][$];
+  byte unsigned tx_taken[PORTS][$];     // bytes of the frame at the MAC
+  int tx_taken_beats[PORTS];
+  int trace_port;
+  int trace_cycle;
+  traced_beat trace[$];
+
+  initial begin
+    trace_port = -1;
+    for (int p = 0; p < PORTS; p++) tx_taken_beats[p] = 0;
+  end
+
+  function automatic int last_beat_bytes(logic [3:0] keep);
+    case (keep)
+      4'b0001: return 1;
+      4'b0011: return 2;
+      4'b0111: return 3;
+      default: return 4;
+    endcase
+  endfunction
+
+  task automatic start_trace(int port);
+    trace.delete();
+    trace_cycle = 0;
+    trace_port = port;
+  endtask
+
+  always @(negedge clk_core) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (!rst_core_n) begin
+        tx_taken[p].delete();
+        tx_taken_beats[p] = 0;
+      end else if (tx_tvalid[p] && tx_tready[p]) begin
+        frame_end ending;
+        if (p == trace_port) trace.push_back('{trace_cycle, tx_taken_beats[p] + 1, tx_tlast[p], tx_tuser[p]});
+        if (!(tx_tlast[p] && tx_tuser[p])) begin
+          for (int lane = 0; lane < (tx_tlast[p] ? last_beat_bytes(tx_tkeep[p]) : 4); lane++) begin
+            tx_taken[p].push_back(tx_tdata[p][8*lane +: 8]);
+          end
+          tx_taken_beats[p]++;
+        end
+        if (tx_tlast[p]) begin
+          ending.cycle = cycle;
+          ending.id = frame_id(tx_taken[p]);
+          ending.bytes = tx_taken[p].size();
+          ending.aborted = tx_tuser[p];
+          tx_log[p].push_back(ending);
+          tx_taken[p].delete();
+          tx_taken_beats[p] = 0;
+        end
+      end
+    end
+    if (trace_port >= 0) trace_cycle++;
+  end
+
   // CYCLES, RESETS AND LINKS
   task automatic cycles(int count);
     repeat (count) @(posedge tick_core);
@@ -2373,6 +2446,206 @@ module ecn_tb;
     check_free("held dispatch");
   endtask
 
+  // RUN 5, FOURTH TEST: RESEND AFTER FLAP
+  // Frame ends on a port since a try began. A frame that left whole never
+  // leaves again, in part or whole. One cut by the abort beat leaves whole
+  // once more or is released. Empty abort beats are allowed.
+  task automatic check_single_send(string what, ecn_frame frame, int port, int from[PORTS],
+                                   output int whole, output int cuts);
+    longint unsigned whole_cycle;
+    whole = 0;
+    cuts = 0;
+    whole_cycle = 0;
+    for (int i = from[port]; i < tx_log[port].size(); i++) begin
+      frame_end ending;
+      ending = tx_log[port][i];
+      if (ending.aborted && ending.bytes == 0) continue;
+      if (whole > 0) begin
+        fail($sformatf("%s: tx%0d sent frame id %0d again (%0d bytes%0s, ending at cycle %0d) after the MAC took its last beat at cycle %0d",
+                       what, port, frame.id, ending.bytes, ending.aborted ? ", then the abort beat" : " whole",
+                       ending.cycle, whole_cycle));
+      end
+      if (ending.aborted) begin
+        cuts++;
+      end else begin
+        whole++;
+        whole_cycle = ending.cycle;
+        if (ending.id != frame.id || ending.bytes != frame.data.size()) begin
+          fail($sformatf("%s: tx%0d sent frame id %0d of %0d bytes, expected id %0d of %0d bytes",
+                         what, port, ending.id, ending.bytes, frame.id, frame.data.size()));
+        end
+      end
+    end
+    if (cuts > 1) fail($sformatf("%s: tx%0d cut frame id %0d %0d times", what, port, frame.id, cuts));
+    if (whole == 0 && cuts == 0) fail($sformatf("%s: tx%0d neither sent nor cut frame id %0d", what, port, frame.id));
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != port && tx_log[p].size() != from[p]) begin
+        fail($sformatf("%s: tx%0d ended %0d frames, none expected", what, p, tx_log[p].size() - from[p]));
+      end
+    end
+  endtask
+
+  // Beats of the traced port from the link fall until its first frame end,
+  // then only frame ends.
+  function automatic string trace_text();
+    string text;
+    bit ended;
+    text = "";
+    ended = 1'b0;
+    foreach (trace[i]) begin
+      if (trace[i].last && trace[i].user) text = {text, $sformatf(", abort at %0d", trace[i].cycle)};
+      else if (trace[i].last) text = {text, $sformatf(", last %0d at %0d", trace[i].beat, trace[i].cycle)};
+      else if (!ended) text = {text, $sformatf(", %0d at %0d", trace[i].beat, trace[i].cycle)};
+      if (trace[i].last) ended = 1'b1;
+    end
+    return text.len() > 2 ? text.substr(2, text.len() - 1) : text;
+  endfunction
+
+  task automatic test_resend_after_flap();
+    ecn_frame frame;
+    int from[PORTS];
+    int waited;
+    int whole;
+    int cuts;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    watchdog_cycles = 20000;
+    start_switch();
+    learn_hosts(8'h84);
+    reg_read(REG_PORT_COUNT + 12'(4 * 2), count_before);
+    foreach (from[p]) from[p] = tx_log[p].size();
+
+    // 42 beats on tx2, the last with tkeep 4'b0111
+    frame = make_frame(7, host(2), host(7), 167);
+    send(frame);
+    waited = 0;
+    while (tx_taken_beats[2] != 38 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 2000) fail("setup: the MAC of tx2 never had 38 beats taken");
+
+    // link down in cycles 0 to 5
+    set_link(2, 1'b0);
+    start_trace(2);
+    cycles(6);
+    set_link(2, 1'b1);
+    cycles(400);
+    trace_port = -1;
+    $display("tx2 beats taken, in cycles from the link fall: %s", trace_text());
+
+    check_single_send("resend_after_flap", frame, 2, from, whole, cuts);
+    if (whole != 1) fail($sformatf("resend_after_flap: tx2 sent frame id %0d whole %0d times, once expected", frame.id, whole));
+    check_free("resend_after_flap");
+    reg_read(REG_PORT_COUNT + 12'(4 * 2), count_after);
+    if (count_after[15:0] - count_before[15:0] != 16'd1) begin
+      fail($sformatf("resend_after_flap: PORT_COUNT2 sent rose by %0d, one frame left whole", count_after[15:0] - count_before[15:0]));
+    end
+    check_counters();
+  endtask
+
+  // RUN 5, FIFTH TEST: FLAP SWEEP
+  int flaps_whole;
+  int flaps_resent;
+  int flaps_released;
+
+  // One frame to the host of a port whose link falls while the MAC has
+  // beats_left beats to take, or for beats_left <= 0 that many cycles after
+  // its last beat, and comes back after down cycles.
+  task automatic flap_try(int number, int port, int rx_port, int length, int pcp, int beats_left, int down);
+    ecn_frame frame;
+    int from[PORTS];
+    int beats;
+    int waited;
+    int whole;
+    int cuts;
+    string what;
+    what = $sformatf("flap try %0d (tx%0d, %0d bytes, %0d beats left, down %0d cycles, tready %0s)", number, port, length,
+                     beats_left, down, tx_ready_period[port] != 0 ? "every other cycle" :
+                     tx_ready_percent[port] != 100 ? "random" : "high");
+    beats = (length + 3) / 4;
+    foreach (from[p]) from[p] = tx_log[p].size();
+    frame = make_frame(rx_port, host(port), host(rx_port), length, pcp);
+    send(frame);
+    waited = 0;
+    if (beats_left > 0) begin
+      while (tx_taken_beats[port] != beats - beats_left && waited < 4000) begin
+        cycles(1);
+        waited++;
+      end
+    end else begin
+      while (tx_log[port].size() == from[port] && waited < 4000) begin
+        cycles(1);
+        waited++;
+      end
+      cycles(-beats_left);
+    end
+    if (waited >= 4000) fail($sformatf("setup: %s never reached its link fall", what));
+
+    set_link(port, 1'b0);
+    cycles(down);
+    set_link(port, 1'b1);
+    cycles(100);
+    check_free(what);
+    cycles(50);
+    check_single_send(what, frame, port, from, whole, cuts);
+    if (cuts == 0) flaps_whole++;
+    else if (whole != 0) flaps_resent++;
+    else flaps_released++;
+  endtask
+
+  // The fall point steps from 12 beats left to 4 cycles after the last beat.
+  // Every other try keeps the link down for at most 10 cycles, and every
+  // third MAC is slow.
+  task automatic random_flap(int number, int port);
+    int rx_port;
+    int length;
+    int pcp;
+    int down;
+    do rx_port = int'($urandom_range(PORTS - 1)); while (rx_port == port || !link_state[rx_port]);
+    length = 60 + int'($urandom_range(340));
+    pcp = int'($urandom_range(8)) - 1;
+    down = number % 2 == 0 ? 2 + int'($urandom_range(8)) : 2 + int'($urandom_range(38));
+    if (number % 3 == 1) tx_ready_period[port] = 2;
+    if (number % 3 == 2) tx_ready_percent[port] = 50;
+    flap_try(number, port, rx_port, length, pcp, 12 - number % 17, down);
+    tx_ready_period[port] = 0;
+    tx_ready_percent[port] = 100;
+  endtask
+
+  task automatic test_flap_sweep();
+    int number;
+    watchdog_cycles = 150000;
+    start_switch();
+    learn_hosts(8'hFF);
+    flaps_whole = 0;
+    flaps_resent = 0;
+    flaps_released = 0;
+    number = 0;
+
+    // plain ports
+    for (int i = 0; i < 36; i++) begin
+      random_flap(number, 2 + i % 6);
+      number++;
+    end
+
+    // ring ports with the other ring link down
+    for (int ring = 0; ring < 2; ring++) begin
+      set_link(1 - ring, 1'b0);
+      cycles(50);
+      for (int i = 0; i < 12; i++) begin
+        random_flap(number, ring);
+        number++;
+      end
+      set_link(1 - ring, 1'b1);
+      cycles(50);
+    end
+    $display("flap sweep: %0d frames left whole, %0d were cut and sent again, %0d cut and released",
+             flaps_whole, flaps_resent, flaps_released);
+    check_counters();
+    check_free("flap sweep");
+  endtask
+
   // RUN 9, SECOND TEST: READ RESET
   // A read that a core reset overtakes. The reset asserts at a time swept
   // from the edge that ends the address phase, so that it meets the read in
@@ -2454,6 +2727,8 @@ module ecn_tb;
       "done_at_mac":     test_done_at_mac();
       "held_dispatch":   test_held_dispatch();
       "read_reset":      test_read_reset();
+      "resend_after_flap": test_resend_after_flap();
+      "flap_sweep":      test_flap_sweep();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s ended at cycle %0d", test_name, cycle);

@@ -231,12 +231,14 @@ module ecn_tx_port (
     // left and keeps its done. Each cancel is answered with a done or a cut.
     logic dispatch_cancel;
     logic frame_cancel;
+    logic sent_done;
     logic sent_cancel;
     logic data_start;
 
     assign dispatch_cancel = cancel && held_valid;
     assign frame_cancel    = cancel && ((state == DATA) || (state == SKIP));
-    assign sent_cancel     = cancel && (state == SENT);
+    assign sent_done       = (state == SENT) && (line_beats == '0) && !q_valid;
+    assign sent_cancel     = cancel && (state == SENT) && !sent_done;
 
     // A skip moves no beat, so it never waits for the MAC.
     assign data_start = held_valid && !dispatch_cancel
@@ -421,7 +423,7 @@ module ecn_tx_port (
                 end
                 // The frame is done once the MAC has taken its last beat.
                 SENT: begin
-                    if ((line_beats == '0) && !q_valid) begin
+                    if (sent_done) begin
                         state   <= DONE;
                         q_valid <= 1'b1;
                         q_op    <= OP_DONE;

@@ -19,13 +19,17 @@ module ecn_slice_tb;
   localparam int PROBE_CYCLES = 7;
   localparam int INIT_BOUND = 600;
   localparam int FLUSH_BOUND = 1500;
-  localparam int DONE_WINDOW = 3;        // cycles after a cancel in which a crossing done may come
+  // A cut needs about 16 cycles: the cancel's input register, the last station's answer within the line's 8-cycle
+  // credit loop, and four requests ahead of it in the buffer. The bound is four times that for the bench's stalls,
+  // and no answer waits for the MAC because tx_whole is tied low.
+  localparam int ANSWER_BOUND = 64;
 
   localparam int OP_ALLOC = 0;
   localparam int OP_NEXT = 1;
   localparam int OP_ENQUEUE = 2;
   localparam int OP_DISCARD = 3;
   localparam int OP_DONE = 4;
+  localparam int OP_CUT = 5;
   localparam int RSP_ALLOC = 0;
   localparam int RSP_NEXT = 1;
   localparam int RSP_DISPATCH = 2;
@@ -613,6 +617,11 @@ module ecn_slice_tb;
   int cancelled_last [2];
   longint unsigned cancel_cycle [2];
   bit cancel_wanted [2];
+  bit cancel_whole_possible [2];         // the frame's last beat had left the station at the cancel
+  bit cancel_whole [2];                  // the cancel was answered with a done, so no abort beat is owed
+  bit answer_owed [2];                   // a cancel waits for its done or cut
+  bit answer_taken [2];                  // since the port's last dispatch answer
+  bit answer_late [2];
   int tx_station [2];
   int tx_ready_percent;
   byte unsigned tx_bytes [2][$];
@@ -759,6 +768,9 @@ module ecn_slice_tb;
   int dones_seen;
   int skips_done;
   int cancels_done;
+  int cuts_seen;
+  int done_answers;
+  int answer_cycles_max;
 
   function automatic void clear_queue_manager();
     queue_requests.delete();
@@ -783,6 +795,11 @@ module ecn_slice_tb;
       cancelled_last[q] = -1;
       cancel_cycle[q] = 0;
       cancel_wanted[q] = 1'b0;
+      cancel_whole_possible[q] = 1'b0;
+      cancel_whole[q] = 1'b0;
+      answer_owed[q] = 1'b0;
+      answer_taken[q] = 1'b0;
+      answer_late[q] = 1'b0;
     end
     qreq_credit = 1'b0;
     qrsp_valid = 1'b0;
@@ -980,13 +997,49 @@ module ecn_slice_tb;
     if (frame.copies == 0) free_chain(frame);
   endfunction
 
+  // A done sent before the cancel arrived is its answer too, so the answer may have been seen before the cancel.
+  function automatic void take_answer(queue_request request);
+    int q;
+    int waited;
+    q = int'(request.port);
+    answer_owed[q] = 1'b0;
+    answer_taken[q] = 1'b1;
+    waited = request.seen - int'(cancel_cycle[q]);
+    if (waited > answer_cycles_max) answer_cycles_max = waited;
+    if (waited > ANSWER_BOUND && !answer_late[q]) begin
+      fail($sformatf("tx%0d answered the cancel of cycle %0d after %0d cycles", q, cancel_cycle[q], waited));
+    end
+    answer_late[q] = 1'b0;
+  endfunction
+
+  function automatic bit answer_waiting(int q);
+    foreach (queue_requests[i]) begin
+      if (int'(queue_requests[i].port) == q && (int'(queue_requests[i].op) == OP_DONE || int'(queue_requests[i].op) == OP_CUT)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // The cancelled frame went to the other port, so the done that answers its cancel is ignored.
   function automatic void serve_done(queue_request request);
     int q;
     q = int'(request.port);
     dones_seen++;
-    // a done that crossed a cancel is ignored
-    if (cancelled_last[q] == int'(request.cell_index) && request.seen >= int'(cancel_cycle[q]) &&
-        request.seen <= int'(cancel_cycle[q]) + DONE_WINDOW) begin
+    if (answer_owed[q]) begin
+      if (int'(request.cell_index) != cancelled_last[q]) begin
+        fail($sformatf("done from tx%0d answers the cancel of cycle %0d with cell %0d, the frame's last cell is %0d", q,
+                       cancel_cycle[q], request.cell_index, cancelled_last[q]));
+      end
+      if (!cancel_whole_possible[q]) begin
+        fail($sformatf("done from tx%0d answers the cancel of cycle %0d, which came before the frame's last beat left, with tx%0d_whole low",
+                       q, cancel_cycle[q], q));
+      end
+      cancel_whole[q] = 1'b1;
+      done_answers++;
+      take_answer(request);
+      return;
+    end
+    if (answer_taken[q]) begin
+      fail($sformatf("tx%0d answered the cancel of cycle %0d a second time, with a done", q, cancel_cycle[q]));
       return;
     end
     if (dispatched[q] == null || !dispatch_answered[q]) begin
@@ -1013,6 +1066,15 @@ module ecn_slice_tb;
                               cell_index: 9'(cell_link[cell_index]), length: '0, skip: 1'b0});
   endfunction
 
+  function automatic void serve_cut(queue_request request);
+    int q;
+    q = int'(request.port);
+    cuts_seen++;
+    if (answer_owed[q]) take_answer(request);
+    else if (answer_taken[q]) fail($sformatf("tx%0d answered the cancel of cycle %0d a second time, with a cut", q, cancel_cycle[q]));
+    else fail($sformatf("cut from tx%0d with no cancel to answer", q));
+  endfunction
+
   function automatic void serve_queue_request(queue_request request);
     case (int'(request.op))
       OP_ALLOC: serve_alloc(request);
@@ -1020,6 +1082,7 @@ module ecn_slice_tb;
       OP_ENQUEUE: serve_enqueue(request);
       OP_DISCARD: serve_discard(request);
       OP_DONE: serve_done(request);
+      OP_CUT: serve_cut(request);
       default: fail($sformatf("queue manager request with op %0d", request.op));
     endcase
   endfunction
@@ -1044,6 +1107,10 @@ module ecn_slice_tb;
         qrsp_cancel[q] = 1'b1;
         cancel_cycle[q] = cycle;
         cancelled_last[q] = dispatched[q].cells[dispatched[q].cells.size() - 1];
+        cancel_whole_possible[q] = dispatch_sent[q] && tx_station[q] == 0;
+        cancel_whole[q] = 1'b0;
+        answer_owed[q] = 1'b1;
+        answer_taken[q] = 1'b0;
         cancels_done++;
         tx_abort_allowed[q] = 1'b1;
         tx_queue[1 - q].push_front(dispatched[q]);
@@ -1051,9 +1118,17 @@ module ecn_slice_tb;
       end
     end
 
-    // dispatch
+    // answer bound
     for (int q = 0; q < 2; q++) begin
-      if (dispatched[q] == null && tx_queue[q].size() != 0 && cycle > cancel_cycle[q] + DONE_WINDOW + 2) begin
+      if (answer_owed[q] && !answer_late[q] && cycle > cancel_cycle[q] + ANSWER_BOUND && !answer_waiting(q)) begin
+        answer_late[q] = 1'b1;
+        fail($sformatf("tx%0d has not answered the cancel of cycle %0d within %0d cycles", q, cancel_cycle[q], ANSWER_BOUND));
+      end
+    end
+
+    // dispatch, held while a cancel waits for its answer
+    for (int q = 0; q < 2; q++) begin
+      if (dispatched[q] == null && tx_queue[q].size() != 0 && !answer_owed[q]) begin
         dispatched[q] = tx_queue[q].pop_front();
         dispatch_skip[q] = int'($urandom_range(99)) < skip_percent;
         dispatch_answered[q] = 1'b0;
@@ -1071,6 +1146,7 @@ module ecn_slice_tb;
       if (int'(answer.op) == RSP_DISPATCH) begin
         if (dispatched[answer.port] == null || dispatched[answer.port].cells[0] != int'(answer.cell_index)) return;
         dispatch_answered[answer.port] = 1'b1;
+        answer_taken[answer.port] = 1'b0;
       end
       qrsp_valid = 1'b1;
       qrsp_op = answer.op;
@@ -1569,6 +1645,9 @@ module ecn_slice_tb;
     dones_seen = 0;
     skips_done = 0;
     cancels_done = 0;
+    cuts_seen = 0;
+    done_answers = 0;
+    answer_cycles_max = 0;
     for (int i = 0; i < 8; i++) pcps_checked[i] = 0;
     for (int place = 0; place < 4 * CELLS; place++) place_used[place] = 1'b0;
     rst_n = 1'b0;
@@ -1582,7 +1661,7 @@ module ecn_slice_tb;
   function automatic bit quiet();
     for (int p = 0; p < 2; p++) begin
       if (rx_queue[p].size() != 0 || rx_frame[p] != null || rx_expect[p].size() != 0) return 1'b0;
-      if (tx_queue[p].size() != 0 || dispatched[p] != null || tx_station[p] != 0) return 1'b0;
+      if (tx_queue[p].size() != 0 || dispatched[p] != null || tx_station[p] != 0 || answer_owed[p]) return 1'b0;
     end
     if (queue_requests.size() != 0 || queue_answers.size() != 0 || learns_owed() != 0) return 1'b0;
     if (crossbar_input.size() != 0 || own_bank_queue.size() != 0 || return_buffer.size() != 0) return 1'b0;
@@ -1607,6 +1686,7 @@ module ecn_slice_tb;
           $display("  %s still owes its %s", rx_expect[p][i].describe(), (rx_expect[p][i].kind == KIND_ENQUEUE) ? "enqueue" : "discard");
         end
         if (dispatched[p] != null) $display("  tx%0d still has %s dispatched", p, dispatched[p].describe());
+        if (answer_owed[p]) $display("  tx%0d still owes the answer to the cancel of cycle %0d", p, cancel_cycle[p]);
       end
       foreach (learns[i]) $display("  learn of %012h from port %0d not written", learns[i].address, learns[i].port);
       $display("  crossbar: %0d in, %0d to the own bank, %0d returns held, %0d breq credits; queue manager: %0d requests, %0d answers",
@@ -1621,7 +1701,10 @@ module ecn_slice_tb;
       if (test_frames_owed[p] != 0) fail($sformatf("%s: tx%0d did not send %0d test frames", what, p, test_frames_owed[p]));
     end
     learns.delete();
-    for (int p = 0; p < 2; p++) if (tx_abort_allowed[p]) fail($sformatf("%s: tx%0d did not end a cancelled frame with the abort beat", what, p));
+    for (int p = 0; p < 2; p++) begin
+      if (tx_abort_allowed[p] && !cancel_whole[p]) fail($sformatf("%s: tx%0d did not end a cancelled frame with the abort beat", what, p));
+    end
+    for (int p = 0; p < 2; p++) if (answer_owed[p]) fail($sformatf("%s: tx%0d never answered the cancel of cycle %0d", what, p, cancel_cycle[p]));
     held = 0;
     for (int c = 0; c < CELLS; c++) if (cell_state[c] != CELL_FREE) held++;
     if (held > 2) fail($sformatf("%s: %0d cells are still held with no frame in the slice", what, held));
@@ -1673,9 +1756,12 @@ module ecn_slice_tb;
 
   function automatic void finish_run();
     finished = 1'b1;
+    for (int q = 0; q < 2; q++) if (answer_owed[q]) fail($sformatf("tx%0d never answered the cancel of cycle %0d", q, cancel_cycle[q]));
     $display("%s: %0d frames, %0d enqueues checked, pcp counts %0d %0d %0d %0d %0d %0d %0d %0d, %0d dones, %0d skips, %0d cancels",
              test_name, frame_count, enqueues_checked, pcps_checked[0], pcps_checked[1], pcps_checked[2], pcps_checked[3],
              pcps_checked[4], pcps_checked[5], pcps_checked[6], pcps_checked[7], dones_seen, skips_done, cancels_done);
+    $display("%s: cancels answered by %0d cuts and %0d dones, the longest after %0d cycles (bound %0d)", test_name, cuts_seen,
+             done_answers, answer_cycles_max, ANSWER_BOUND);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", error_count);
     $finish;

@@ -41,6 +41,12 @@ module ecn_slice_tb;
   localparam int KIND_CONSUMED = 3;      // a test frame that the slice takes, not counted
   localparam int KIND_SILENT = 4;
 
+  localparam int CANCEL_NONE = 0;
+  localparam int CANCEL_IN_FRAME = 1;    // while the frame's beats are presented
+  localparam int CANCEL_IN_LINE = 2;     // every beat presented, some still in the station
+  localparam int CANCEL_LEFT = 3;        // the last beat has left the station, no done seen yet
+  localparam int CANCEL_AT_DONE = 4;     // in the cycle in which the frame's done is on qreq
+
   localparam int CELL_FREE = 0;
   localparam int CELL_HELD = 1;
   localparam int CELL_STORED = 2;
@@ -616,7 +622,8 @@ module ecn_slice_tb;
   bit dispatch_sent [2];
   int cancelled_last [2];
   longint unsigned cancel_cycle [2];
-  bit cancel_wanted [2];
+  int cancel_wanted [2];
+  int cancel_delay [2];                  // cycles for which the cancel's point must have held
   bit cancel_whole_possible [2];         // the frame's last beat had left the station at the cancel
   bit cancel_whole [2];                  // the cancel was answered with a done, so no abort beat is owed
   bit answer_owed [2];                   // a cancel waits for its done or cut
@@ -794,7 +801,8 @@ module ecn_slice_tb;
       dispatch_sent[q] = 1'b0;
       cancelled_last[q] = -1;
       cancel_cycle[q] = 0;
-      cancel_wanted[q] = 1'b0;
+      cancel_wanted[q] = CANCEL_NONE;
+      cancel_delay[q] = 0;
       cancel_whole_possible[q] = 1'b0;
       cancel_whole[q] = 1'b0;
       answer_owed[q] = 1'b0;
@@ -1102,8 +1110,20 @@ module ecn_slice_tb;
 
     // cancels
     for (int q = 0; q < 2; q++) begin
-      if (cancel_wanted[q] && dispatched[q] != null && dispatch_answered[q] && !dispatch_skip[q] && tx_bytes[q].size() >= 8) begin
-        cancel_wanted[q] = 1'b0;
+      bit due;
+      if (cancel_wanted[q] == CANCEL_NONE || dispatched[q] == null || !dispatch_answered[q] || dispatch_skip[q]) continue;
+      case (cancel_wanted[q])
+        CANCEL_IN_FRAME: due = tx_bytes[q].size() >= 8;
+        CANCEL_IN_LINE: due = dispatch_sent[q] && tx_station[q] != 0;
+        CANCEL_LEFT: due = dispatch_sent[q] && tx_station[q] == 0;
+        default: due = qreq_valid && int'(qreq_op) == OP_DONE && int'(qreq_port) == q;
+      endcase
+      if (due && cancel_delay[q] > 0) begin
+        cancel_delay[q]--;
+        due = 1'b0;
+      end
+      if (due) begin
+        cancel_wanted[q] = CANCEL_NONE;
         qrsp_cancel[q] = 1'b1;
         cancel_cycle[q] = cycle;
         cancelled_last[q] = dispatched[q].cells[dispatched[q].cells.size() - 1];
@@ -1944,10 +1964,20 @@ module ecn_slice_tb;
     for (int i = 0; i < 4; i++) begin
       send(make_frame(i % 2, hosts[1 - i % 2], sources[i % 2], 900 + 10 * i, 1));
       cycles(5);
-      cancel_wanted[1 - i % 2] = 1'b1;
+      cancel_wanted[1 - i % 2] = CANCEL_IN_FRAME;
       settle(20000, "cancel");
-      if (cancel_wanted[1 - i % 2]) fail("no chance to cancel a frame");
-      cancel_wanted[1 - i % 2] = 1'b0;
+      if (cancel_wanted[1 - i % 2] != CANCEL_NONE) fail("no chance to cancel a frame");
+      cancel_wanted[1 - i % 2] = CANCEL_NONE;
+    end
+
+    // cancels once every beat is in the line, and cancels that cross the frame's done
+    for (int i = 0; i < 15; i++) begin
+      send(make_frame(i % 2, hosts[1 - i % 2], sources[i % 2], 100 + 70 * i, 2));
+      cancel_wanted[1 - i % 2] = (i % 5 == 0) ? CANCEL_IN_LINE : (i % 5 == 4) ? CANCEL_AT_DONE : CANCEL_LEFT;
+      cancel_delay[1 - i % 2] = (i % 5 == 0 || i % 5 == 4) ? 0 : i % 5 - 1;
+      settle(20000, "late cancel");
+      if (cancel_wanted[1 - i % 2] != CANCEL_NONE) fail("no chance to cancel a frame late");
+      cancel_wanted[1 - i % 2] = CANCEL_NONE;
     end
     tx_ready_percent = 100;
     for (int i = 0; i < 8; i++) for (int p = 0; p < 2; p++) send(make_frame(p, hosts[1 - p], sources[p], 64, 0));

@@ -11,8 +11,10 @@ all: $(MODELS:%=$(BUILD)/%.pass)
 $(BUILD):
 	mkdir -p $@
 
+# Unpacked states take more memory (under 0.5 GB here) and save about a
+# third of the run time, most of it in the single-threaded liveness proof.
 $(BUILD)/%.c: %.m | $(BUILD)
-	rumur --threads $(THREADS) --deadlock-detection stuck --output $@ $<
+	rumur --threads $(THREADS) --pack-state off --deadlock-detection stuck --output $@ $<
 
 $(BUILD)/%.verifier: $(BUILD)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread

@@ -10,9 +10,10 @@ const
   FRAMES: 2;                             -- frames received on port 2
   NRX: 2;                                -- port 2 receives any frame, port 0 one single-cell frame to port 1
   CHAN: 1;
-  MAXFAIL: 2;                            -- bound on the ring manager's splice orders
+  MAXFAIL: 2;                            -- ring port failures
   FENCE: true;
   SPLICE_BYPASS: true;
+  CANCEL_ANSWER: true;                   -- false: no done or cut answers a cancel
 
 type
   Port: 0..NPORT-1;
@@ -27,17 +28,18 @@ type
   Length: 1..2;
   Mask: array[Port] of boolean;
 
-  Op: enum {ALLOC, NEXT, ENQUEUE, DISCARD, DONE, R_ALLOC, R_NEXT, R_DISPATCH, R_CANCEL};
+  Op: enum {ALLOC, NEXT, ENQUEUE, DISCARD, DONE, CUT, R_ALLOC, R_NEXT, R_DISPATCH, R_CANCEL};
 
   Message: record
     op: Op;
     port: Port;
     cell: Cell;
     cell2: Cell;
-    flag: boolean;                       -- previous valid, ok, skip
+    flag: boolean;                       -- previous valid, ok, skip, frame left whole
     length: Length;
     mask: Mask;
     prio: Prio;
+    frame: Frame;                        -- ghost: the frame of a done
   end;
 
   Channel: record
@@ -55,7 +57,8 @@ type
     second: Cell;
   end;
 
-  TxState: enum {TX_IDLE, TX_SEND, TX_NEXT, TX_ABORTED};
+  -- SENT: every beat is in the line and the MAC has not taken the last.
+  TxState: enum {TX_IDLE, TX_SEND, TX_NEXT, TX_SENT, TX_CUT, TX_CUT_NEXT, TX_ABORTED};
   TxAgent: record
     state: TxState;
     head: Cell;
@@ -63,6 +66,7 @@ type
     index: 0..1;
     length: Length;
     skip: boolean;
+    frame: Frame;                        -- ghost
   end;
 
   LinkEntry: record
@@ -106,7 +110,7 @@ type
     cells: array[0..1] of Cell;
     refs: 0..NPORT;
     sent: array[Port] of boolean;
-    replayed: boolean;                   -- its done crossed a splice's cancel
+    replayed: boolean;                   -- it left whole on a port that a splice took it from
   end;
 
   DescGhost: record
@@ -130,6 +134,8 @@ var
   disp: array[Port] of Dispatched;
   fence_window: array[Slice] of boolean;
   fence_count: array[Slice] of 0..CHAN;
+  answer_owed: array[Port] of boolean;
+  splice_cancel: array[Port] of boolean; -- ghost: the port's last cancel came from a splice
   splice_pending: boolean;
   splice_from: Port;
 
@@ -138,8 +144,6 @@ var
   blocked: array[Port] of boolean;
   closed: boolean;
   failures: 0..MAXFAIL;
-  ring_failed: boolean;
-  plain_failed: boolean;
 
   -- slices
   request: array[Slice] of Channel;
@@ -382,15 +386,17 @@ procedure cancel(p: Port; by_splice: boolean);
 var s: Slice;
     m: Message;
 begin
+  assert !answer_owed[p] "cancel before the last one was answered";
   s := slice_of(p);
   undefine m;
   m.op := R_CANCEL;
   m.port := p;
-  m.flag := by_splice;
   send(response[s], m);
   disp[p].cancelled := true;
   fence_window[s] := true;
   fence_count[s] := request[s].count;
+  answer_owed[p] := CANCEL_ANSWER;
+  splice_cancel[p] := by_splice;
 end;
 
 -- SPLICE
@@ -400,9 +406,6 @@ var o: Port;
 begin
   o := other(f);
   if disp[f].valid then
-    if tx[f].state = TX_IDLE then
-      frame[ghost[disp[f].desc].frame].replayed := true;
-    endif;
     if !disp[f].cancelled then
       cancel(f, true);
     endif;
@@ -476,12 +479,12 @@ begin
     blocked[p] := false;
     undefine tx[p];
     tx[p].state := TX_IDLE;
+    answer_owed[p] := false;
+    splice_cancel[p] := false;
   end;
   blocked[1] := true;
   closed := true;
   failures := 0;
-  ring_failed := false;
-  plain_failed := false;
   for s: Slice do
     fence_window[s] := false;
     fence_count[s] := 0;
@@ -592,9 +595,26 @@ end;
 
 -- TRANSMIT PORTS
 
+procedure leave(p: Port);
+var f: Frame;
+begin
+  f := tx[p].frame;
+  if frame[f].live then
+    assert !frame[f].sent[p] | frame[f].replayed "frame sent twice on one port";
+    frame[f].sent[p] := true;
+  endif;
+end;
+
+procedure tx_idle(p: Port);
+begin
+  undefine tx[p];
+  tx[p].state := TX_IDLE;
+end;
+
 ruleset p: Port do
   rule "tx step"
-    (tx[p].state = TX_SEND) & request[slice_of(p)].count < CHAN
+    tx[p].state = TX_SEND
+    & (request[slice_of(p)].count < CHAN | (tx[p].index + 1 = tx[p].length & !tx[p].skip))
   ==>
   var m: Message;
       f: Frame;
@@ -608,18 +628,52 @@ ruleset p: Port do
     if tx[p].index + 1 < tx[p].length then
       m.op := NEXT;
       tx[p].state := TX_NEXT;
-    else
+      send_request(slice_of(p), m);
+    elsif tx[p].skip then
       m.op := DONE;
-      if exists i: 0..CHAN-1 do i < response[slice_of(p)].count & response[slice_of(p)].entry[i].op = R_CANCEL
-           & response[slice_of(p)].entry[i].port = p & response[slice_of(p)].entry[i].flag endexists then
-        frame[f].replayed := true;
-      endif;
-      if !tx[p].skip then
-        assert !frame[f].sent[p] | frame[f].replayed "frame sent twice on one port";
-        frame[f].sent[p] := true;
-      endif;
-      undefine tx[p];
-      tx[p].state := TX_IDLE;
+      m.flag := false;
+      tx_idle(p);
+      send_request(slice_of(p), m);
+    else
+      tx[p].state := TX_SENT;
+      undefine tx[p].head;
+      undefine tx[p].index;
+      undefine tx[p].length;
+      undefine tx[p].skip;
+    endif;
+  end;
+
+  -- The MAC takes the last beat as the done goes out. A cancel that meets
+  -- the done waiting for its credit gets the same answer as one that
+  -- meets SENT and lets the frame go whole.
+  rule "tx frame leaves"
+    tx[p].state = TX_SENT & request[slice_of(p)].count < CHAN
+  ==>
+  var m: Message;
+  begin
+    leave(p);
+    undefine m;
+    m.op := DONE;
+    m.port := p;
+    m.cell := tx[p].cell;
+    m.flag := true;
+    m.frame := tx[p].frame;
+    tx_idle(p);
+    send_request(slice_of(p), m);
+  end;
+
+  rule "tx cut"
+    (tx[p].state = TX_CUT | tx[p].state = TX_CUT_NEXT) & request[slice_of(p)].count < CHAN
+  ==>
+  var m: Message;
+  begin
+    undefine m;
+    m.op := CUT;
+    m.port := p;
+    if tx[p].state = TX_CUT_NEXT then
+      tx[p].state := TX_ABORTED;
+    else
+      tx_idle(p);
     endif;
     send_request(slice_of(p), m);
   end;
@@ -629,7 +683,7 @@ end;
 
 ruleset s: Slice do
   rule "slice response"
-    response[s].count > 0
+    response[s].count > 0 & response[s].entry[0].op != R_CANCEL
   ==>
   var m: Message;
       r: Rx;
@@ -671,8 +725,9 @@ ruleset s: Slice do
       endif;
     case R_NEXT:
       if tx[p].state = TX_ABORTED then
-        undefine tx[p];
-        tx[p].state := TX_IDLE;
+        tx_idle(p);
+      elsif tx[p].state = TX_CUT_NEXT then
+        tx[p].state := TX_CUT;
       else
         assert tx[p].state = TX_NEXT "next answer not expected";
         tx[p].index := tx[p].index + 1;
@@ -687,17 +742,53 @@ ruleset s: Slice do
       tx[p].index := 0;
       tx[p].length := m.length;
       tx[p].skip := m.flag;
-    case R_CANCEL:
-      fence_window[s] := false;
-      if tx[p].state = TX_NEXT then
-        undefine tx[p];
-        tx[p].state := TX_ABORTED;
-      elsif tx[p].state = TX_SEND then
-        undefine tx[p];
-        tx[p].state := TX_IDLE;
-      endif;
+      tx[p].frame := owner[m.cell];
     else
       error "request on the response channel";
+    endswitch;
+  end;
+end;
+
+-- A frame with every beat in the line leaves whole when the MAC was offered
+-- its last beat before the discard reached the last station, else it is cut.
+ruleset s: Slice; whole: boolean do
+  rule "slice takes a cancel"
+    response[s].count > 0 & response[s].entry[0].op = R_CANCEL
+    & (whole -> tx[response[s].entry[0].port].state = TX_SENT)
+  ==>
+  var p: Port;
+  begin
+    p := response[s].entry[0].port;
+    pop(response[s]);
+    fence_window[s] := false;
+    switch tx[p].state
+    case TX_IDLE:
+    case TX_SEND:
+      tx_idle(p);
+      if CANCEL_ANSWER then
+        tx[p].state := TX_CUT;
+      endif;
+    case TX_NEXT:
+      tx_idle(p);
+      if CANCEL_ANSWER then
+        tx[p].state := TX_CUT_NEXT;
+      else
+        tx[p].state := TX_ABORTED;
+      endif;
+    case TX_SENT:
+      if CANCEL_ANSWER then
+        if !whole then
+          tx_idle(p);
+          tx[p].state := TX_CUT;
+        endif;
+      else
+        if whole then
+          leave(p);
+        endif;
+        tx_idle(p);
+      endif;
+    else
+      error "cancel before the last one was answered";
     endswitch;
   end;
 end;
@@ -770,7 +861,17 @@ ruleset s: Slice do
       assert f < NRX*FRAMES & !frame[f].stored "discard of a stored frame";
       free_chain(m.cell, m.cell2, m.length);
     case DONE:
+      if splice_cancel[m.port] & !disp[m.port].valid & m.flag then
+        if frame[m.frame].live then
+          frame[m.frame].replayed := true;
+        endif;
+      endif;
       done(m.port, m.cell);
+      answer_owed[m.port] := false;
+      splice_cancel[m.port] := false;
+    case CUT:
+      answer_owed[m.port] := false;
+      splice_cancel[m.port] := false;
     else
       error "response on the request channel";
     endswitch;
@@ -779,7 +880,7 @@ end;
 
 ruleset p: Port do
   rule "qm dispatch"
-    !splice_pending & !disp[p].valid & !fenced(slice_of(p))
+    !splice_pending & !disp[p].valid & !fenced(slice_of(p)) & !answer_owed[p]
     & (usable(p) | drained(p))
     & exists q: Prio do queue[p][q].count > 0 endexists
     & response[slice_of(p)].count < CHAN
@@ -793,6 +894,7 @@ ruleset p: Port do
     end;
     d := queue[p][q].head;
     disp[p].valid := true;
+    splice_cancel[p] := false;
     disp[p].desc := d;
     disp[p].queue := q;
     if isundefined(desc[d].next) then
@@ -822,9 +924,8 @@ ruleset p: Port do
     cancel(p, false);
   end;
 
-  -- a done that crossed the cancel has been served by now
   rule "qm cancel ends"
-    !splice_pending & disp[p].valid & disp[p].cancelled & !fenced(slice_of(p))
+    !splice_pending & disp[p].valid & disp[p].cancelled & !fenced(slice_of(p)) & !answer_owed[p]
   ==>
   begin
     undefine disp[p];
@@ -853,11 +954,12 @@ begin
 end;
 
 ruleset r: 0..1 do
+  -- A second failure comes only while the other ring port is down, so it
+  -- drains the port.
   rule "ring port fails"
-    up[r] & !ring_failed & !splice_pending
+    up[r] & !splice_pending & failures < MAXFAIL & (failures = 0 | !up[other(r)])
   ==>
   begin
-    ring_failed := true;
     failures := failures + 1;
     up[r] := false;
     if closed then
@@ -884,21 +986,6 @@ begin
   closed := true;
   blocked[1] := true;
   order_splice(1);
-end;
-
-rule "port 2 fails"
-  up[2] & !plain_failed
-==>
-begin
-  plain_failed := true;
-  up[2] := false;
-end;
-
-rule "port 2 recovers"
-  !up[2]
-==>
-begin
-  up[2] := true;
 end;
 
 -- INVARIANTS
@@ -1036,7 +1123,7 @@ invariant "dispatched frame is at a queue head"
 function quiet(): boolean;
 begin
   return (forall r: Rx do rx[r].state = RX_IDLE & rx[r].seq = rx_frames(r) endforall)
-    & (forall p: Port do tx[p].state = TX_IDLE & !disp[p].valid endforall)
+    & (forall p: Port do tx[p].state = TX_IDLE & !disp[p].valid & !answer_owed[p] endforall)
     & (forall s: Slice do request[s].count = 0 & response[s].count = 0 endforall)
     & !splice_pending & free_cells = NCELL & free_descs = NDESC;
 end;

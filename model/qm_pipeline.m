@@ -8,7 +8,7 @@ const
   NDESC: 3;
   NPRIO: 2;
   LIMIT: 2;
-  FRAMES: 2;                             -- frames received on port 2
+  FRAMES: 2;                             -- frames received on port 2, the second of one cell
   PORT0_FRAMES: 0;                       -- frames received on port 0
   NRX: 2;
   DEPTH: 2;                              -- request buffer entries per slice
@@ -34,17 +34,18 @@ type
   Length: 1..2;
   Mask: array[Port] of boolean;
 
-  ReqOp: enum {ALLOC, NEXT, ENQUEUE, DISCARD, DONE};
+  ReqOp: enum {ALLOC, NEXT, ENQUEUE, DISCARD, DONE, CUT};
   Request: record
     op: ReqOp;
     port: Port;
     cell: Cell;
     cell2: Cell;
-    flag: boolean;                       -- previous valid
+    flag: boolean;                       -- previous valid, frame left whole
     length: Length;
     mask: Mask;
     prio: Prio;
     marked: boolean;                     -- arrived before the fence closed
+    frame: Frame;                        -- ghost: the frame of a done
   end;
   Buffer: record
     count: 0..DEPTH;
@@ -69,7 +70,9 @@ type
     slice: Slice;
     port: Port;
   end;
-  RingEvent: enum {NO_EVENT, FAIL0, FAIL1, RECOVER0, RECOVER1, CLOSE, FAIL2, RECOVER2};
+  -- With no frame received on port 0, no frame goes to port 2, so its link
+  -- stays up.
+  RingEvent: enum {NO_EVENT, FAIL0, FAIL1, RECOVER0, RECOVER1, CLOSE};
   Step: enum {S0, S1, E_READ, E_WRITE, E_APPEND};
 
   HandKind: enum {H_FREE, H_RELEASE, H_COUNT, H_WALK};
@@ -130,7 +133,9 @@ type
     second: Cell;
   end;
 
-  TxState: enum {TX_IDLE, TX_SEND, TX_NEXT, TX_ABORTED};
+  -- SENT: every beat is in the line and the MAC has not taken the last.
+  -- JUDGE: a cancel met SENT, and the frame leaves whole or is cut.
+  TxState: enum {TX_IDLE, TX_SEND, TX_NEXT, TX_SENT, TX_JUDGE, TX_CUT, TX_CUT_NEXT, TX_ABORTED};
   TxAgent: record
     state: TxState;
     head: Cell;
@@ -138,6 +143,7 @@ type
     index: 0..1;
     length: Length;
     skip: boolean;
+    frame: Frame;                        -- ghost
   end;
 
   FrameGhost: record
@@ -151,7 +157,7 @@ type
     refs: 0..NPORT;
     releases: 0..NPORT;                  -- reference drops queued for the link engine
     sent: array[Port] of boolean;
-    replayed: boolean;
+    replayed: boolean;                   -- it left whole on a port that a splice took it from
   end;
 
   DescGhost: record
@@ -182,6 +188,8 @@ var
   capture_port: Port;
   buffer: array[Slice] of Buffer;
   window: array[Slice] of 0..WINDOW;
+  answer_owed: array[Port] of boolean;   -- a cancel went out and its done or cut has not been taken
+  splice_cancel: array[Port] of boolean; -- ghost: the port's last cancel came from a splice
   response: array[Slice] of Response;
   splice_pending: boolean;
   splice_from: Port;
@@ -307,7 +315,7 @@ end;
 
 function can_dispatch(p: Port): boolean;
 begin
-  return !disp[p].valid & !fenced(slice_of(p)) & (usable(p) | drained(p)) & nonempty(p);
+  return !disp[p].valid & !fenced(slice_of(p)) & !answer_owed[p] & (usable(p) | drained(p)) & nonempty(p);
 end;
 
 function link_op(o: ReqOp): boolean;
@@ -383,6 +391,7 @@ begin
   else
     write_link_next(free_tail, head);
   endif;
+  undefine link[head].count;
   free_tail := last;
   free_cells := free_cells + length;
 end;
@@ -417,16 +426,19 @@ end;
 
 -- CANCEL AND FENCE
 
-procedure cancel(p: Port);
+procedure cancel(p: Port; by_splice: boolean);
 var s: Slice;
 begin
   assert !disp[p].unanswered "cancel of a dispatch that was never answered";
+  assert !answer_owed[p] "cancel before the last one was answered";
   s := slice_of(p);
   response[s].cancel[local_of(p)] := true;
   for i: 0..DEPTH-1 do
     if i < buffer[s].count then buffer[s].entry[i].marked := true; endif;
   end;
   window[s] := WINDOW;
+  answer_owed[p] := true;
+  splice_cancel[p] := by_splice;
 end;
 
 -- A dispatch whose answer has not gone out is taken back without a cancel.
@@ -469,6 +481,7 @@ begin
           undefine free_head;
           undefine free_tail;
         endif;
+        undefine link[link_taken];
         if lop.flag then
           write_link_next(lop.cell, link_taken);
         endif;
@@ -558,6 +571,12 @@ begin
   switch op.op
   case DONE:
     p := op.port;
+    if splice_cancel[p] & !disp[p].valid & op.flag then
+      if frame[op.frame].live then
+        frame[op.frame].replayed := true;
+      endif;
+    endif;
+    splice_cancel[p] := false;
     if disp[p].valid then
       d := disp[p].desc;
       q := disp[p].queue;
@@ -581,6 +600,7 @@ begin
       endif;
       dfree_tail := d;
       free_descs := free_descs + 1;
+      undefine desc[d];
       undefine ghost[d];
       if disp[p].flood then
         frame[f].releases := frame[f].releases + 1;
@@ -595,6 +615,9 @@ begin
       disp[p].valid := false;
       disp[p].unanswered := false;
     endif;
+
+  case CUT:
+    splice_cancel[op.port] := false;
 
   case ENQUEUE:
     switch step
@@ -720,6 +743,7 @@ begin
     read_desc(d);
     disp[p].valid := true;
     disp[p].unanswered := true;
+    splice_cancel[p] := false;
     disp[p].desc := d;
     disp[p].queue := q;
     disp[p].cancelled := false;
@@ -744,11 +768,8 @@ begin
       if disp[f].unanswered & WITHDRAW then
         take_back(f);
       else
-        if tx[f].state = TX_IDLE then
-          frame[ghost[disp[f].desc].frame].replayed := true;
-        endif;
         if !disp[f].cancelled then
-          cancel(f);
+          cancel(f, true);
         endif;
         undefine disp[f];
         disp[f].valid := false;
@@ -813,13 +834,13 @@ begin
       if disp[p].unanswered & WITHDRAW then
         take_back(p);
       else
-        cancel(p);
+        cancel(p, false);
         disp[p].cancelled := true;
       endif;
     endif;
   case K_UNCANCEL:
     p := op_port;
-    if disp[p].valid & disp[p].cancelled & !fenced(slice_of(p)) then
+    if disp[p].valid & disp[p].cancelled & !fenced(slice_of(p)) & !answer_owed[p] then
       undefine disp[p];
       disp[p].valid := false;
       disp[p].unanswered := false;
@@ -895,13 +916,14 @@ begin
     endif;
   end;
   for p: Port do
-    if c.kind = K_NONE & disp[p].valid & disp[p].cancelled & !fenced(slice_of(p)) then
+    if c.kind = K_NONE & disp[p].valid & disp[p].cancelled & !fenced(slice_of(p)) & !answer_owed[p] then
       c.kind := K_UNCANCEL;
       c.port := p;
     endif;
   end;
   for p: Port do
-    if c.kind = K_NONE & port_idle(p) & !fenced(slice_of(p)) & (usable(p) | drained(p)) & nonempty(p) then
+    if c.kind = K_NONE & port_idle(p) & !fenced(slice_of(p)) & !answer_owed[p] & (usable(p) | drained(p))
+       & nonempty(p) then
       c.kind := K_DISPATCH;
       c.port := p;
     endif;
@@ -963,6 +985,9 @@ begin
   case K_REQUEST:
     op_slice := c.slice;
     pop_buffer(c.slice, op);
+    if op.op = DONE | op.op = CUT then
+      answer_owed[op.port] := false;
+    endif;
   case K_DISPATCH, K_CANCEL, K_UNCANCEL:
     op_port := c.port;
   else
@@ -1033,11 +1058,6 @@ begin
     closed := true;
     blocked[1] := true;
     order_splice(1);
-  case FAIL2:
-    failures := failures + 1;
-    up[2] := false;
-  case RECOVER2:
-    up[2] := true;
   endswitch;
 end;
 
@@ -1050,13 +1070,53 @@ begin
   case RECOVER0: return !up[0];
   case RECOVER1: return !up[1];
   case CLOSE: return !closed & up[0] & up[1] & failures < MAXFAIL & !splice_pending & !splice_valid;
-  case FAIL2: return up[2] & failures < MAXFAIL;
-  case RECOVER2: return !up[2];
   endswitch;
   return false;
 end;
 
 -- SLICES TAKE THE RESPONSES
+
+procedure arrive(s: Slice; m: Request);
+begin
+  assert buffer[s].count < DEPTH "request without a credit";
+  buffer[s].entry[buffer[s].count] := m;
+  buffer[s].entry[buffer[s].count].marked := window[s] > 0;
+  buffer[s].count := buffer[s].count + 1;
+end;
+
+-- A port that has a credit drives its cut in the cycle after the cancel.
+procedure cut(p: Port; next_owed: boolean);
+var m: Request;
+begin
+  undefine tx[p];
+  if buffer[slice_of(p)].count < DEPTH then
+    undefine m;
+    m.op := CUT;
+    m.port := p;
+    arrive(slice_of(p), m);
+    if next_owed then tx[p].state := TX_ABORTED; else tx[p].state := TX_IDLE; endif;
+  else
+    if next_owed then tx[p].state := TX_CUT_NEXT; else tx[p].state := TX_CUT; endif;
+  endif;
+end;
+
+-- The port reads its last cell and puts every beat in the line as soon as it
+-- knows the cell, which saves a cycle per frame in the state space. The
+-- message model keeps that read as a step of its own.
+procedure last_cell(p: Port);
+var f: Frame;
+begin
+  if !tx[p].skip & tx[p].index + 1 = tx[p].length then
+    f := owner[tx[p].head];
+    assert f < NRX*FRAMES "transmit from a free cell";
+    assert frame[f].cells[tx[p].index] = tx[p].cell & owner[tx[p].cell] = f "transmit reads a cell of another frame";
+    tx[p].state := TX_SENT;
+    undefine tx[p].head;
+    undefine tx[p].index;
+    undefine tx[p].length;
+    undefine tx[p].skip;
+  endif;
+end;
 
 procedure deliver(s: Slice);
 var r: Rx;
@@ -1066,13 +1126,17 @@ begin
   for l: 0..1 do
     if response[s].cancel[l] then
       if s = 0 then p := l; else p := 2; endif;
-      if tx[p].state = TX_NEXT then
-        undefine tx[p];
-        tx[p].state := TX_ABORTED;
-      elsif tx[p].state = TX_SEND then
-        undefine tx[p];
-        tx[p].state := TX_IDLE;
-      endif;
+      switch tx[p].state
+      case TX_IDLE:
+      case TX_SEND:
+        cut(p, false);
+      case TX_NEXT:
+        cut(p, true);
+      case TX_SENT:
+        tx[p].state := TX_JUDGE;
+      else
+        error "cancel before the last one was answered";
+      endswitch;
     endif;
   end;
   if response[s].valid then
@@ -1105,11 +1169,14 @@ begin
       if tx[p].state = TX_ABORTED then
         undefine tx[p];
         tx[p].state := TX_IDLE;
+      elsif tx[p].state = TX_CUT_NEXT then
+        tx[p].state := TX_CUT;
       else
         assert tx[p].state = TX_NEXT "next answer not expected";
         tx[p].index := tx[p].index + 1;
         tx[p].cell := response[s].cell;
         tx[p].state := TX_SEND;
+        last_cell(p);
       endif;
     case R_DISPATCH:
       assert tx[p].state = TX_IDLE "dispatch to a busy port";
@@ -1119,6 +1186,8 @@ begin
       tx[p].index := 0;
       tx[p].length := response[s].length;
       tx[p].skip := response[s].skip;
+      tx[p].frame := owner[response[s].cell];
+      last_cell(p);
     endswitch;
   endif;
   undefine response[s];
@@ -1163,10 +1232,7 @@ begin
   endif;
 
   if arrival then
-    assert buffer[s].count < DEPTH "request without a credit";
-    buffer[s].entry[buffer[s].count] := m;
-    buffer[s].entry[buffer[s].count].marked := window[s] > 0;
-    buffer[s].count := buffer[s].count + 1;
+    arrive(s, m);
   endif;
   for i: Slice do
     if window[i] > 0 then window[i] := window[i] - 1; endif;
@@ -1220,6 +1286,8 @@ begin
     undefine disp[p];
     disp[p].valid := false;
     disp[p].unanswered := false;
+    answer_owed[p] := false;
+    splice_cancel[p] := false;
     up[p] := true;
     blocked[p] := false;
     view_up[p] := true;
@@ -1290,6 +1358,7 @@ end;
 ruleset r: Rx; length: Length do
   rule "rx starts a frame"
     rx[r].state = RX_IDLE & rx[r].seq < rx_frames(r) & buffer[slice_of(rx_port(r))].count < DEPTH
+    & (rx[r].seq > 0 -> length = 1)
   ==>
   var m: Request;
       f: Frame;
@@ -1386,6 +1455,16 @@ ruleset r: Rx; target: 0..NPORT+1; prio: Prio do
   end;
 end;
 
+procedure leave(p: Port);
+var f: Frame;
+begin
+  f := tx[p].frame;
+  if frame[f].live then
+    assert !frame[f].sent[p] | frame[f].replayed "frame sent twice on one port";
+    frame[f].sent[p] := true;
+  endif;
+end;
+
 ruleset p: Port do
   rule "tx sends a cell"
     tx[p].state = TX_SEND & buffer[slice_of(p)].count < DEPTH
@@ -1404,10 +1483,43 @@ ruleset p: Port do
       tx[p].state := TX_NEXT;
     else
       m.op := DONE;
-      if !tx[p].skip then
-        assert !frame[f].sent[p] | frame[f].replayed "frame sent twice on one port";
-        frame[f].sent[p] := true;
-      endif;
+      m.flag := false;
+      undefine tx[p];
+      tx[p].state := TX_IDLE;
+    endif;
+    clock(true, slice_of(p), m, NO_EVENT);
+  end;
+
+  -- The MAC takes the last beat and the done goes out in one cycle.
+  rule "tx frame leaves"
+    (tx[p].state = TX_SENT | tx[p].state = TX_JUDGE) & buffer[slice_of(p)].count < DEPTH
+  ==>
+  var m: Request;
+  begin
+    leave(p);
+    undefine m;
+    m.op := DONE;
+    m.port := p;
+    m.cell := tx[p].cell;
+    m.flag := true;
+    m.frame := tx[p].frame;
+    undefine tx[p];
+    tx[p].state := TX_IDLE;
+    clock(true, slice_of(p), m, NO_EVENT);
+  end;
+
+  rule "tx cuts the frame"
+    (tx[p].state = TX_CUT | tx[p].state = TX_CUT_NEXT | tx[p].state = TX_JUDGE)
+    & buffer[slice_of(p)].count < DEPTH
+  ==>
+  var m: Request;
+  begin
+    undefine m;
+    m.op := CUT;
+    m.port := p;
+    if tx[p].state = TX_CUT_NEXT then
+      tx[p].state := TX_ABORTED;
+    else
       undefine tx[p];
       tx[p].state := TX_IDLE;
     endif;
@@ -1555,7 +1667,7 @@ invariant "dispatched frame is at a queue head"
 function quiet(): boolean;
 begin
   return (forall r: Rx do rx[r].state = RX_IDLE & rx[r].seq = rx_frames(r) endforall)
-    & (forall p: Port do tx[p].state = TX_IDLE & !disp[p].valid endforall)
+    & (forall p: Port do tx[p].state = TX_IDLE & !disp[p].valid & !answer_owed[p] endforall)
     & (forall i: Slice do buffer[i].count = 0 endforall)
     & kind = K_NONE & lkind = L_NONE & hand_count = 0 & !capture & !splice_pending & !splice_valid
     & free_cells = NCELL & free_descs = NDESC;

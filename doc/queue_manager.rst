@@ -360,8 +360,11 @@ done, that no cancel goes out for a dispatch that was never answered, and
 that no slice gets a dispatch answer and its cancel in one cycle.
 
 Both models start with ring port 1 blocked (ring closed) and let the ring
-manager fail a ring port, bring it back, close the ring (splice from port
-1) and take plain port 2 down and up.
+manager fail a ring port, fail the other one while the first is down (so
+that a ring port is drained with a frame in flight), bring them back and
+close the ring (splice from port 1). A cancel that meets a frame before its
+last beat is in the line cuts it; one that meets it after may find it
+whole or cut it, chosen freely.
 
 .. list-table::
    :header-rows: 1
@@ -374,17 +377,16 @@ manager fail a ring port, bring it back, close the ring (splice from port
    * - ``qm_messages.m``
      - 3 ports, 2 priorities, 3 cells, 3 descriptors, queue limit 2,
        channels of 1 message, port 2 receives 2 frames of 1 or 2 cells,
-       port 0 one single-cell frame to port 1, 1 ring failure, 1 plain port
-       failure
-     - 2,837,421
-     - 164 s
+       port 0 one single-cell frame to port 1, 2 ring failures
+     - 3,940,732
+     - 110 s (4 threads)
      - no error
    * - ``qm_pipeline.m``
      - 3 ports, 2 priorities, 3 cells, 3 descriptors, queue limit 2,
        buffers of 2 entries, hand-over queue of 3 entries, port 2 receives
-       2 frames of 1 or 2 cells, 2 failures
-     - 2,407,787
-     - 241 s (3 threads)
+       a frame of 1 or 2 cells and one of 1 cell, 2 ring failures
+     - 2,086,209
+     - 191 s (4 threads)
      - no error
 
 What the models leave out
@@ -392,8 +394,9 @@ What the models leave out
 
 Both models were cut down to finish within five minutes.
 
-* The message model has channels one message deep and only one ring
-  failure. The frame from port 0 is a single cell to port 1. No
+* The message model has channels one message deep. The frame from port 0
+  is a single cell to port 1, and a frame's leaving and its done are one
+  step. No
   frame ends bad, so a discard comes only from a frame that ran out of
   cells. It sees the queue manager's operations as atomic, so the engine
   split and the answer timing are checked only in the pipeline model.
@@ -406,6 +409,11 @@ Both models were cut down to finish within five minutes.
   a cancel in the next cycle.
 * Neither model runs the initialization, the queue index mapping of
   ``pcp``, frames over 2 cells, or more than 3 cells and descriptors.
+* Neither model drains plain port 2, which receives only, or times the
+  last station's answer on ``tx<k>_whole``. A cancel of a held dispatch is
+  modelled as the cut of a frame being sent. The pipeline model's port
+  waits for that answer without the four-cycle bound and, with a credit,
+  drives its cut in the cycle after the cancel.
 
 Findings
 ~~~~~~~~
@@ -414,7 +422,8 @@ Each counterexample below is a testbench case. The first three came up
 while the models were written and changed the design or this page. The
 mechanisms of the others were in the design before the models checked
 them. Each was taken out of a copy of the model (``SPLICE_BYPASS``,
-``FENCE``, ``ANSWER_HOLD``, ``WITHDRAW`` or ``HANDOVER_ORDER`` set false, or
+``FENCE``, ``ANSWER_HOLD``, ``WITHDRAW``, ``HANDOVER_ORDER`` or
+``CANCEL_ANSWER`` set false, or
 the splice placed after requests in the pick) to show the counterexample
 that it prevents.
 
@@ -438,7 +447,7 @@ that it prevents.
        port 1, done ignored), port 0 recovers, the ring closes and the
        splice brings the frame back to port 0
      - accepted, since a frame caught by a splice is replayed. The window is
-       the few cycles in which a done crosses the cancel.
+       the few cycles before the discard reaches the last station.
    * - messages
      - frames of port 2 leave port 0 out of order
      - frames A and B from port 2 to port 0, A queued, port 0 fails (A to
@@ -474,6 +483,13 @@ that it prevents.
      - as above, with the answer held back
      - a dispatch whose answer has not gone out is taken back without a
        cancel
+   * - messages
+     - a frame is sent twice on ring port 1 while it is drained
+     - ring port 0 fails (splice), a frame from port 0 to port 1 has every
+       beat in the line when port 1 fails, the cancel finds it whole and no
+       done comes, the cancel ends, port 1 recovers and sends it again
+     - each cancel is answered with a done or a cut, and the port gets no
+       dispatch and its frame is not returned until the answer
    * - pipeline
      - a reference drop reads a count that is not yet written
      - flooded frame from port 2, its copy dispatched and done while the

@@ -86,7 +86,7 @@ the die area.
 | mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 17 of 20; slice 28 of 30 by the top bench alone (over the release bar) and 20 of 20 | make check (CI) at cc86ba3 |
 | four-state reset check | no unknown control output | passes | make check |
 | scan shift through every chain | every chain shifts | passes on the final slice (4 chains) and the final top (20 chains, the slices' included) | tests/scan, release-3 |
-| protocol models of the queue manager | no error | both pass (2.84 and 2.41 million states) | make model, b4a68a9 |
+| protocol models of the queue manager | no error | both pass (3.94 and 2.09 million states) | make model at 1ce83c5 |
 
 Open items stand in `signoff/pending`. The runs and their records are in
 `runs/` (`runs/runs.rst` has the table, `runs/signoff.csv` sign-off's own

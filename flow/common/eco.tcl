@@ -20,12 +20,12 @@ set eco_port_buffer sg13g2_buf_4
 set eco_surplus_hold_margin_ns 0.1   ;# hold slack left after a surplus hold buffer goes
 # Setup slack that sizing aims for. Sign-off read the top's paths from slice 0 about 0.06 ns worse
 # than the round's own timing on the same parasitics (run top-6: +0.008 here, -0.057 there), where
-# the slice's view and its flat netlist part; the slice's own paths met with none.
-set eco_setup_margin_ns [dict get {ecn_slice 0.0 ecn_switch 0.1} $level]
-# Weak paths that the repair leaves under the margin are sized up cell by cell at the top
-# (flow/common/path_sizing.tcl). The slice met sign-off's setup without this step (run slice-5,
-# +0.017 ns), and its rounds stay as they were.
-set eco_path_sizing [dict get {ecn_slice 0 ecn_switch 1} $level]
+# the slice's view and its flat netlist part. It read the slice's recovery path from rst_n to the
+# management read data 0.055 ns worse (run release-4: +0.028 here, -0.027 there).
+set eco_setup_margin_ns [dict get {ecn_slice 0.08 ecn_switch 0.1} $level]
+# Weak paths that the repair leaves under the margin are sized up cell by cell
+# (flow/common/path_sizing.tcl).
+set eco_path_sizing 1
 set eco_path_hold_floor_ns 0.1      ;# hold slack that a cell keeps to be upsized on a setup path
 # A round's detailed route stops after this many iterations. The router can hold its last few
 # markers for hours: run release-1's first round at the top kept two Metal2 shorts from iteration 24

@@ -9,10 +9,12 @@ sources and to the scan tester. Its ports, registers and behaviour are
 specified in Switch core interface, and its structure in Switch core plan.
 These notes give what the chip needs and cannot read from the views.
 A figure given as open had not been measured when these notes were last
-written. The block described here is the final top of run release-3, on
-the RTL with the transmit port and register port mends of commit b3e7e88,
-signed off plain and at release. The block's ports gained no pin in the mends, and the
-slice gained ``tx<k>_left`` and ``tx<k>_discard`` and lost ``tx<k>_sent``.
+written. The figures are those of the final top of run release-3 (RTL of
+commit b3e7e88), signed off plain and at release. The current RTL answers
+each transmit cancel with a done or a cut and gives the slice the input
+``tx<k>_whole`` (Switch core interface, Slice partition); its top has not
+yet been laid out to the end, so no figure here is of it. The block's own
+ports are the same in both.
 
 Outline
 -------

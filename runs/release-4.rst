@@ -80,3 +80,81 @@ a second answer or none within 64 cycles. Fifteen more cancels in the
 beat left it, in the cycle of the frame's done) failed on 4cf4014 with
 ``ERROR cycle 12245: tx1 answered the cancel of cycle 12237 a second time,
 with a cut``, which 49528a6 mends.
+
+Queue manager models
+--------------------
+
+Both Murphi models follow the answer rule (commit 1ce83c5). With the old
+port and queue manager (``CANCEL_ANSWER`` = false) the message model
+finds the defect::
+
+    Assertion failed: qm_messages.m:603.5-79: frame sent twice on one port
+    ring port fails r 0, qm splice, frame from port 0 to port 1 dispatched,
+    tx step p 1 (SENT), ring port fails r 1, qm drain cancel p 1,
+    slice takes a cancel whole, qm cancel ends p 1, ring port recovers r 1,
+    qm dispatch p 1, tx step, tx frame leaves p 1
+    263,919 states, 2 s
+
+With the answer rule, ``make -C model THREADS=4``: ``qm_messages``
+3,940,732 states in 110 s and ``qm_pipeline`` 2,086,209 states in 191 s,
+no error. With the new port but without the gate on the return of a
+cancelled frame, both models again send a frame twice on one port.
+
+Layout
+------
+
+Built in the clone under ``/var/cache`` with the slice at 4 threads and
+the top at 11. The first build of the slice (RTL of 4cf4014) was dropped
+when the slice bench found the double answer; the top had then reached its
+detailed route. The second (49528a6) took the slice from synthesis to its
+views in 36 minutes (19:24 to 20:00).
+
+Its sign-off failed ``slack`` on recovery alone::
+
+    fail recovery/func/slow_1p08V_125C: -0.02733 ns (at least 0), rst_n to mgmt_rdata[28]$_DFF_PN0_/RESET_B; 27 of 2045 endpoints miss, by 0.3098 ns in all
+
+The path runs from ``rst_n`` through 16 buffers of the reset tree (2.49 ns)
+to the management read data, whose registers sit on the early ``port``
+clock tap. The second ECO round's own timing read +0.028 ns on it, so with
+the slice's setup margin of 0.0 ns nothing was repaired. In a scratch
+session on that round's database, repair took the path as its worst
+endpoint once the margin covered the gap. The slice's rounds now aim for
+0.08 ns and size weak paths as the top's do (commit f2ecdf3): the first
+round took the worst setup path from -0.176 to +0.041 ns on its own
+timing, the second to +0.066 ns (``u_bank.u_engine.second_index[2]``
+recovery).
+
+Flat timing of release-3 put the same kind of path (the top's reset
+synchronizer to ``u_slice0/.../RESET_B``) at +2.48 ns: ``rst_n`` reaches
+the slices about 2.8 ns after their registers' clock, against the 5.0 ns
+that the slice's input budget allows. The budget was left as it is.
+
+Slice sign-off
+--------------
+
+On the final slice of f2ecdf3's flow, in the clone at f2ecdf3::
+
+    SIGNOFF PASS ecn_slice: 28 passed                        (plain, --record, to 21:25)
+    SIGNOFF PASS ecn_slice: 29 passed                        (release, 21:33 to 22:01)
+
+    figures: synth_cells=21774 power_mw=44.633 setup_slack_ns=0.010838
+             hold_slack_ns=0.050196 bench_cycles_per_frame=9.62
+             bench_latency_max_cycles=7
+
+Mutants at the slice: 28 of 30 and 20 of 20 (survivors: a lost reset of
+``src_alternate_valid`` and the ``IDLE`` case match for ``cell_number``).
+Static IR (``tests/report/ir_share.py``): VDD 1.05 mV (0.088%), VSS 8.91 mV
+(0.742%), SRAM array supply 0.013 mV. Floorplan check on the final slice:
+pass, 55.5% of the core. Scan shift: 4 chains of 1,205, 1,205, 1,205 and
+1,202 flops.
+
+Top layout
+----------
+
+The top was built beside the slice: synthesis (29,465 cells) and placement
+on the slice's early views by 19:36, the clock tree and global route on its
+final views by 20:58 (setup -1.072 to +0.009 ns by repair, 350 hold buffers
+to +0.050 ns, no overflow). Its detailed route went 38,213, 13,798, 13,023,
+2,369, 1,417, 1,152, 1,084, 1,047, 762, 371, 140, 55, 36, 36, 3, 3 and 0
+violations (to 22:00), and the first antenna round (4 nets) went 2,060,
+266, 190 and 0.

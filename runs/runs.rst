@@ -183,6 +183,16 @@ with ideal clocks. A dash means the figure does not exist at that stage.
      - 0
      - both: 0 markers, no open net, DRC and LVS pass at sign-off
      - slice 1,862,784 um2; L of 13.54 mm2
+   * - release-4
+     - 4cf4014 and 49528a6 (cancel answer); slice ECO margin f2ecdf3
+     - both
+     - slice: GDS, sign-off PASS plain; top: synthesis to detailed route, not finished in this run
+     - slice +0.011 (sign-off, slow); top +0.009 at global route
+     - 0.000
+     - slice +0.050 (sign-off, fast)
+     - 0
+     - slice: 0 markers, DRC and LVS pass at sign-off
+     - slice 1,862,784 um2
 
 Records: slice-1 and top-1 (the trial placement of both levels), bench-1
 (the testbench on the RTL, with the latency record in ``latency.txt``),
@@ -199,5 +209,6 @@ arcs), top-6 (the top's regional clock tree and its first ECO rounds) and top-7
 (sizing of weak paths in the ECO, and the sign-off that meets timing), and
 release-1 (the closing build after the register port, extraction, grid and
 GDS fixes), release-2 (the top's ECO rounds with a bounded route) and
-release-3 (four RTL defects mended, both levels laid out again).
+release-3 (four RTL defects mended, both levels laid out again) and
+release-4 (each transmit cancel answered with a done or a cut).
 Sign-off's own figures of both levels are in ``signoff.csv``.

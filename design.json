@@ -48,7 +48,7 @@
       "+test=latency",
       "+test=workload",
       "+test=switchover,done_at_mac,held_dispatch",
-      "+test=ring_close",
+      "+test=ring_close,receive_depth",
       "+test=flush",
       "+test=errors",
       "+test=core_reset,read_reset",

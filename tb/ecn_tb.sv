@@ -2429,6 +2429,73 @@ module ecn_tb;
     check_free("read reset");
   endtask
 
+  // RUN 6, SECOND TEST: RECEIVE DEPTH
+  // Short frames at a beat a cycle outrun a receive port, so its buffers fill
+  // while the slice waits for cells and lookups. Each port takes the same
+  // burst alone. Ports 0 and 1 climb to slice 0 through two stations each and
+  // ports 2 to 7 reach their slices through one, so the ports of each group
+  // must take their bursts alike.
+  localparam int DEPTH_FRAMES = 12;
+  localparam int DEPTH_WINDOW = 240;
+  localparam int SLICE_RX_DEPTH = 8;     // receive beat buffer of a slice port
+
+  // The count is read at the falling edge, where the source has booked the
+  // last beat taken and tready is settled.
+  task automatic receive_burst(int port, output int before_fall, output int taken);
+    int base;
+    int waited;
+    bit fallen;
+    wait_sources(4000);
+    cycles(60);
+    base = rx_accepted_beats[port];
+    for (int i = 0; i < DEPTH_FRAMES; i++) send(make_frame(port, host(port ^ 1), host(port), 14));
+    waited = 0;
+    while (!rx_tvalid[port] && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    fallen = 1'b0;
+    before_fall = 0;
+    for (int i = 0; i < DEPTH_WINDOW; i++) begin
+      @(negedge clk_core);
+      if (!fallen && rx_tvalid[port] && !rx_tready[port]) begin
+        fallen = 1'b1;
+        before_fall = rx_accepted_beats[port] - base;
+      end
+    end
+    taken = rx_accepted_beats[port] - base;
+    if (!fallen) fail($sformatf("setup: rx%0d_tready never fell under a burst of short frames", port));
+    drain(4000, $sformatf("burst into port %0d", port));
+  endtask
+
+  task automatic test_receive_depth();
+    int before_fall[PORTS];
+    int taken[PORTS];
+    watchdog_cycles = 20000;
+    start_switch();
+    learn_hosts(8'hFF);
+    for (int p = 0; p < PORTS; p++) begin
+      receive_burst(p, before_fall[p], taken[p]);
+      $display("receive depth: rx%0d took %0d beats before tready fell, %0d in %0d cycles",
+               p, before_fall[p], taken[p], DEPTH_WINDOW);
+      if (before_fall[p] < SLICE_RX_DEPTH) begin
+        fail($sformatf("rx%0d_tready fell after %0d beats, below the slice's receive buffer", p, before_fall[p]));
+      end
+    end
+
+    // ring ports against each other, the others against port 2
+    for (int p = 1; p < PORTS; p++) begin
+      int reference;
+      reference = p < 2 ? 0 : 2;
+      if (before_fall[p] != before_fall[reference] || taken[p] != taken[reference]) begin
+        fail($sformatf("rx%0d took %0d beats before tready fell and %0d in all, rx%0d took %0d and %0d",
+                       p, before_fall[p], taken[p], reference, before_fall[reference], taken[reference]));
+      end
+    end
+    check_counters();
+    check_free("receive depth");
+  endtask
+
   // RUN SELECTION
   string test_list;
 
@@ -2454,6 +2521,7 @@ module ecn_tb;
       "done_at_mac":     test_done_at_mac();
       "held_dispatch":   test_held_dispatch();
       "read_reset":      test_read_reset();
+      "receive_depth":   test_receive_depth();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s ended at cycle %0d", test_name, cycle);

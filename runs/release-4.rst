@@ -81,6 +81,38 @@ beat left it, in the cycle of the frame's done) failed on 4cf4014 with
 ``ERROR cycle 12245: tx1 answered the cancel of cycle 12237 a second time,
 with a cut``, which 49528a6 mends.
 
+Figures measured for the interface
+----------------------------------
+
+Measured on the RTL of f2ecdf3 by simulating it at its ports (Verilator,
+scratch tests beside the top bench, outside the repository), against the
+figures that the mend had to keep:
+
+========================================================  ====================================================
+figure                                                    value
+========================================================  ====================================================
+least ``RING_INTERVAL`` with data frames on a ring port   25 (MAC ready every cycle), 40 (every other); 24 and
+                                                          39 send no data frame
+cancel at a switchover, no load                           last beat taken 8 cycles after the link's fall, at
+                                                          most 9 beats after it (line full), abort beat 11
+                                                          to 15
+cancel under load (7-copy enqueue swept against the       reaches the port's output 28 cycles after the fall
+fall)                                                     (29 stated)
+release of a downed port                                  8 cycles a cell and 3 a copy (plus 15); 4,157 cycles
+                                                          for 16 copies of 2,000 bytes to the last descriptor
+flush under traffic                                       564 cycles; 1,179 to 1,199 with the table load on
+                                                          one bank
+sustained workload, latency (sign-off's bench)            9.62 cycles a 64-byte frame, 7 cycles
+========================================================  ====================================================
+
+The same runs showed that test frames falling due during a data frame
+leave as one: at ``RING_INTERVAL`` 25 only 120 of 160 due test frames left.
+Switch core interface says a test frame is sent every ``RING_INTERVAL``
+cycles; that holds only for an interval longer than a data frame, and the
+document has not been changed here. Not measured: the 7 cycles from
+``ring_status[1]`` rising to the cancel when the ring closes, and any
+``PRIORITIES`` other than 2.
+
 Queue manager models
 --------------------
 
@@ -158,3 +190,47 @@ to +0.050 ns, no overflow). Its detailed route went 38,213, 13,798, 13,023,
 2,369, 1,417, 1,152, 1,084, 1,047, 762, 371, 140, 55, 36, 36, 3, 3 and 0
 violations (to 22:00), and the first antenna round (4 nets) went 2,060,
 266, 190 and 0.
+
+The run was stopped in the first ECO round's detailed route (22:41), to
+give the landing checks an idle machine. The round had buffered slice 0's
+outputs ``bret_dst[0]`` and ``bret_dst[1]`` (slews 0.65 and 0.77 ns), added
+or removed 26 clock delay buffers, sized setup from -0.501 to +0.100 ns on
+its own timing (22 cells up, 7 pin swaps) and freed 302 nets of their
+wires. The routed database ``8_route`` of this run is the top's latest;
+the ECO rounds, the open-net stage, the final database and the top's
+sign-off have not run on this RTL.
+
+Mutants
+-------
+
+The RTL change moved the draw at the top. On 7e2885b (``signoff run
+signoff/ecn_switch.toml --only lock,design,bench,coverage,mutants``, on a
+loaded machine) the benches caught 24 of 30 and 18 of 20; the survivors of
+the first draw:
+
+- ``u_slice3...src_static`` never reset, written by each lookup before
+  the learn decision reads it, so its reset value is never read. In the
+  earlier landing runs this mutant was set aside by the tool; on a loaded
+  machine its analysis did not end.
+- ``u_slice2.u_client.tag_busy[19]`` stuck at 1: another free tag is
+  taken, which changes an output only with 31 of 32 tags busy; a scratch
+  bench saw at most 11.
+- ``u_tx_station3.ended`` never reset: ``whole`` counts only in
+  ``JUDGE``, and by then the frame's first beat has cleared the flag.
+- ``u_rx_north0.u_credit.available[1]`` stuck at 0 in ``available != 0``:
+  the relay north of slice 0 stops with 2 credits left, so port 0 buffers 2
+  beats fewer than port 1. The new test ``receive_depth`` (commit ce150c7,
+  run ``ring_close,receive_depth``) sends each port twelve 14-byte frames
+  at a beat a cycle and requires ports 0 and 1, and ports 2 to 7, to take
+  their bursts alike and at least the slice's 8 beats before ``tready``
+  falls. Without the mutant: rx0 and rx1 take 14 beats before the fall and
+  44 in 240 cycles, ports 2 to 7 10 and 40. With it::
+
+      ERROR cycle 15600: rx1 took 14 beats before tready fell and 44 in all, rx0 took 12 and 42
+
+- ``g_port_reset[2].u_reset.meta`` stuck at 1: port 2's stations leave
+  reset one edge early, inside the initialization, where nothing they hold
+  reaches an output.
+- ``u_slice0.u_bank.u_buffer1`` read enabled during writes: the write's
+  data passes to the read output, which the return path forces to zero for
+  writes; a read's data is taken before any later write changes it.

@@ -204,14 +204,16 @@ Mutants
 -------
 
 The RTL change moved the draw at the top. On 7e2885b (``signoff run
-signoff/ecn_switch.toml --only lock,design,bench,coverage,mutants``, on a
-loaded machine) the benches caught 24 of 30 and 18 of 20; the survivors of
-the first draw:
+signoff/ecn_switch.toml --only lock,design,bench,coverage,mutants``) the
+benches caught 24 of 30 and 18 of 20. With the test below, the landing
+check on a clean clone of d3bf848 (``env -u HOME CI=true bash .ci/run``,
+from 22:41) caught 25 of 30 and 18 of 20, one short of the bar of 26;
+``signoff/pending`` lists the miss. The survivors:
 
 - ``u_slice3...src_static`` never reset, written by each lookup before
-  the learn decision reads it, so its reset value is never read. In the
-  earlier landing runs this mutant was set aside by the tool; on a loaded
-  machine its analysis did not end.
+  the learn decision reads it, so its reset value is never read. The
+  landing runs of release-3 set it aside by rule; on this RTL the tool's
+  analysis did not end, also on an idle machine.
 - ``u_slice2.u_client.tag_busy[19]`` stuck at 1: another free tag is
   taken, which changes an output only with 31 of 32 tags busy; a scratch
   bench saw at most 11.

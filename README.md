@@ -27,8 +27,9 @@ The last top that signed off, plain and at release, is that of run
 release-3 on the RTL of commit b3e7e88 (`SIGNOFF PASS ecn_switch: 29
 passed` plain, `30 passed` at release; setup +0.079 ns, hold +0.050 ns,
 249.89 mW; `runs/release-3.rst`); the top's figures below are that run's.
-At the top the benches catch 24 of the 30 mutants drawn on the current
-RTL (the bar is 26), which `signoff/pending` lists with the survivors. The
+At the top the benches catch 25 of the 30 mutants drawn on the current
+RTL (the bar is 26); `signoff/pending` lists the miss with the survivors'
+reasons. The
 requirements count the design as signed off when one `make signoff` run
 from a clean checkout passes at every level; that single run has not been
 made. Release 1.0 has not been made.
@@ -83,7 +84,7 @@ the die area.
 | top power on the workload | | 249.89 mW, each slice counted with its own 44.5 mW | release-3 |
 | flat timing, every mode | met | passes: setup +0.079 ns at slow, boundary paths +0.083 ns, hold +0.050 ns at fast (tests/flat/run.sh on both final netlists and parasitics) | release-3 |
 | testbench, coverage | 90% of lines and branches | top 99.1% / 98.4%, slice 99.2% / 98.9% | signoff --only at 7e2885b |
-| mutants | 85% of 30, 70% of 20 in control | top 24 of 30 (listed in `signoff/pending`) and 18 of 20; slice 28 of 30 and 20 of 20 | top: signoff --only at 7e2885b; slice: sign-off, release-4 |
+| mutants | 85% of 30, 70% of 20 in control | top 25 of 30 (listed in `signoff/pending`) and 18 of 20; slice 28 of 30 and 20 of 20 | top: make check (`.ci/run`) at d3bf848; slice: sign-off, release-4 |
 | four-state reset check | no unknown control output | passes | tests/xprop at 7e2885b |
 | scan shift through every chain | every chain shifts | passes on the final slice (4 chains of 1,205, 1,205, 1,205 and 1,202 flops); the final top of release-3 (20 chains, the slices' included) | release-4, release-3 |
 | protocol models of the queue manager | no error | both pass (3.94 and 2.09 million states) | make model at 1ce83c5 |

@@ -180,6 +180,11 @@ Static IR (``tests/report/ir_share.py``): VDD 1.05 mV (0.088%), VSS 8.91 mV
 pass, 55.5% of the core. Scan shift: 4 chains of 1,205, 1,205, 1,205 and
 1,202 flops.
 
+.. image:: ecn_slice_release4.png
+
+The final slice of this run, drawn from its GDS by KLayout (``make
+layout-picture LEVEL=ecn_slice``).
+
 Top layout
 ----------
 

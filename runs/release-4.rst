@@ -212,8 +212,11 @@ The RTL change moved the draw at the top. On 7e2885b (``signoff run
 signoff/ecn_switch.toml --only lock,design,bench,coverage,mutants``) the
 benches caught 24 of 30 and 18 of 20. With the test below, the landing
 check on a clean clone of d3bf848 (``env -u HOME CI=true bash .ci/run``,
-from 22:41) caught 25 of 30 and 18 of 20, one short of the bar of 26;
-``signoff/pending`` lists the miss. The survivors:
+from 22:41) caught 25 of 30 and 18 of 20, one short of the bar of 26, and
+its other ten steps passed (``check: 10 passed, 1 failed``).
+``signoff/pending`` lists the miss; with the row, the same step on a clean
+clone of 48edce7 ends ``SIGNOFF PARTIAL`` with mutants open. The
+survivors:
 
 - ``u_slice3...src_static`` never reset, written by each lookup before
   the learn decision reads it, so its reset value is never read. The

@@ -51,6 +51,8 @@ module ecn_tx_port (
     localparam logic [2:0] OP_NEXT = 3'd1;
     localparam logic [2:0] OP_DONE = 3'd4;
     localparam logic [2:0] OP_CUT  = 3'd5;
+    localparam logic [2:0] OP_WHOLE = 3'd6;
+    localparam logic [2:0] OP_LEFT  = 3'd7;
     localparam logic [1:0] RSP_NEXT     = 2'd1;
     localparam logic [1:0] RSP_DISPATCH = 2'd2;
 
@@ -99,6 +101,8 @@ module ecn_tx_port (
     logic [3:0]  credits;
     logic [4:0]  line_beats;        // beats loaded and not yet out of the last station
     logic [1:0]  judge_count;
+    logic        whole_owed;        // a frame judged whole has its last beat in the line
+    logic [8:0]  whole_cell;        // its last cell
 
     // WORD BUFFER
     // Reads return in any order across banks, so each word is placed in the
@@ -152,8 +156,8 @@ module ecn_tx_port (
     logic [63:0] head_word;
 
     assign line_held  = (state == DATA) || (state == SENT) || (state == JUDGE);
-    assign abort_send = abort_owed && !line_held && !test_active && init_done && (credits != 4'd0);
-    assign test_start = test_pending && !abort_owed && !line_held && !test_active;
+    assign abort_send = abort_owed && !line_held && !whole_owed && !test_active && init_done && (credits != 4'd0);
+    assign test_start = test_pending && !abort_owed && !line_held && !whole_owed && !test_active;
     assign head_word  = word_buffer[read_ptr];
     assign frame_last = (beat_index == (beats_total - 9'd1));
     assign test_last  = (test_index == 4'd15);
@@ -227,22 +231,28 @@ module ecn_tx_port (
     // CONTROL
     // A cancel cuts a frame whose last beat is not yet in the line. Once it
     // is, the last station answers the discard and the frame is either cut
-    // or let go whole, which then ends with its done. A frame in DONE has
-    // left and keeps its done. Each cancel is answered with a done or a cut.
+    // or let go whole. A frame let go whole is answered at once with op
+    // whole, so that the skips behind it go on while the MAC holds its last
+    // beat, and op left follows when the MAC takes that beat. A frame in
+    // DONE has left and keeps its done. Each cancel is answered with a done,
+    // a cut or a whole.
     logic dispatch_cancel;
     logic frame_cancel;
     logic sent_done;
     logic sent_cancel;
+    logic left_send;
     logic data_start;
 
     assign dispatch_cancel = cancel && held_valid;
     assign frame_cancel    = cancel && ((state == DATA) || (state == SKIP));
     assign sent_done       = (state == SENT) && (line_beats == '0) && !q_valid;
     assign sent_cancel     = cancel && (state == SENT) && !sent_done;
+    assign left_send       = (state == IDLE) && whole_owed && (line_beats == '0) && !q_valid && !cancel;
 
     // A skip moves no beat, so it never waits for the MAC.
-    assign data_start = held_valid && !dispatch_cancel
-                      && (held_skip || (!abort_owed && !test_pending && !test_active && (line_beats == '0)));
+    assign data_start = held_valid && !dispatch_cancel && !left_send
+                      && (held_skip || (!whole_owed && !abort_owed && !test_pending && !test_active
+                                        && (line_beats == '0)));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -293,6 +303,8 @@ module ecn_tx_port (
             q_op          <= '0;
             q_cell        <= '0;
             judge_count   <= '0;
+            whole_owed    <= 1'b0;
+            whole_cell    <= '0;
         end else begin
             // dispatch hold
             if (dispatch_in) begin
@@ -382,6 +394,12 @@ module ecn_tx_port (
             case (state)
                 IDLE: begin
                     beat_index <= '0;
+                    if (left_send) begin
+                        whole_owed <= 1'b0;
+                        q_valid    <= 1'b1;
+                        q_op       <= OP_LEFT;
+                        q_cell     <= whole_cell;
+                    end
                     if (data_start) begin
                         held_valid  <= 1'b0;
                         length_tail <= held_length[1:0];
@@ -443,7 +461,12 @@ module ecn_tx_port (
                 JUDGE: begin
                     judge_count <= judge_count + 2'd1;
                     if (tx_whole) begin
-                        state <= SENT;
+                        state      <= DONE;
+                        whole_owed <= 1'b1;
+                        whole_cell <= cur_cell;
+                        q_valid    <= 1'b1;
+                        q_op       <= OP_WHOLE;
+                        q_cell     <= cur_cell;
                     end else if (judge_count == 2'd3) begin
                         state   <= DRAIN;
                         q_valid <= 1'b1;

@@ -42,6 +42,8 @@ module ecn_queue_manager #(
     localparam logic [2:0] OP_DISCARD = 3'd3;
     localparam logic [2:0] OP_DONE = 3'd4;
     localparam logic [2:0] OP_CUT = 3'd5;
+    localparam logic [2:0] OP_WHOLE = 3'd6;
+    localparam logic [2:0] OP_LEFT = 3'd7;
 
     localparam logic [1:0] RSP_ALLOC = 2'd0;
     localparam logic [1:0] RSP_NEXT = 2'd1;
@@ -80,6 +82,10 @@ module ecn_queue_manager #(
         DESC_SPLICE,
         DESC_CANCEL,
         DESC_UNCANCEL,
+        DESC_PARK,
+        DESC_LEFT_READ,
+        DESC_LEFT_WAIT,
+        DESC_LEFT,
         DESC_NOP
     } desc_step_t;
 
@@ -193,7 +199,12 @@ module ecn_queue_manager #(
     logic [7:0]            sent_origin;     // origin mark of the dispatched copy
     logic [7:0]            sent_drained;    // the port was drained when the read data came
     logic [7:0]            sent_skip;
-    logic [7:0]            answer_owed;     // a cancel went out and its done or cut has not come
+    logic [7:0]            answer_owed;     // a cancel went out and its done, cut or whole has not come
+    logic [7:0]            parked_valid;    // a frame let go whole waits for the MAC, out of its queue
+    logic [8:0]            parked_desc [8];
+    logic [8:0]            left_cell;       // head cell, length and flood mark of the frame that left
+    logic [10:0]           left_length;
+    logic                  left_flood;
 
     // The SRAM's read data goes into registers unchanged, because it arrives
     // late in the cycle. A twin copy is skipped on the ring port that it was
@@ -687,6 +698,27 @@ module ecn_queue_manager #(
                     hand_kind = sent_flood[done_port] ? HAND_RELEASE : HAND_FREE;
                 end
             end
+            DESC_LEFT_READ: begin
+                desc_enable = 1'b1;
+                desc_address = parked_desc[done_port];
+                desc_end = 1'b0;
+            end
+            DESC_LEFT_WAIT: begin
+                desc_end = 1'b0;
+            end
+            DESC_LEFT: begin
+                if (parked_valid[done_port]) begin
+                    if (free_descs != 10'd0) begin
+                        desc_enable = 1'b1;
+                        desc_write = 1'b1;
+                        desc_wdata = {23'd0, parked_desc[done_port]};
+                    end
+                    hand_push = 1'b1;
+                    hand_kind = left_flood ? HAND_RELEASE : HAND_FREE;
+                    hand_head = left_cell;
+                    hand_cells = cells_of(left_length);
+                end
+            end
             DESC_SPLICE: begin
                 if ((queue_count[splice_port][splice_queue] != 10'd0)
                     && (queue_count[splice_to][splice_queue] != 10'd0)) begin
@@ -941,16 +973,17 @@ module ecn_queue_manager #(
     end
 
     // CANCEL ANSWERS
-    // A port answers each cancel once, with the done of a frame that left or
-    // with a cut. A done can come long after the fence, when the MAC takes a
-    // last beat that the cancel could not cut, so the port gets no dispatch
-    // and its frame is not returned until the answer is chosen. A done that
-    // crossed the cancel is its answer.
+    // A port answers each cancel once, with a done that crossed it, a cut or
+    // a whole. The port gets no dispatch and its frame is not returned until
+    // the answer is chosen. A whole parks the frame out of its queue, so the
+    // copies behind it are dispatched as skips while the MAC holds its last
+    // beat, and the port's left frees it.
     logic       answer_in;
     logic [2:0] answer_port;
 
     assign answer_in   = choose_request && ((chosen_entry[ENTRY_BITS-1 -: 3] == OP_DONE)
-                                            || (chosen_entry[ENTRY_BITS-1 -: 3] == OP_CUT));
+                                            || (chosen_entry[ENTRY_BITS-1 -: 3] == OP_CUT)
+                                            || (chosen_entry[ENTRY_BITS-1 -: 3] == OP_WHOLE));
     assign answer_port = {request_slice, chosen_entry[ENTRY_BITS-4]};
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -997,6 +1030,8 @@ module ecn_queue_manager #(
                 case (chosen_entry[ENTRY_BITS-1 -: 3])
                     OP_ENQUEUE: desc_step <= DESC_ENQUEUE_PREPARE;
                     OP_DONE: desc_step <= DESC_DONE;
+                    OP_WHOLE: desc_step <= DESC_PARK;
+                    OP_LEFT: desc_step <= DESC_LEFT_READ;
                     default: desc_step <= DESC_NOP;
                 endcase
             end else begin
@@ -1019,6 +1054,8 @@ module ecn_queue_manager #(
                         desc_step <= DESC_ENQUEUE_WRITE;
                     end
                 end
+                DESC_LEFT_READ: desc_step <= DESC_LEFT_WAIT;
+                DESC_LEFT_WAIT: desc_step <= DESC_LEFT;
                 default: begin
                 end
             endcase
@@ -1085,6 +1122,13 @@ module ecn_queue_manager #(
                 desc_free_tail <= sent_desc[done_port];
                 free_descs <= free_descs + 10'd1;
             end
+            if ((desc_step == DESC_LEFT) && parked_valid[done_port]) begin
+                if (free_descs == 10'd0) begin
+                    desc_free_head <= parked_desc[done_port];
+                end
+                desc_free_tail <= parked_desc[done_port];
+                free_descs <= free_descs + 10'd1;
+            end
         end
     end
 
@@ -1129,7 +1173,7 @@ module ecn_queue_manager #(
                     queue_tail[temp_port][temp_queue] <= temp_desc;
                     queue_count[temp_port][temp_queue] <= queue_count[temp_port][temp_queue] + 10'd1;
                 end
-                DESC_DONE: begin
+                DESC_DONE, DESC_PARK: begin
                     if (sent_valid[done_port]) begin
                         queue_head[done_port][sent_queue[done_port]] <= sent_next[done_port];
                         queue_count[done_port][sent_queue[done_port]] <=
@@ -1150,6 +1194,32 @@ module ecn_queue_manager #(
                 default: begin
                 end
             endcase
+        end
+    end
+
+    // PARKED FRAMES
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            parked_valid <= '0;
+            left_cell <= '0;
+            left_length <= '0;
+            left_flood <= 1'b0;
+            for (int p = 0; p < 8; p++) begin
+                parked_desc[p] <= '0;
+            end
+        end else begin
+            if ((desc_step == DESC_PARK) && sent_valid[done_port]) begin
+                parked_valid[done_port] <= 1'b1;
+                parked_desc[done_port] <= sent_desc[done_port];
+            end
+            if ((desc_step == DESC_LEFT) && parked_valid[done_port]) begin
+                parked_valid[done_port] <= 1'b0;
+            end
+            if (desc_step == DESC_LEFT_WAIT) begin
+                left_cell <= desc_rdata[17:9];
+                left_length <= desc_rdata[28:18];
+                left_flood <= desc_rdata[29];
+            end
         end
     end
 
@@ -1191,7 +1261,7 @@ module ecn_queue_manager #(
                         sent_desc[op_port] <= queue_head[op_port][highest_queue];
                     end
                 end
-                DESC_DONE: begin
+                DESC_DONE, DESC_PARK: begin
                     sent_valid[done_port] <= 1'b0;
                 end
                 DESC_CANCEL: begin

@@ -249,8 +249,10 @@ module ecn_tx_port (
     assign sent_cancel     = cancel && (state == SENT) && !sent_done;
     assign left_send       = (state == IDLE) && whole_owed && (line_beats == '0) && !q_valid && !cancel;
 
-    // A skip moves no beat, so it never waits for the MAC.
-    assign data_start = held_valid && !dispatch_cancel && !left_send
+    // A skip moves no beat, so it never waits for the MAC. Nothing starts
+    // while a left waits in the request register, which the start would
+    // overwrite.
+    assign data_start = held_valid && !dispatch_cancel && !left_send && !q_valid
                       && (held_skip || (!whole_owed && !abort_owed && !test_pending && !test_active
                                         && (line_beats == '0)));
 
@@ -341,10 +343,15 @@ module ecn_tx_port (
             end
 
             // queue manager channel
+            // A cut can overwrite a left that has not been taken, so the left
+            // is owed until it is.
             if (q_valid && q_ready) begin
                 q_valid <= 1'b0;
                 if (q_op == OP_NEXT) begin
                     next_pending <= 1'b1;
+                end
+                if (q_op == OP_LEFT) begin
+                    whole_owed <= 1'b0;
                 end
             end
             if (next_in) begin
@@ -395,7 +402,6 @@ module ecn_tx_port (
                 IDLE: begin
                     beat_index <= '0;
                     if (left_send) begin
-                        whole_owed <= 1'b0;
                         q_valid    <= 1'b1;
                         q_op       <= OP_LEFT;
                         q_cell     <= whole_cell;

@@ -14,6 +14,7 @@ const
   FENCE: true;
   SPLICE_BYPASS: true;
   CANCEL_ANSWER: true;                   -- false: no done or cut answers a cancel
+  WHOLE_ANSWER: true;                    -- false: a frame let go whole is answered by its done after the MAC
 
 type
   Port: 0..NPORT-1;
@@ -28,7 +29,7 @@ type
   Length: 1..2;
   Mask: array[Port] of boolean;
 
-  Op: enum {ALLOC, NEXT, ENQUEUE, DISCARD, DONE, CUT, R_ALLOC, R_NEXT, R_DISPATCH, R_CANCEL};
+  Op: enum {ALLOC, NEXT, ENQUEUE, DISCARD, DONE, CUT, WHOLE, LEFT, R_ALLOC, R_NEXT, R_DISPATCH, R_CANCEL};
 
   Message: record
     op: Op;
@@ -39,7 +40,7 @@ type
     length: Length;
     mask: Mask;
     prio: Prio;
-    frame: Frame;                        -- ghost: the frame of a done
+    frame: Frame;                        -- ghost: the frame of a done or whole
   end;
 
   Channel: record
@@ -58,7 +59,8 @@ type
   end;
 
   -- SENT: every beat is in the line and the MAC has not taken the last.
-  TxState: enum {TX_IDLE, TX_SEND, TX_NEXT, TX_SENT, TX_CUT, TX_CUT_NEXT, TX_ABORTED};
+  -- HELD: a dispatch that moves beats waits for the left of a whole frame.
+  TxState: enum {TX_IDLE, TX_SEND, TX_NEXT, TX_SENT, TX_HELD, TX_CUT, TX_CUT_NEXT, TX_WHOLE, TX_ABORTED};
   TxAgent: record
     state: TxState;
     head: Cell;
@@ -67,6 +69,18 @@ type
     length: Length;
     skip: boolean;
     frame: Frame;                        -- ghost
+  end;
+
+  -- the last beat of a frame let go whole, still in the line
+  LineHold: record
+    whole: boolean;
+    cell: Cell;
+    frame: Frame;                        -- ghost
+  end;
+
+  Parked: record
+    valid: boolean;
+    desc: Desc;
   end;
 
   LinkEntry: record
@@ -135,6 +149,7 @@ var
   fence_window: array[Slice] of boolean;
   fence_count: array[Slice] of 0..CHAN;
   answer_owed: array[Port] of boolean;
+  parked: array[Port] of Parked;         -- a frame let go whole, out of its queue until its left
   splice_cancel: array[Port] of boolean; -- ghost: the port's last cancel came from a splice
   splice_pending: boolean;
   splice_from: Port;
@@ -150,6 +165,7 @@ var
   response: array[Slice] of Channel;
   rx: array[Rx] of RxAgent;
   tx: array[Port] of TxAgent;
+  line: array[Port] of LineHold;
 
   -- ghost state
   owner: array[Cell] of 0..NRX*FRAMES;   -- NRX*FRAMES: free
@@ -327,58 +343,91 @@ begin
   endif;
 end;
 
-procedure done(p: Port; last: Cell);
+procedure pop_head(p: Port);
 var d: Desc;
     q: Prio;
-    f: Frame;
+begin
+  d := disp[p].desc;
+  q := disp[p].queue;
+  assert queue[p][q].count > 0 & queue[p][q].head = d "done pops a descriptor that is not the head";
+  queue[p][q].count := queue[p][q].count - 1;
+  if queue[p][q].count > 0 then
+    assert !isundefined(disp[p].next) "stale next at done";
+    queue[p][q].head := disp[p].next;
+  else
+    undefine queue[p][q].head;
+    undefine queue[p][q].tail;
+  endif;
+end;
+
+procedure release(d: Desc; head: Cell; last: Cell; length: Length; flood: boolean);
+var f: Frame;
+begin
+  f := ghost[d].frame;
+  assert frame[f].refs > 0 "done of a frame without copies";
+  frame[f].refs := frame[f].refs - 1;
+
+  -- free the descriptor
+  if free_descs = 0 then
+    dfree_head := d;
+  else
+    desc[dfree_tail].next := d;
+  endif;
+  dfree_tail := d;
+  free_descs := free_descs + 1;
+  undefine desc[d].head;
+  undefine desc[d].length;
+  undefine desc[d].flood;
+  undefine desc[d].twin;
+  undefine desc[d].origin;
+  undefine desc[d].next;
+  undefine ghost[d];
+
+  -- drop one reference
+  if !flood then
+    free_chain(head, last, length);
+  else
+    assert link[head].count = frame[f].refs + 1 "reference count differs from the copies";
+    if link[head].count = 1 then
+      free_chain(head, last, length);
+    else
+      link[head].count := link[head].count - 1;
+    endif;
+  endif;
+end;
+
+procedure done(p: Port; last: Cell);
 begin
   if disp[p].valid then
-    d := disp[p].desc;
-    q := disp[p].queue;
-    assert queue[p][q].count > 0 & queue[p][q].head = d "done pops a descriptor that is not the head";
-    f := ghost[d].frame;
-    assert frame[f].refs > 0 "done of a frame without copies";
-    frame[f].refs := frame[f].refs - 1;
-
-    -- pop the queue
-    queue[p][q].count := queue[p][q].count - 1;
-    if queue[p][q].count > 0 then
-      assert !isundefined(disp[p].next) "stale next at done";
-      queue[p][q].head := disp[p].next;
-    else
-      undefine queue[p][q].head;
-      undefine queue[p][q].tail;
-    endif;
-
-    -- free the descriptor
-    if free_descs = 0 then
-      dfree_head := d;
-    else
-      desc[dfree_tail].next := d;
-    endif;
-    dfree_tail := d;
-    free_descs := free_descs + 1;
-    undefine desc[d].head;
-    undefine desc[d].length;
-    undefine desc[d].flood;
-    undefine desc[d].twin;
-    undefine desc[d].origin;
-    undefine desc[d].next;
-    undefine ghost[d];
-
-    -- drop one reference
-    if !disp[p].flood then
-      free_chain(disp[p].cell, last, disp[p].length);
-    else
-      assert link[disp[p].cell].count = frame[f].refs + 1 "reference count differs from the copies";
-      if link[disp[p].cell].count = 1 then
-        free_chain(disp[p].cell, last, disp[p].length);
-      else
-        link[disp[p].cell].count := link[disp[p].cell].count - 1;
-      endif;
-    endif;
+    pop_head(p);
+    release(disp[p].desc, disp[p].cell, last, disp[p].length, disp[p].flood);
     undefine disp[p];
     disp[p].valid := false;
+  endif;
+end;
+
+-- A whole takes the frame out of its queue and keeps its descriptor and
+-- cells until the left.
+procedure park(p: Port);
+begin
+  if disp[p].valid then
+    assert !parked[p].valid "second frame parked on one port";
+    pop_head(p);
+    parked[p].valid := true;
+    parked[p].desc := disp[p].desc;
+    undefine disp[p];
+    disp[p].valid := false;
+  endif;
+end;
+
+procedure left(p: Port; last: Cell);
+var d: Desc;
+begin
+  if parked[p].valid then
+    d := parked[p].desc;
+    release(d, desc[d].head, last, desc[d].length, desc[d].flood);
+    undefine parked[p];
+    parked[p].valid := false;
   endif;
 end;
 
@@ -479,8 +528,12 @@ begin
     blocked[p] := false;
     undefine tx[p];
     tx[p].state := TX_IDLE;
+    undefine line[p];
+    line[p].whole := false;
     answer_owed[p] := false;
     splice_cancel[p] := false;
+    undefine parked[p];
+    parked[p].valid := false;
   end;
   blocked[1] := true;
   closed := true;
@@ -595,10 +648,8 @@ end;
 
 -- TRANSMIT PORTS
 
-procedure leave(p: Port);
-var f: Frame;
+procedure leave(p: Port; f: Frame);
 begin
-  f := tx[p].frame;
   if frame[f].live then
     assert !frame[f].sent[p] | frame[f].replayed "frame sent twice on one port";
     frame[f].sent[p] := true;
@@ -651,7 +702,7 @@ ruleset p: Port do
   ==>
   var m: Message;
   begin
-    leave(p);
+    leave(p, tx[p].frame);
     undefine m;
     m.op := DONE;
     m.port := p;
@@ -659,6 +710,45 @@ ruleset p: Port do
     m.flag := true;
     m.frame := tx[p].frame;
     tx_idle(p);
+    if !WHOLE_ANSWER then
+      undefine line[p];
+      line[p].whole := false;
+    endif;
+    send_request(slice_of(p), m);
+  end;
+
+  rule "tx whole"
+    tx[p].state = TX_WHOLE & request[slice_of(p)].count < CHAN
+  ==>
+  var m: Message;
+  begin
+    undefine m;
+    m.op := WHOLE;
+    m.port := p;
+    m.cell := line[p].cell;
+    m.frame := line[p].frame;
+    tx_idle(p);
+    send_request(slice_of(p), m);
+  end;
+
+  -- The MAC takes the held last beat as the left goes out. Nothing reads
+  -- the line in between, so the two are one step.
+  rule "tx left"
+    WHOLE_ANSWER & line[p].whole & (tx[p].state = TX_IDLE | tx[p].state = TX_HELD)
+    & request[slice_of(p)].count < CHAN
+  ==>
+  var m: Message;
+  begin
+    leave(p, line[p].frame);
+    undefine m;
+    m.op := LEFT;
+    m.port := p;
+    m.cell := line[p].cell;
+    undefine line[p];
+    line[p].whole := false;
+    if tx[p].state = TX_HELD then
+      tx[p].state := TX_SEND;
+    endif;
     send_request(slice_of(p), m);
   end;
 
@@ -736,7 +826,11 @@ ruleset s: Slice do
       endif;
     case R_DISPATCH:
       assert tx[p].state = TX_IDLE "dispatch to a busy port";
-      tx[p].state := TX_SEND;
+      if line[p].whole & !m.flag then
+        tx[p].state := TX_HELD;
+      else
+        tx[p].state := TX_SEND;
+      endif;
       tx[p].head := m.cell;
       tx[p].cell := m.cell;
       tx[p].index := 0;
@@ -763,7 +857,7 @@ ruleset s: Slice; whole: boolean do
     fence_window[s] := false;
     switch tx[p].state
     case TX_IDLE:
-    case TX_SEND:
+    case TX_SEND, TX_HELD:
       tx_idle(p);
       if CANCEL_ANSWER then
         tx[p].state := TX_CUT;
@@ -776,16 +870,22 @@ ruleset s: Slice; whole: boolean do
         tx[p].state := TX_ABORTED;
       endif;
     case TX_SENT:
-      if CANCEL_ANSWER then
-        if !whole then
-          tx_idle(p);
-          tx[p].state := TX_CUT;
-        endif;
-      else
+      if !CANCEL_ANSWER then
         if whole then
-          leave(p);
+          leave(p, tx[p].frame);
         endif;
         tx_idle(p);
+      elsif !whole then
+        tx_idle(p);
+        tx[p].state := TX_CUT;
+      else
+        line[p].whole := true;
+        line[p].cell := tx[p].cell;
+        line[p].frame := tx[p].frame;
+        if WHOLE_ANSWER then
+          tx_idle(p);
+          tx[p].state := TX_WHOLE;
+        endif;
       endif;
     else
       error "cancel before the last one was answered";
@@ -872,6 +972,17 @@ ruleset s: Slice do
     case CUT:
       answer_owed[m.port] := false;
       splice_cancel[m.port] := false;
+    case WHOLE:
+      if splice_cancel[m.port] & !disp[m.port].valid then
+        if frame[m.frame].live then
+          frame[m.frame].replayed := true;
+        endif;
+      endif;
+      park(m.port);
+      answer_owed[m.port] := false;
+      splice_cancel[m.port] := false;
+    case LEFT:
+      left(m.port, m.cell);
     else
       error "response on the request channel";
     endswitch;
@@ -1066,6 +1177,18 @@ begin
       endif;
     end;
   end;
+  for p: Port do
+    if parked[p].valid then
+      d := parked[p].desc;
+      if seen[d] then return false; endif;
+      seen[d] := true;
+      f := ghost[d].frame;
+      if !frame[f].stored | frame[f].cells[0] != desc[d].head | frame[f].length != desc[d].length then
+        return false;
+      endif;
+      refs[f] := refs[f] + 1;
+    endif;
+  end;
   for i: Desc do
     if !seen[i] then return false; endif;
   end;
@@ -1113,17 +1236,59 @@ begin
 end;
 
 invariant "every cell free or in one frame" cells_owned();
-invariant "every descriptor free or in one queue" descs_owned();
+invariant "every descriptor free, parked or in one queue" descs_owned();
 invariant "order per receive port and queue" queues_ordered();
 invariant "dispatched frame is at a queue head"
   forall p: Port do
     disp[p].valid -> (queue[p][disp[p].queue].count > 0 & queue[p][disp[p].queue].head = disp[p].desc)
   endforall;
 
+-- A copy waits in a queue of the port, not counting the dispatched frame.
+function queued_behind(p: Port): boolean;
+begin
+  return exists q: Prio do
+    queue[p][q].count > 1 | (queue[p][q].count = 1 & !(disp[p].valid & disp[p].queue = q))
+  endexists;
+end;
+
+-- An answer to the port's cancel is on its way that the MAC does not hold
+-- back: the cancel itself, a cut or whole still in the port, or a done, cut
+-- or whole in the request channel.
+function answer_coming(p: Port): boolean;
+var s: Slice;
+begin
+  s := slice_of(p);
+  if tx[p].state = TX_CUT | tx[p].state = TX_CUT_NEXT | tx[p].state = TX_WHOLE then
+    return true;
+  endif;
+  for i: 0..CHAN-1 do
+    if i < response[s].count then
+      if response[s].entry[i].op = R_CANCEL & response[s].entry[i].port = p then return true; endif;
+    endif;
+    if i < request[s].count then
+      if request[s].entry[i].port = p
+         & (request[s].entry[i].op = DONE | request[s].entry[i].op = CUT | request[s].entry[i].op = WHOLE) then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
+end;
+
+-- While the MAC holds the last beat of a frame let go whole on a drained
+-- port, the copies queued behind it are not kept from their skip dispatch
+-- by an answer that only the MAC can release.
+invariant "no drained queue waits for the MAC"
+  forall p: Port do
+    (drained(p) & line[p].whole & answer_owed[p] & queued_behind(p)) -> answer_coming(p)
+  endforall;
+
 function quiet(): boolean;
 begin
   return (forall r: Rx do rx[r].state = RX_IDLE & rx[r].seq = rx_frames(r) endforall)
-    & (forall p: Port do tx[p].state = TX_IDLE & !disp[p].valid & !answer_owed[p] endforall)
+    & (forall p: Port do
+         tx[p].state = TX_IDLE & !line[p].whole & !disp[p].valid & !parked[p].valid & !answer_owed[p]
+       endforall)
     & (forall s: Slice do request[s].count = 0 & response[s].count = 0 endforall)
     & !splice_pending & free_cells = NCELL & free_descs = NDESC;
 end;

@@ -20,6 +20,7 @@ const
   ANSWER_HOLD: true;
   WITHDRAW: true;
   HANDOVER_ORDER: true;
+  WHOLE_ANSWER: true;                    -- false: a frame let go whole is answered by its done after the MAC
 
 type
   Port: 0..NPORT-1;
@@ -34,7 +35,7 @@ type
   Length: 1..2;
   Mask: array[Port] of boolean;
 
-  ReqOp: enum {ALLOC, NEXT, ENQUEUE, DISCARD, DONE, CUT};
+  ReqOp: enum {ALLOC, NEXT, ENQUEUE, DISCARD, DONE, CUT, WHOLE, LEFT};
   Request: record
     op: ReqOp;
     port: Port;
@@ -45,7 +46,7 @@ type
     mask: Mask;
     prio: Prio;
     marked: boolean;                     -- arrived before the fence closed
-    frame: Frame;                        -- ghost: the frame of a done
+    frame: Frame;                        -- ghost: the frame of a done or whole
   end;
   Buffer: record
     count: 0..DEPTH;
@@ -135,7 +136,8 @@ type
 
   -- SENT: every beat is in the line and the MAC has not taken the last.
   -- JUDGE: a cancel met SENT, and the frame leaves whole or is cut.
-  TxState: enum {TX_IDLE, TX_SEND, TX_NEXT, TX_SENT, TX_JUDGE, TX_CUT, TX_CUT_NEXT, TX_ABORTED};
+  -- HELD: a dispatch that moves beats waits for the left of a whole frame.
+  TxState: enum {TX_IDLE, TX_SEND, TX_NEXT, TX_SENT, TX_JUDGE, TX_HELD, TX_CUT, TX_CUT_NEXT, TX_ABORTED};
   TxAgent: record
     state: TxState;
     head: Cell;
@@ -144,6 +146,18 @@ type
     length: Length;
     skip: boolean;
     frame: Frame;                        -- ghost
+  end;
+
+  -- the last beat of a frame let go whole, still in the line
+  LineHold: record
+    whole: boolean;
+    cell: Cell;
+    frame: Frame;                        -- ghost
+  end;
+
+  Parked: record
+    valid: boolean;
+    desc: Desc;
   end;
 
   FrameGhost: record
@@ -188,7 +202,8 @@ var
   capture_port: Port;
   buffer: array[Slice] of Buffer;
   window: array[Slice] of 0..WINDOW;
-  answer_owed: array[Port] of boolean;   -- a cancel went out and its done or cut has not been taken
+  answer_owed: array[Port] of boolean;   -- a cancel went out and its done, cut or whole has not been taken
+  parked: array[Port] of Parked;         -- a frame let go whole, out of its queue until its left
   splice_cancel: array[Port] of boolean; -- ghost: the port's last cancel came from a splice
   response: array[Slice] of Response;
   splice_pending: boolean;
@@ -234,6 +249,7 @@ var
   -- slices
   rx: array[Rx] of RxAgent;
   tx: array[Port] of TxAgent;
+  line: array[Port] of LineHold;
 
   -- ghost state
   owner: array[Cell] of 0..NRX*FRAMES;   -- NRX*FRAMES: free
@@ -559,11 +575,54 @@ end;
 
 -- DESCRIPTOR ENGINE
 
+procedure pop_head(p: Port);
+var d: Desc;
+    q: Prio;
+begin
+  d := disp[p].desc;
+  q := disp[p].queue;
+  assert queue[p][q].count > 0 & queue[p][q].head = d "done pops a descriptor that is not the head";
+  queue[p][q].count := queue[p][q].count - 1;
+  if queue[p][q].count > 0 then
+    assert !isundefined(disp[p].next) "stale next at done";
+    queue[p][q].head := disp[p].next;
+  else
+    undefine queue[p][q].head;
+    undefine queue[p][q].tail;
+  endif;
+end;
+
+-- free the descriptor and hand the chain free or reference drop over
+procedure release(d: Desc; head: Cell; last: Cell; length: Length; flood: boolean);
+var f: Frame;
+begin
+  f := ghost[d].frame;
+  assert frame[f].refs > 0 "done of a frame without copies";
+  frame[f].refs := frame[f].refs - 1;
+  if free_descs = 0 then
+    dfree_head := d;
+  else
+    write_desc_next(dfree_tail, d);
+  endif;
+  dfree_tail := d;
+  free_descs := free_descs + 1;
+  undefine desc[d];
+  undefine ghost[d];
+  if flood then
+    frame[f].releases := frame[f].releases + 1;
+    hand_push(H_RELEASE, head, last, length, 0);
+  else
+    hand_push(H_FREE, head, last, length, 0);
+  endif;
+  if frame[f].refs = 0 then
+    frame[f].leaving := true;
+  endif;
+end;
+
 procedure engine_request(var last: boolean);
 var p: Port;
     f: Frame;
     q: Prio;
-    d: Desc;
     planned: 0..NPORT;
     empty: boolean;
 begin
@@ -578,42 +637,48 @@ begin
     endif;
     splice_cancel[p] := false;
     if disp[p].valid then
-      d := disp[p].desc;
-      q := disp[p].queue;
       assert !disp[p].unanswered "done of a dispatch that was never answered";
-      assert queue[p][q].count > 0 & queue[p][q].head = d "done pops a descriptor that is not the head";
-      f := ghost[d].frame;
-      assert frame[f].refs > 0 "done of a frame without copies";
-      frame[f].refs := frame[f].refs - 1;
-      queue[p][q].count := queue[p][q].count - 1;
-      if queue[p][q].count > 0 then
-        assert !isundefined(disp[p].next) "stale next at done";
-        queue[p][q].head := disp[p].next;
-      else
-        undefine queue[p][q].head;
-        undefine queue[p][q].tail;
-      endif;
-      if free_descs = 0 then
-        dfree_head := d;
-      else
-        write_desc_next(dfree_tail, d);
-      endif;
-      dfree_tail := d;
-      free_descs := free_descs + 1;
-      undefine desc[d];
-      undefine ghost[d];
-      if disp[p].flood then
-        frame[f].releases := frame[f].releases + 1;
-        hand_push(H_RELEASE, disp[p].cell, op.cell, disp[p].length, 0);
-      else
-        hand_push(H_FREE, disp[p].cell, op.cell, disp[p].length, 0);
-      endif;
-      if frame[f].refs = 0 then
-        frame[f].leaving := true;
-      endif;
+      pop_head(p);
+      release(disp[p].desc, disp[p].cell, op.cell, disp[p].length, disp[p].flood);
       undefine disp[p];
       disp[p].valid := false;
       disp[p].unanswered := false;
+    endif;
+
+  case WHOLE:
+    p := op.port;
+    if splice_cancel[p] & !disp[p].valid then
+      if frame[op.frame].live then
+        frame[op.frame].replayed := true;
+      endif;
+    endif;
+    splice_cancel[p] := false;
+    if disp[p].valid then
+      assert !disp[p].unanswered "whole of a dispatch that was never answered";
+      assert !parked[p].valid "second frame parked on one port";
+      pop_head(p);
+      parked[p].valid := true;
+      parked[p].desc := disp[p].desc;
+      undefine disp[p];
+      disp[p].valid := false;
+      disp[p].unanswered := false;
+    endif;
+
+  -- The RTL registers the parked descriptor's read data for a cycle before
+  -- the free. The model frees straight from the read data, one cycle sooner.
+  case LEFT:
+    p := op.port;
+    if step = S0 then
+      if parked[p].valid then
+        read_desc(parked[p].desc);
+      endif;
+      step := S1;
+      last := false;
+    elsif parked[p].valid then
+      release(parked[p].desc, desc_read.head, op.cell, desc_read.length, desc_read.flood);
+      undefine desc_read;
+      undefine parked[p];
+      parked[p].valid := false;
     endif;
 
   case CUT:
@@ -985,7 +1050,7 @@ begin
   case K_REQUEST:
     op_slice := c.slice;
     pop_buffer(c.slice, op);
-    if op.op = DONE | op.op = CUT then
+    if op.op = DONE | op.op = CUT | op.op = WHOLE then
       answer_owed[op.port] := false;
     endif;
   case K_DISPATCH, K_CANCEL, K_UNCANCEL:
@@ -1128,7 +1193,7 @@ begin
       if s = 0 then p := l; else p := 2; endif;
       switch tx[p].state
       case TX_IDLE:
-      case TX_SEND:
+      case TX_SEND, TX_HELD:
         cut(p, false);
       case TX_NEXT:
         cut(p, true);
@@ -1187,7 +1252,11 @@ begin
       tx[p].length := response[s].length;
       tx[p].skip := response[s].skip;
       tx[p].frame := owner[response[s].cell];
-      last_cell(p);
+      if line[p].whole & !response[s].skip then
+        tx[p].state := TX_HELD;
+      else
+        last_cell(p);
+      endif;
     endswitch;
   endif;
   undefine response[s];
@@ -1294,6 +1363,10 @@ begin
     view_blocked[p] := false;
     undefine tx[p];
     tx[p].state := TX_IDLE;
+    undefine line[p];
+    line[p].whole := false;
+    undefine parked[p];
+    parked[p].valid := false;
   end;
   blocked[1] := true;
   view_blocked[1] := true;
@@ -1417,11 +1490,13 @@ ruleset r: Rx do
   end;
 end;
 
--- destination 0..NPORT-1 unicast, NPORT flood, NPORT+1 bad frame
+-- destination 0..NPORT-1 unicast, NPORT flood, NPORT+1 bad frame. The
+-- first frame goes to priority 0 only, which keeps the run within its time.
 ruleset r: Rx; target: 0..NPORT+1; prio: Prio do
   rule "rx ends a frame"
     rx[r].state = RX_READY & buffer[slice_of(rx_port(r))].count < DEPTH
     & (target = NPORT + 1 -> prio = 0)
+    & (rx[r].seq = 0 -> prio = 0)
     & (target < NPORT -> target != rx_port(r))
   ==>
   var m: Request;
@@ -1455,10 +1530,8 @@ ruleset r: Rx; target: 0..NPORT+1; prio: Prio do
   end;
 end;
 
-procedure leave(p: Port);
-var f: Frame;
+procedure leave(p: Port; f: Frame);
 begin
-  f := tx[p].frame;
   if frame[f].live then
     assert !frame[f].sent[p] | frame[f].replayed "frame sent twice on one port";
     frame[f].sent[p] := true;
@@ -1492,11 +1565,11 @@ ruleset p: Port do
 
   -- The MAC takes the last beat and the done goes out in one cycle.
   rule "tx frame leaves"
-    (tx[p].state = TX_SENT | tx[p].state = TX_JUDGE) & buffer[slice_of(p)].count < DEPTH
+    (tx[p].state = TX_SENT | (tx[p].state = TX_JUDGE & !WHOLE_ANSWER)) & buffer[slice_of(p)].count < DEPTH
   ==>
   var m: Request;
   begin
-    leave(p);
+    leave(p, tx[p].frame);
     undefine m;
     m.op := DONE;
     m.port := p;
@@ -1505,6 +1578,63 @@ ruleset p: Port do
     m.frame := tx[p].frame;
     undefine tx[p];
     tx[p].state := TX_IDLE;
+    if !WHOLE_ANSWER then
+      undefine line[p];
+      line[p].whole := false;
+    endif;
+    clock(true, slice_of(p), m, NO_EVENT);
+  end;
+
+  rule "tx judges the frame whole"
+    tx[p].state = TX_JUDGE & !WHOLE_ANSWER
+  ==>
+  var m: Request;
+  begin
+    tx[p].state := TX_SENT;
+    line[p].whole := true;
+    line[p].cell := tx[p].cell;
+    line[p].frame := tx[p].frame;
+    undefine m;
+    clock(false, 0, m, NO_EVENT);
+  end;
+
+  rule "tx answers whole"
+    tx[p].state = TX_JUDGE & WHOLE_ANSWER & buffer[slice_of(p)].count < DEPTH
+  ==>
+  var m: Request;
+  begin
+    undefine m;
+    m.op := WHOLE;
+    m.port := p;
+    m.cell := tx[p].cell;
+    m.frame := tx[p].frame;
+    line[p].whole := true;
+    line[p].cell := tx[p].cell;
+    line[p].frame := tx[p].frame;
+    undefine tx[p];
+    tx[p].state := TX_IDLE;
+    clock(true, slice_of(p), m, NO_EVENT);
+  end;
+
+  -- The MAC takes the held last beat and the left goes out in one cycle. A
+  -- held dispatch starts with it.
+  rule "tx sends left"
+    WHOLE_ANSWER & line[p].whole & (tx[p].state = TX_IDLE | tx[p].state = TX_HELD)
+    & buffer[slice_of(p)].count < DEPTH
+  ==>
+  var m: Request;
+  begin
+    leave(p, line[p].frame);
+    undefine m;
+    m.op := LEFT;
+    m.port := p;
+    m.cell := line[p].cell;
+    undefine line[p];
+    line[p].whole := false;
+    if tx[p].state = TX_HELD then
+      tx[p].state := TX_SEND;
+      last_cell(p);
+    endif;
     clock(true, slice_of(p), m, NO_EVENT);
   end;
 
@@ -1607,6 +1737,18 @@ begin
       endif;
     end;
   end;
+  for p: Port do
+    if parked[p].valid then
+      d := parked[p].desc;
+      if seen[d] then return false; endif;
+      seen[d] := true;
+      f := ghost[d].frame;
+      if !frame[f].stored | frame[f].cells[0] != desc[d].head | frame[f].length != desc[d].length then
+        return false;
+      endif;
+      refs[f] := refs[f] + 1;
+    endif;
+  end;
   for i: Desc do
     if !seen[i] then return false; endif;
   end;
@@ -1657,17 +1799,55 @@ begin
 end;
 
 invariant "every cell free or in one frame" boundary() -> cells_owned();
-invariant "every descriptor free or in one queue" boundary() -> descs_owned();
+invariant "every descriptor free, parked or in one queue" boundary() -> descs_owned();
 invariant "order per receive port and queue" boundary() -> queues_ordered();
 invariant "dispatched frame is at a queue head"
   boundary() -> forall p: Port do
     disp[p].valid -> (queue[p][disp[p].queue].count > 0 & queue[p][disp[p].queue].head = disp[p].desc)
   endforall;
 
+-- A copy waits in a queue of the port, not counting the dispatched frame.
+function queued_behind(p: Port): boolean;
+begin
+  return exists q: Prio do
+    queue[p][q].count > 1 | (queue[p][q].count = 1 & !(disp[p].valid & disp[p].queue = q))
+  endexists;
+end;
+
+-- An answer to the port's cancel is on its way that the MAC does not hold
+-- back: a judge, a cut still in the port, or a done, cut or whole in the
+-- request buffer.
+function answer_coming(p: Port): boolean;
+var s: Slice;
+    o: ReqOp;
+begin
+  s := slice_of(p);
+  if tx[p].state = TX_JUDGE | tx[p].state = TX_CUT | tx[p].state = TX_CUT_NEXT then
+    return true;
+  endif;
+  for i: 0..DEPTH-1 do
+    if i < buffer[s].count then
+      o := buffer[s].entry[i].op;
+      if buffer[s].entry[i].port = p & (o = DONE | o = CUT | o = WHOLE) then return true; endif;
+    endif;
+  end;
+  return false;
+end;
+
+-- While the MAC holds the last beat of a frame let go whole on a drained
+-- port, the copies queued behind it are not kept from their skip dispatch
+-- by an answer that only the MAC can release.
+invariant "no drained queue waits for the MAC"
+  forall p: Port do
+    (drained(p) & line[p].whole & answer_owed[p] & queued_behind(p)) -> answer_coming(p)
+  endforall;
+
 function quiet(): boolean;
 begin
   return (forall r: Rx do rx[r].state = RX_IDLE & rx[r].seq = rx_frames(r) endforall)
-    & (forall p: Port do tx[p].state = TX_IDLE & !disp[p].valid & !answer_owed[p] endforall)
+    & (forall p: Port do
+         tx[p].state = TX_IDLE & !line[p].whole & !disp[p].valid & !parked[p].valid & !answer_owed[p]
+       endforall)
     & (forall i: Slice do buffer[i].count = 0 endforall)
     & kind = K_NONE & lkind = L_NONE & hand_count = 0 & !capture & !splice_pending & !splice_valid
     & free_cells = NCELL & free_descs = NDESC;

@@ -101,7 +101,7 @@ module ecn_tx_port (
     logic [3:0]  credits;
     logic [4:0]  line_beats;        // beats loaded and not yet out of the last station
     logic [1:0]  judge_count;
-    logic        whole_owed;        // a frame judged whole has its last beat in the line
+    logic        whole_owed;        // a frame let go whole has not had its left taken
     logic [8:0]  whole_cell;        // its last cell
 
     // WORD BUFFER
@@ -157,7 +157,7 @@ module ecn_tx_port (
 
     assign line_held  = (state == DATA) || (state == SENT) || (state == JUDGE);
     assign abort_send = abort_owed && !line_held && !whole_owed && !test_active && init_done && (credits != 4'd0);
-    assign test_start = test_pending && !abort_owed && !line_held && !whole_owed && !test_active;
+    assign test_start = test_pending && !abort_owed && !line_held && !test_active;
     assign head_word  = word_buffer[read_ptr];
     assign frame_last = (beat_index == (beats_total - 9'd1));
     assign test_last  = (test_index == 4'd15);
@@ -251,10 +251,10 @@ module ecn_tx_port (
 
     // A skip moves no beat, so it never waits for the MAC. Nothing starts
     // while a left waits in the request register, which the start would
-    // overwrite.
+    // overwrite. A frame let go whole leaves the abort beat owed, and that
+    // beat waits for the left, so no frame with beats starts before it.
     assign data_start = held_valid && !dispatch_cancel && !left_send && !q_valid
-                      && (held_skip || (!whole_owed && !abort_owed && !test_pending && !test_active
-                                        && (line_beats == '0)));
+                      && (held_skip || (!abort_owed && !test_pending && !test_active && (line_beats == '0)));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -47,7 +47,7 @@
       "+test=flood",
       "+test=latency",
       "+test=workload",
-      "+test=switchover,done_at_mac,held_dispatch,resend_after_flap,flap_sweep",
+      "+test=switchover,done_at_mac,held_dispatch,resend_after_flap,flap_sweep,release_behind_whole,release_behind_whole_ring",
       "+test=ring_close,receive_depth",
       "+test=flush",
       "+test=errors",

@@ -2646,6 +2646,155 @@ module ecn_tb;
     check_free("flap sweep");
   endtask
 
+  // RUN 5, SIXTH TEST: RELEASE BEHIND WHOLE
+  // A port goes down while its MAC holds the last beat of the frame in
+  // flight. That frame leaves whole once the MAC takes the beat, and the
+  // copies queued behind it are released without the MAC.
+  localparam int HELD_BYTES = 494;                 // 124 beats, the last with tkeep 4'b0011
+  localparam int HELD_CELLS = 8;
+  localparam int BEHIND_COPIES = 15;
+  localparam int BEHIND_CELLS = 32;                // a copy of 2,000 bytes
+  localparam int BEHIND_RELEASE_CYCLES = 4300;     // 480 cells at 8 cycles and 15 copies at 3 make 3,885, with the cancel and the reads on top
+
+  task automatic release_behind(string what, int port);
+    ecn_frame held;
+    logic [31:0] cells;
+    logic [31:0] descriptors;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    longint unsigned fall;
+    int from[PORTS];
+    int held_beats;
+    int free_cells;
+    int free_descriptors;
+    int waited;
+    int sent_before;
+    int whole;
+    int cuts;
+    held_beats = (HELD_BYTES + 3) / 4;
+    free_cells = CELLS - HELD_CELLS - BEHIND_COPIES * BEHIND_CELLS;
+    free_descriptors = CELLS - 1 - BEHIND_COPIES;
+
+    // one short frame, then fifteen long ones, from port 2
+    held = make_frame(2, host(port), host(2), HELD_BYTES);
+    send(held);
+    for (int i = 0; i < BEHIND_COPIES; i++) send(make_frame(2, host(port), host(2), MAX_LENGTH));
+
+    // The transmit log counts a beat at the falling edge ahead of the rising
+    // edge that takes it, so tready is dropped from there to stop the MAC
+    // right behind that beat.
+    waited = 0;
+    while (tx_taken_beats[port] != held_beats - 1 && waited < 4000) begin
+      @(negedge clk_core);
+      #0.1;
+      waited++;
+    end
+    tx_ready_percent[port] = 0;
+    if (waited >= 4000) fail($sformatf("setup: the MAC of tx%0d never had %0d beats taken", port, held_beats - 1));
+
+    // every copy queued
+    wait_sources(20000);
+    waited = 0;
+    do begin
+      cycles(20);
+      waited += 20;
+      reg_read(REG_FREE_CELLS, cells);
+      reg_read(REG_FREE_DESCS, descriptors);
+    end while ((cells != free_cells || descriptors != free_descriptors) && waited < 1000);
+    if (cells != free_cells || descriptors != free_descriptors) begin
+      fail($sformatf("setup: FREE_CELLS %0d FREE_DESCS %0d with %0d frames queued to tx%0d, %0d and %0d expected",
+                     cells, descriptors, BEHIND_COPIES + 1, port, free_cells, free_descriptors));
+    end
+    if (!(tx_tvalid[port] && tx_tlast[port] && !tx_tuser[port] && tx_tkeep[port] == 4'b0011 && tx_taken_beats[port] == held_beats - 1)) begin
+      fail($sformatf("setup: tx%0d does not present the last beat of frame id %0d", port, held.id));
+    end
+    reg_read(REG_PORT_COUNT + 12'(4 * port), count_before);
+
+    // link down for good, the MAC still stalled
+    fall = cycle;
+    set_link(port, 1'b0);
+    do begin
+      cycles(20);
+      reg_read(REG_FREE_CELLS, cells);
+      reg_read(REG_FREE_DESCS, descriptors);
+    end while ((cells < CELLS - HELD_CELLS || descriptors < CELLS - 1) && cycle - fall < BEHIND_RELEASE_CYCLES);
+    if (cells != CELLS - HELD_CELLS || descriptors != CELLS - 1) begin
+      fail($sformatf("%s: FREE_CELLS %0d FREE_DESCS %0d at cycle %0d after rx%0d_link fell, %0d and %0d expected by cycle %0d",
+                     what, cells, descriptors, cycle - fall, port, CELLS - HELD_CELLS, CELLS - 1, BEHIND_RELEASE_CYCLES));
+    end else begin
+      $display("%s: the %0d copies behind the held frame released %0d cycles after rx%0d_link fell",
+               what, BEHIND_COPIES, cycle - fall, port);
+    end
+
+    // the returned cells carry other traffic
+    sent_before = model.sent[6];
+    for (int i = 0; i < 8; i++) send(make_frame(5, host(6), host(5), 1000));
+    wait_sources(4000);
+    waited = 0;
+    while (model.sent[6] - sent_before < 8 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    if (model.sent[6] - sent_before != 8) begin
+      fail($sformatf("%s: tx6 sent %0d of the 8 frames from port 5", what, model.sent[6] - sent_before));
+    end
+    cycles(100);
+
+    // the held frame keeps its cells, descriptor and count until the MAC moves
+    reg_read(REG_FREE_CELLS, cells);
+    reg_read(REG_FREE_DESCS, descriptors);
+    if (cells != CELLS - HELD_CELLS || descriptors != CELLS - 1) begin
+      fail($sformatf("%s: FREE_CELLS %0d FREE_DESCS %0d with the last beat of frame id %0d still at the MAC, %0d and %0d expected",
+                     what, cells, descriptors, held.id, CELLS - HELD_CELLS, CELLS - 1));
+    end
+    reg_read(REG_PORT_COUNT + 12'(4 * port), count_after);
+    if (count_after[15:0] != count_before[15:0]) begin
+      fail($sformatf("%s: PORT_COUNT%0d sent rose by %0d before the MAC took the last beat of frame id %0d",
+                     what, port, count_after[15:0] - count_before[15:0], held.id));
+    end
+    if (!(tx_tvalid[port] && tx_tlast[port] && !tx_tuser[port])) begin
+      fail($sformatf("%s: tx%0d no longer presents the last beat of frame id %0d", what, port, held.id));
+    end
+
+    // the MAC takes the last beat
+    foreach (from[p]) from[p] = tx_log[p].size();
+    tx_ready_percent[port] = 100;
+    waited = 0;
+    while (tx_log[port].size() == from[port] && waited < 500) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(300);
+    check_single_send(what, held, port, from, whole, cuts);
+    if (whole != 1 || cuts != 0) begin
+      fail($sformatf("%s: tx%0d sent frame id %0d whole %0d times and cut it %0d times, once whole expected",
+                     what, port, held.id, whole, cuts));
+    end
+    reg_read(REG_PORT_COUNT + 12'(4 * port), count_after);
+    if (count_after[15:0] - count_before[15:0] != 16'd1) begin
+      fail($sformatf("%s: PORT_COUNT%0d sent rose by %0d, one frame left whole", what, port, count_after[15:0] - count_before[15:0]));
+    end
+    check_free(what);
+    check_counters();
+  endtask
+
+  task automatic test_release_behind_whole();
+    watchdog_cycles = 40000;
+    start_switch();
+    learn_hosts(8'hFF);
+    release_behind("release_behind_whole", 3);
+  endtask
+
+  // Ring port 0 with ring port 1 down is drained, not spliced.
+  task automatic test_release_behind_whole_ring();
+    watchdog_cycles = 40000;
+    start_switch();
+    learn_hosts(8'hFF);
+    set_link(1, 1'b0);
+    cycles(50);
+    release_behind("release_behind_whole_ring", 0);
+  endtask
+
   // RUN 9, SECOND TEST: READ RESET
   // A read that a core reset overtakes. The reset asserts at a time swept
   // from the edge that ends the address phase, so that it meets the read in
@@ -2797,6 +2946,8 @@ module ecn_tb;
       "resend_after_flap": test_resend_after_flap();
       "flap_sweep":      test_flap_sweep();
       "receive_depth":   test_receive_depth();
+      "release_behind_whole": test_release_behind_whole();
+      "release_behind_whole_ring": test_release_behind_whole_ring();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s ended at cycle %0d", test_name, cycle);

@@ -61,4 +61,4 @@ reason = "scan flops replace the plain ones before the floorplan, and the chains
 [[extra_bench]]
 top = "ecn_slice_tb"
 files = ["tb/slice/ecn_slice_tb.sv"]
-plusargs = ["+test=priority", "+test=forwarding", "+test=errors", "+test=transmit", "+test=table", "+test=ring", "+test=reset"]
+plusargs = ["+test=priority", "+test=forwarding", "+test=errors", "+test=transmit", "+test=table", "+test=ring", "+test=reset", "+test=whole"]

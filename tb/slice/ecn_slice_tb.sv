@@ -20,9 +20,18 @@ module ecn_slice_tb;
   localparam int INIT_BOUND = 600;
   localparam int FLUSH_BOUND = 1500;
   // A cut needs about 16 cycles: the cancel's input register, the last station's answer within the line's 8-cycle
-  // credit loop, and four requests ahead of it in the buffer. The bound is four times that for the bench's stalls,
-  // and no answer waits for the MAC because tx_whole is tied low.
+  // credit loop, and four requests ahead of it in the buffer. The bound is four times that for the bench's stalls.
+  // No answer waits for the MAC, since a frame let go whole is answered with op whole at once.
   localparam int ANSWER_BOUND = 64;
+  // From tx_discard to op whole on qreq: the port's 4-cycle judge window, the tx_whole input register, the port's
+  // request register and the merge's, and up to 3 cycles behind the other sources of the merge.
+  localparam int WHOLE_BOUND = 10;
+  // The ring ports' discard passes the margin relay before their station registers its answer.
+  localparam int STATION_DELAY_MAX = 2;
+  // With qreq free: the tx_whole input register, the port's request register and the merge's.
+  localparam int WHOLE_DELAY = 3;
+  // With qreq free: the tx_left input register, the line count, the port's request register and the merge's.
+  localparam int LEFT_DELAY = 4;
 
   localparam int OP_ALLOC = 0;
   localparam int OP_NEXT = 1;
@@ -30,6 +39,8 @@ module ecn_slice_tb;
   localparam int OP_DISCARD = 3;
   localparam int OP_DONE = 4;
   localparam int OP_CUT = 5;
+  localparam int OP_WHOLE = 6;
+  localparam int OP_LEFT = 7;
   localparam int RSP_ALLOC = 0;
   localparam int RSP_NEXT = 1;
   localparam int RSP_DISPATCH = 2;
@@ -46,6 +57,8 @@ module ecn_slice_tb;
   localparam int CANCEL_IN_LINE = 2;     // every beat presented, some still in the station
   localparam int CANCEL_LEFT = 3;        // the last beat has left the station, no done seen yet
   localparam int CANCEL_AT_DONE = 4;     // in the cycle in which the frame's done is on qreq
+  localparam int CANCEL_HELD = 5;        // a dispatch that the port holds and has not started
+  localparam int CANCEL_AT_MAC = 6;      // the frame's last beat waits alone in the station for the MAC
 
   localparam int CELL_FREE = 0;
   localparam int CELL_HELD = 1;
@@ -91,6 +104,7 @@ module ecn_slice_tb;
   logic        tx_last [2];
   logic        tx_user [2];
   logic        tx_credit [2];
+  logic        tx_whole [2];
   logic        xreq_valid;
   logic [1:0]  xreq_bank;
   logic [1:0]  xreq_target;
@@ -181,7 +195,7 @@ module ecn_slice_tb;
       .tx0_credit  (tx_credit[0]),
       .tx0_left    (tx_credit[0]),
       .tx0_discard (tx_discard[0]),
-      .tx0_whole   (1'b0),
+      .tx0_whole   (tx_whole[0]),
       .tx1_valid   (tx_valid[1]),
       .tx1_data    (tx_data[1]),
       .tx1_keep    (tx_keep[1]),
@@ -190,7 +204,7 @@ module ecn_slice_tb;
       .tx1_credit  (tx_credit[1]),
       .tx1_left    (tx_credit[1]),
       .tx1_discard (tx_discard[1]),
-      .tx1_whole   (1'b0),
+      .tx1_whole   (tx_whole[1]),
       .xreq_valid  (xreq_valid),
       .xreq_bank   (xreq_bank),
       .xreq_target (xreq_target),
@@ -626,10 +640,29 @@ module ecn_slice_tb;
   int cancel_delay [2];                  // cycles for which the cancel's point must have held
   bit cancel_whole_possible [2];         // the frame's last beat had left the station at the cancel
   bit cancel_whole [2];                  // the cancel was answered with a done, so no abort beat is owed
-  bit answer_owed [2];                   // a cancel waits for its done or cut
+  bit cancel_sent [2];                   // the frame's last beat had entered the station at the cancel
+  bit cancel_drain [2];                  // the port was drained at the cancel, so the frame stays with it
+  slice_frame cancelled [2];
+  bit discard_seen [2];                  // since the cancel
+  longint unsigned discard_cycle [2];
+  bit whole_given [2];                   // the station answered the cancel's discard with tx_whole
+  bit answer_owed [2];                   // a cancel waits for its done, cut or whole
   bit answer_taken [2];                  // since the port's last dispatch answer
   bit answer_late [2];
   int tx_station [2];
+  bit station_ends [2][$];               // a beat in the station, in order: it ends a frame
+  bit mac_hold [2];                      // the MAC holds tready low
+  bit mac_hold_last [2];                 // the MAC holds tready low while a frame's last beat is offered
+  int whole_wait [2];                    // cycles to the station's tx_whole pulse, -1 for none
+  longint unsigned whole_cycle [2];      // of the last tx_whole pulse
+  int whole_delay_min;
+  int whole_delay_max;
+  longint unsigned abort_cycle [2];
+  bit whole_pending [2];                 // op whole seen on qreq, its op left not yet
+  int whole_beats [2];                   // beats in the station up to the last one of the frame found whole
+  longint unsigned left_cycle [2];
+  longint unsigned whole_taken_cycle [2]; // the MAC took the last beat of the frame let go whole
+  bit strict_left_order;                 // nothing else uses qreq, so op whole and op left show without delay
   int tx_ready_percent;
   byte unsigned tx_bytes [2][$];
   bit tx_abort_owed [2];                 // after reset
@@ -640,6 +673,17 @@ module ecn_slice_tb;
   function automatic void clear_transmit();
     for (int q = 0; q < 2; q++) begin
       tx_station[q] = 0;
+      station_ends[q].delete();
+      mac_hold[q] = 1'b0;
+      mac_hold_last[q] = 1'b0;
+      whole_wait[q] = -1;
+      whole_cycle[q] = 0;
+      abort_cycle[q] = 0;
+      whole_pending[q] = 1'b0;
+      whole_beats[q] = 0;
+      left_cycle[q] = 0;
+      whole_taken_cycle[q] = 0;
+      tx_whole[q] = 1'b0;
       tx_bytes[q].delete();
       tx_abort_owed[q] = 1'b1;
       tx_abort_allowed[q] = 1'b0;
@@ -652,10 +696,43 @@ module ecn_slice_tb;
   function automatic void drive_transmit_credits();
     for (int q = 0; q < 2; q++) begin
       tx_credit[q] = 1'b0;
-      if (tx_station[q] > 0 && int'($urandom_range(99)) < tx_ready_percent) begin
+      if (tx_station[q] == 0 || mac_hold[q] || (mac_hold_last[q] && station_ends[q][0])) continue;
+      if (int'($urandom_range(99)) < tx_ready_percent) begin
         tx_station[q]--;
+        void'(station_ends[q].pop_front());
+        if (whole_beats[q] > 0) begin
+          whole_beats[q]--;
+          if (whole_beats[q] == 0) whole_taken_cycle[q] = cycle;
+        end
         tx_credit[q] = 1'b1;
       end
+    end
+  endfunction
+
+  function automatic bit left_on_pins(int q);
+    return qreq_valid && int'(qreq_op) == OP_LEFT && int'(qreq_port) == q;
+  endfunction
+
+  // The last station finds a frame whole when its last beat was offered to the MAC, or has left, at the discard.
+  function automatic void drive_station();
+    for (int q = 0; q < 2; q++) begin
+      tx_whole[q] = 1'b0;
+      if (tx_discard[q]) begin
+        if (!answer_owed[q]) fail($sformatf("tx%0d_discard with no cancel waiting for its answer", q));
+        else if (discard_seen[q]) fail($sformatf("tx%0d_discard a second time for the cancel of cycle %0d", q, cancel_cycle[q]));
+        discard_seen[q] = 1'b1;
+        discard_cycle[q] = cycle;
+        if (answer_owed[q] && cancel_sent[q] && tx_station[q] <= 1) begin
+          whole_wait[q] = int'($urandom_range(whole_delay_max, whole_delay_min));
+          whole_beats[q] = tx_station[q];
+        end
+      end
+      if (whole_wait[q] == 0) begin
+        tx_whole[q] = 1'b1;
+        whole_given[q] = 1'b1;
+        whole_cycle[q] = cycle;
+      end
+      if (whole_wait[q] >= 0) whole_wait[q]--;
     end
   endfunction
 
@@ -701,6 +778,13 @@ module ecn_slice_tb;
       if (tx_station[q] >= TX_DEPTH) fail($sformatf("tx%0d sent a beat without a credit", q));
       tx_station[q]++;
       abort = tx_last[q] && tx_user[q] && tx_keep[q] == 4'b0001 && tx_data[q] == '0;
+      station_ends[q].push_back(tx_last[q] && !abort);
+      if (whole_beats[q] != 0) begin
+        fail($sformatf("tx%0d sent a%s beat while the MAC still holds the last beat of the frame found whole", q, abort ? "n abort" : ""));
+      end else if (whole_pending[q] && strict_left_order && !left_on_pins(q)) begin
+        fail($sformatf("tx%0d sent a%s beat before op left of the frame let go whole", q, abort ? "n abort" : ""));
+      end
+      if (abort) abort_cycle[q] = cycle;
       if (tx_abort_owed[q] && !abort) begin
         fail($sformatf("tx%0d sent a beat before its abort beat after reset", q));
         tx_abort_owed[q] = 1'b0;
@@ -777,7 +861,16 @@ module ecn_slice_tb;
   int cancels_done;
   int cuts_seen;
   int done_answers;
+  int whole_answers;
+  int lefts_seen;
   int answer_cycles_max;
+  int whole_cycles_max;
+  bit drained [2];                       // the port is down: a cancel keeps its frame, and every dispatch is a skip
+  slice_frame parked [2];                // let go whole, waiting for its left
+  int parked_last [2];
+  int parked_cells [2][$];
+  bit parked_frees [2];                  // the left frees a copy; after a splice the frame has moved on
+  int retired_cells [2][$];              // of the frame whose left was taken, until they are allocated again
 
   function automatic void clear_queue_manager();
     queue_requests.delete();
@@ -808,6 +901,18 @@ module ecn_slice_tb;
       answer_owed[q] = 1'b0;
       answer_taken[q] = 1'b0;
       answer_late[q] = 1'b0;
+      cancel_sent[q] = 1'b0;
+      cancel_drain[q] = 1'b0;
+      cancelled[q] = null;
+      discard_seen[q] = 1'b0;
+      discard_cycle[q] = 0;
+      whole_given[q] = 1'b0;
+      drained[q] = 1'b0;
+      parked[q] = null;
+      parked_last[q] = -1;
+      parked_cells[q].delete();
+      parked_frees[q] = 1'b0;
+      retired_cells[q].delete();
     end
     qreq_credit = 1'b0;
     qrsp_valid = 1'b0;
@@ -911,6 +1016,14 @@ module ecn_slice_tb;
       return;
     end
     cell_index = free_cells.pop_front();
+    for (int q = 0; q < 2; q++) begin
+      foreach (retired_cells[q][i]) begin
+        if (retired_cells[q][i] == cell_index) begin
+          retired_cells[q].delete(i);
+          break;
+        end
+      end
+    end
     cell_state[cell_index] = CELL_HELD;
     cell_owner[cell_index] = port;
     cell_linked[cell_index] = 1'b0;
@@ -997,12 +1110,25 @@ module ecn_slice_tb;
     free_chain(frame);
   endfunction
 
-  function automatic void finish_copy(int q);
-    slice_frame frame;
-    frame = dispatched[q];
-    dispatched[q] = null;
+  function automatic void release_copy(slice_frame frame);
     frame.copies--;
     if (frame.copies == 0) free_chain(frame);
+  endfunction
+
+  function automatic void finish_copy(int q);
+    release_copy(dispatched[q]);
+    dispatched[q] = null;
+  endfunction
+
+  function automatic void check_after_left(queue_request request, string name);
+    int q;
+    q = int'(request.port);
+    foreach (retired_cells[q][i]) begin
+      if (retired_cells[q][i] == int'(request.cell_index)) begin
+        fail($sformatf("tx%0d sent op %s naming cell %0d of a frame after that frame's op left", q, name, request.cell_index));
+        return;
+      end
+    end
   endfunction
 
   // A done sent before the cancel arrived is its answer too, so the answer may have been seen before the cancel.
@@ -1022,28 +1148,39 @@ module ecn_slice_tb;
 
   function automatic bit answer_waiting(int q);
     foreach (queue_requests[i]) begin
-      if (int'(queue_requests[i].port) == q && (int'(queue_requests[i].op) == OP_DONE || int'(queue_requests[i].op) == OP_CUT)) return 1'b1;
+      int op;
+      op = int'(queue_requests[i].op);
+      if (int'(queue_requests[i].port) == q && (op == OP_DONE || op == OP_CUT || op == OP_WHOLE)) return 1'b1;
     end
     return 1'b0;
   endfunction
 
-  // The cancelled frame went to the other port, so the done that answers its cancel is ignored.
+  // After a splice the cancelled frame has moved to the other port, so the done that answers its cancel is ignored.
+  // After a drain the frame stays with the port, and the done completes it.
   function automatic void serve_done(queue_request request);
     int q;
     q = int'(request.port);
     dones_seen++;
+    check_after_left(request, "done");
     if (answer_owed[q]) begin
       if (int'(request.cell_index) != cancelled_last[q]) begin
         fail($sformatf("done from tx%0d answers the cancel of cycle %0d with cell %0d, the frame's last cell is %0d", q,
                        cancel_cycle[q], request.cell_index, cancelled_last[q]));
       end
       if (!cancel_whole_possible[q]) begin
-        fail($sformatf("done from tx%0d answers the cancel of cycle %0d, which came before the frame's last beat left, with tx%0d_whole low",
+        fail($sformatf("done from tx%0d answers the cancel of cycle %0d, which came before the frame's last beat left the station",
+                       q, cancel_cycle[q]));
+      end
+      // A done that crossed the cancel went out before the port saw it, so the port cannot have discarded the frame.
+      if (discard_seen[q]) begin
+        fail($sformatf("done from tx%0d answers the cancel of cycle %0d after tx%0d_discard; a frame let go whole is answered with op whole",
                        q, cancel_cycle[q], q));
       end
       cancel_whole[q] = 1'b1;
       done_answers++;
       take_answer(request);
+      if (cancel_drain[q] && cancelled[q] != null) release_copy(cancelled[q]);
+      cancelled[q] = null;
       return;
     end
     if (answer_taken[q]) begin
@@ -1069,18 +1206,70 @@ module ecn_slice_tb;
   function automatic void serve_next(queue_request request);
     int cell_index;
     cell_index = int'(request.cell_index);
+    check_after_left(request, "next");
     if (cell_state[cell_index] != CELL_STORED) fail($sformatf("next of tx%0d asks for cell %0d, which holds no stored frame", request.port, cell_index));
     queue_answers.push_back('{ready: int'(cycle) + 2, op: 2'(RSP_NEXT), port: request.port, ok: 1'b0,
                               cell_index: 9'(cell_link[cell_index]), length: '0, skip: 1'b0});
   endfunction
 
+  // After a drain a cut returns the frame to the head of its queue.
   function automatic void serve_cut(queue_request request);
     int q;
     q = int'(request.port);
     cuts_seen++;
-    if (answer_owed[q]) take_answer(request);
-    else if (answer_taken[q]) fail($sformatf("tx%0d answered the cancel of cycle %0d a second time, with a cut", q, cancel_cycle[q]));
-    else fail($sformatf("cut from tx%0d with no cancel to answer", q));
+    if (!answer_owed[q]) begin
+      if (answer_taken[q]) fail($sformatf("tx%0d answered the cancel of cycle %0d a second time, with a cut", q, cancel_cycle[q]));
+      else fail($sformatf("cut from tx%0d with no cancel to answer", q));
+      return;
+    end
+    if (whole_given[q]) fail($sformatf("cut from tx%0d answers the cancel of cycle %0d, whose frame the last station found whole", q, cancel_cycle[q]));
+    take_answer(request);
+    if (cancel_drain[q] && cancelled[q] != null) tx_queue[q].push_front(cancelled[q]);
+    cancelled[q] = null;
+  endfunction
+
+  // The frame leaves its queue but keeps its cells until the port's left.
+  function automatic void serve_whole(queue_request request);
+    int q;
+    q = int'(request.port);
+    check_after_left(request, "whole");
+    if (!answer_owed[q]) begin
+      if (answer_taken[q]) fail($sformatf("tx%0d answered the cancel of cycle %0d a second time, with op whole", q, cancel_cycle[q]));
+      else fail($sformatf("op whole from tx%0d with no cancel to answer", q));
+      return;
+    end
+    if (int'(request.cell_index) != cancelled_last[q]) begin
+      fail($sformatf("op whole from tx%0d answers the cancel of cycle %0d with cell %0d, the frame's last cell is %0d", q,
+                     cancel_cycle[q], request.cell_index, cancelled_last[q]));
+    end
+    if (!whole_given[q]) fail($sformatf("op whole from tx%0d answers the cancel of cycle %0d, whose frame the last station did not find whole",
+                                        q, cancel_cycle[q]));
+    if (parked[q] != null) fail($sformatf("op whole from tx%0d while its frame let go whole before still waits for op left", q));
+    whole_answers++;
+    take_answer(request);
+    parked[q] = cancelled[q];
+    parked_last[q] = cancelled_last[q];
+    parked_cells[q] = cancelled[q].cells;
+    parked_frees[q] = cancel_drain[q];
+    cancelled[q] = null;
+  endfunction
+
+  function automatic void serve_left(queue_request request);
+    int q;
+    q = int'(request.port);
+    check_after_left(request, "left");
+    if (parked[q] == null) begin
+      fail($sformatf("op left from tx%0d with no frame let go whole", q));
+      return;
+    end
+    if (int'(request.cell_index) != parked_last[q]) begin
+      fail($sformatf("op left from tx%0d names cell %0d, the last cell of the frame let go whole is %0d", q, request.cell_index,
+                     parked_last[q]));
+    end
+    lefts_seen++;
+    retired_cells[q] = parked_cells[q];
+    if (parked_frees[q]) release_copy(parked[q]);
+    parked[q] = null;
   endfunction
 
   function automatic void serve_queue_request(queue_request request);
@@ -1091,6 +1280,8 @@ module ecn_slice_tb;
       OP_DISCARD: serve_discard(request);
       OP_DONE: serve_done(request);
       OP_CUT: serve_cut(request);
+      OP_WHOLE: serve_whole(request);
+      OP_LEFT: serve_left(request);
       default: fail($sformatf("queue manager request with op %0d", request.op));
     endcase
   endfunction
@@ -1116,6 +1307,8 @@ module ecn_slice_tb;
         CANCEL_IN_FRAME: due = tx_bytes[q].size() >= 8;
         CANCEL_IN_LINE: due = dispatch_sent[q] && tx_station[q] != 0;
         CANCEL_LEFT: due = dispatch_sent[q] && tx_station[q] == 0;
+        CANCEL_HELD: due = !dispatch_sent[q] && tx_bytes[q].size() == 0;
+        CANCEL_AT_MAC: due = dispatch_sent[q] && tx_station[q] == 1 && station_ends[q][0];
         default: due = qreq_valid && int'(qreq_op) == OP_DONE && int'(qreq_port) == q;
       endcase
       if (due && cancel_delay[q] > 0) begin
@@ -1129,11 +1322,16 @@ module ecn_slice_tb;
         cancelled_last[q] = dispatched[q].cells[dispatched[q].cells.size() - 1];
         cancel_whole_possible[q] = dispatch_sent[q] && tx_station[q] == 0;
         cancel_whole[q] = 1'b0;
+        cancel_sent[q] = dispatch_sent[q];
+        cancel_drain[q] = drained[q];
+        cancelled[q] = dispatched[q];
+        discard_seen[q] = 1'b0;
+        whole_given[q] = 1'b0;
         answer_owed[q] = 1'b1;
         answer_taken[q] = 1'b0;
         cancels_done++;
         tx_abort_allowed[q] = 1'b1;
-        tx_queue[1 - q].push_front(dispatched[q]);
+        if (!drained[q]) tx_queue[1 - q].push_front(dispatched[q]);
         dispatched[q] = null;
       end
     end
@@ -1150,7 +1348,7 @@ module ecn_slice_tb;
     for (int q = 0; q < 2; q++) begin
       if (dispatched[q] == null && tx_queue[q].size() != 0 && !answer_owed[q]) begin
         dispatched[q] = tx_queue[q].pop_front();
-        dispatch_skip[q] = int'($urandom_range(99)) < skip_percent;
+        dispatch_skip[q] = drained[q] || int'($urandom_range(99)) < skip_percent;
         dispatch_answered[q] = 1'b0;
         dispatch_sent[q] = 1'b0;
         queue_answers.push_back('{ready: int'(cycle) + 1, op: 2'(RSP_DISPATCH), port: 1'(q), ok: 1'b0,
@@ -1179,8 +1377,32 @@ module ecn_slice_tb;
   endfunction
 
   function automatic void sample_queue_requests();
+    int q;
     if (!qreq_valid) return;
     if (queue_requests.size() >= QREQ_DEPTH) fail("qreq_valid beyond the queue manager's credits");
+    q = int'(qreq_port);
+    if (int'(qreq_op) == OP_WHOLE) begin
+      if (whole_pending[q]) fail($sformatf("tx%0d sent op whole again before op left of the first", q));
+      if (!discard_seen[q]) begin
+        fail($sformatf("tx%0d sent op whole with no tx%0d_discard since the cancel of cycle %0d", q, q, cancel_cycle[q]));
+      end else begin
+        if (int'(cycle - discard_cycle[q]) > whole_cycles_max) whole_cycles_max = int'(cycle - discard_cycle[q]);
+        if (cycle > discard_cycle[q] + WHOLE_BOUND) begin
+          fail($sformatf("tx%0d sent op whole %0d cycles after its discard (bound %0d)", q, cycle - discard_cycle[q], WHOLE_BOUND));
+        end
+        if (strict_left_order && cycle != whole_cycle[q] + WHOLE_DELAY) begin
+          fail($sformatf("tx%0d sent op whole %0d cycles after tx%0d_whole, %0d expected with qreq free", q, cycle - whole_cycle[q], q,
+                         WHOLE_DELAY));
+        end
+      end
+      whole_pending[q] = 1'b1;
+    end
+    if (int'(qreq_op) == OP_LEFT) begin
+      if (!whole_pending[q]) fail($sformatf("tx%0d sent op left with no op whole before it", q));
+      else if (whole_beats[q] != 0) fail($sformatf("tx%0d sent op left while the MAC still holds the last beat of the frame let go whole", q));
+      whole_pending[q] = 1'b0;
+      left_cycle[q] = cycle;
+    end
     queue_requests.push_back('{op: qreq_op, port: qreq_port, cell_index: qreq_cell, cell2: qreq_cell2, length: qreq_length,
                                mask: qreq_mask, pcp: qreq_pcp, seen: int'(cycle)});
   endfunction
@@ -1287,6 +1509,24 @@ module ecn_slice_tb;
       cell_words[cell_index][word] = 1'b1;
     end else if (cell_state[cell_index] != CELL_STORED) begin
       fail($sformatf("buffer read of word %0d of cell %0d, which holds no stored frame", word, cell_index));
+    end else begin
+      check_held_read(cell_index);
+    end
+  endfunction
+
+  // A frame dispatched behind one let go whole is not read before op left.
+  function automatic void check_held_read(int cell_index);
+    for (int q = 0; q < 2; q++) begin
+      if (dispatched[q] == null || dispatch_skip[q]) continue;
+      foreach (dispatched[q].cells[i]) begin
+        if (dispatched[q].cells[i] != cell_index) continue;
+        if (whole_beats[q] != 0) fail($sformatf("tx%0d read cell %0d of %s while the MAC still holds the last beat of the frame found whole",
+                                                q, cell_index, dispatched[q].describe()));
+        else if (whole_pending[q] && strict_left_order && !left_on_pins(q)) begin
+          fail($sformatf("tx%0d read cell %0d of %s before op left of the frame let go whole", q, cell_index, dispatched[q].describe()));
+        end
+        return;
+      end
     end
   endfunction
 
@@ -1564,6 +1804,7 @@ module ecn_slice_tb;
       sample_crossbar();
       drive_receive();
       drive_transmit_credits();
+      drive_station();
       drive_crossbar();
       drive_foreign();
       drive_queue_manager();
@@ -1667,7 +1908,13 @@ module ecn_slice_tb;
     cancels_done = 0;
     cuts_seen = 0;
     done_answers = 0;
+    whole_answers = 0;
+    lefts_seen = 0;
     answer_cycles_max = 0;
+    whole_cycles_max = 0;
+    whole_delay_min = 1;
+    whole_delay_max = STATION_DELAY_MAX;
+    strict_left_order = 1'b0;
     for (int i = 0; i < 8; i++) pcps_checked[i] = 0;
     for (int place = 0; place < 4 * CELLS; place++) place_used[place] = 1'b0;
     rst_n = 1'b0;
@@ -1682,6 +1929,7 @@ module ecn_slice_tb;
     for (int p = 0; p < 2; p++) begin
       if (rx_queue[p].size() != 0 || rx_frame[p] != null || rx_expect[p].size() != 0) return 1'b0;
       if (tx_queue[p].size() != 0 || dispatched[p] != null || tx_station[p] != 0 || answer_owed[p]) return 1'b0;
+      if (parked[p] != null || whole_pending[p] || whole_wait[p] >= 0) return 1'b0;
     end
     if (queue_requests.size() != 0 || queue_answers.size() != 0 || learns_owed() != 0) return 1'b0;
     if (crossbar_input.size() != 0 || own_bank_queue.size() != 0 || return_buffer.size() != 0) return 1'b0;
@@ -1707,6 +1955,7 @@ module ecn_slice_tb;
         end
         if (dispatched[p] != null) $display("  tx%0d still has %s dispatched", p, dispatched[p].describe());
         if (answer_owed[p]) $display("  tx%0d still owes the answer to the cancel of cycle %0d", p, cancel_cycle[p]);
+        if (parked[p] != null) $display("  tx%0d still owes op left of %s", p, parked[p].describe());
       end
       foreach (learns[i]) $display("  learn of %012h from port %0d not written", learns[i].address, learns[i].port);
       $display("  crossbar: %0d in, %0d to the own bank, %0d returns held, %0d breq credits; queue manager: %0d requests, %0d answers",
@@ -1725,6 +1974,7 @@ module ecn_slice_tb;
       if (tx_abort_allowed[p] && !cancel_whole[p]) fail($sformatf("%s: tx%0d did not end a cancelled frame with the abort beat", what, p));
     end
     for (int p = 0; p < 2; p++) if (answer_owed[p]) fail($sformatf("%s: tx%0d never answered the cancel of cycle %0d", what, p, cancel_cycle[p]));
+    for (int p = 0; p < 2; p++) if (parked[p] != null) fail($sformatf("%s: tx%0d never sent op left of %s", what, p, parked[p].describe()));
     held = 0;
     for (int c = 0; c < CELLS; c++) if (cell_state[c] != CELL_FREE) held++;
     if (held > 2) fail($sformatf("%s: %0d cells are still held with no frame in the slice", what, held));
@@ -1777,11 +2027,14 @@ module ecn_slice_tb;
   function automatic void finish_run();
     finished = 1'b1;
     for (int q = 0; q < 2; q++) if (answer_owed[q]) fail($sformatf("tx%0d never answered the cancel of cycle %0d", q, cancel_cycle[q]));
+    for (int q = 0; q < 2; q++) if (parked[q] != null) fail($sformatf("tx%0d never sent op left of %s", q, parked[q].describe()));
     $display("%s: %0d frames, %0d enqueues checked, pcp counts %0d %0d %0d %0d %0d %0d %0d %0d, %0d dones, %0d skips, %0d cancels",
              test_name, frame_count, enqueues_checked, pcps_checked[0], pcps_checked[1], pcps_checked[2], pcps_checked[3],
              pcps_checked[4], pcps_checked[5], pcps_checked[6], pcps_checked[7], dones_seen, skips_done, cancels_done);
-    $display("%s: cancels answered by %0d cuts and %0d dones, the longest after %0d cycles (bound %0d)", test_name, cuts_seen,
-             done_answers, answer_cycles_max, ANSWER_BOUND);
+    $display("%s: cancels answered by %0d cuts, %0d dones and %0d wholes, the longest after %0d cycles (bound %0d)", test_name,
+             cuts_seen, done_answers, whole_answers, answer_cycles_max, ANSWER_BOUND);
+    $display("%s: %0d lefts, op whole at most %0d cycles after its discard (bound %0d)", test_name, lefts_seen, whole_cycles_max,
+             WHOLE_BOUND);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", error_count);
     $finish;
@@ -2133,6 +2386,241 @@ module ecn_slice_tb;
     settle(20000, "client");
   endtask
 
+  // RUN: WHOLE
+  // A port going down while its MAC holds the last beat of a frame, which the cancel then finds whole.
+  logic [47:0] hosts_whole [2];
+
+  function automatic void set_port_down(int q, bit down);
+    drained[q] = down;
+    port_up[global_port(q)] = !down;
+  endfunction
+
+  function automatic void report_case(string name, int errors_before);
+    if (error_count == errors_before) $display("case %s: pass", name);
+    else $display("case %s: FAIL, %0d errors", name, error_count - errors_before);
+  endfunction
+
+  // Frames from the other receive port to port q. The MAC takes every beat of the first but its last, and the others
+  // are queued behind it.
+  task automatic hold_last_beat(int q, logic [47:0] source, int lengths[$], string what, output slice_frame first);
+    slice_frame frame;
+    bit ready;
+    mac_hold_last[q] = 1'b1;
+    foreach (lengths[i]) begin
+      frame = make_frame(1 - q, hosts_whole[q], source, lengths[i], 1);
+      if (i == 0) first = frame;
+      send(frame);
+    end
+    ready = 1'b0;
+    for (int waited = 0; waited < 4000 && !ready; waited++) begin
+      cycles(1);
+      ready = dispatched[q] == first && dispatch_sent[q] && tx_station[q] == 1 && rx_expect[1 - q].size() == 0 &&
+              tx_queue[q].size() == lengths.size() - 1;
+    end
+    if (!ready) fail($sformatf("%s: %s never waited alone at the MAC on tx%0d with the others queued", what, first.describe(), q));
+  endtask
+
+  // The port goes down, and the cancel of its held frame must be answered with op whole. With a short drop of the
+  // link the port is back up before the answer, so the frame behind is dispatched to be sent.
+  task automatic cancel_at_mac(int q, bit flap, string what);
+    int wholes;
+    wholes = whole_answers;
+    set_port_down(q, 1'b1);
+    mac_hold[q] = 1'b1;
+    cancel_wanted[q] = CANCEL_AT_MAC;
+    for (int waited = 0; waited < 10 && cancel_wanted[q] != CANCEL_NONE; waited++) cycles(1);
+    if (flap) set_port_down(q, 1'b0);
+    for (int waited = 0; waited < ANSWER_BOUND && whole_answers == wholes; waited++) cycles(1);
+    if (cancel_wanted[q] != CANCEL_NONE) fail($sformatf("%s: no chance to cancel the frame held at the MAC", what));
+    if (whole_answers == wholes) fail($sformatf("%s: tx%0d did not answer the cancel of its held frame with op whole", what, q));
+    cancel_wanted[q] = CANCEL_NONE;
+  endtask
+
+  // The MAC takes the held beat. Op left must follow at once, and the abort beat with it or after it.
+  task automatic release_mac(int q, int lefts, string what);
+    mac_hold[q] = 1'b0;
+    mac_hold_last[q] = 1'b0;
+    for (int waited = 0; waited < 200 && lefts_seen == lefts; waited++) cycles(1);
+    cycles(10);
+    if (lefts_seen > lefts) begin
+      $display("%s: op left %0d cycles after the MAC took the last beat, abort beat %0d cycles after", what,
+               int'(left_cycle[q] - whole_taken_cycle[q]), int'(abort_cycle[q] - whole_taken_cycle[q]));
+    end
+    if (lefts_seen != lefts + 1) begin
+      fail($sformatf("%s: tx%0d sent %0d op left after the MAC took the last beat, one expected", what, q, lefts_seen - lefts));
+    end else if (left_cycle[q] > whole_taken_cycle[q] + LEFT_DELAY) begin
+      fail($sformatf("%s: tx%0d sent op left %0d cycles after the MAC took the last beat (bound %0d)", what, q,
+                     left_cycle[q] - whole_taken_cycle[q], LEFT_DELAY));
+    end
+    if (abort_cycle[q] <= whole_taken_cycle[q]) fail($sformatf("%s: tx%0d sent no abort beat after the frame let go whole", what, q));
+    else if (abort_cycle[q] < left_cycle[q]) fail($sformatf("%s: tx%0d sent the abort beat %0d cycles before op left", what, q,
+                                                               left_cycle[q] - abort_cycle[q]));
+  endtask
+
+  // Skips behind the frame are released while the MAC holds its last beat.
+  task automatic case_whole_skips(int q, int delay, logic [47:0] source);
+    slice_frame first;
+    int lengths[$];
+    int errors;
+    int skips;
+    int lefts;
+    bit released;
+    string what;
+    what = $sformatf("whole_skips tx%0d", q);
+    errors = error_count;
+    whole_delay_min = delay;
+    whole_delay_max = delay;
+    lengths = '{300, 200, 130, 64};
+    hold_last_beat(q, source, lengths, what, first);
+    skips = skips_done;
+    lefts = lefts_seen;
+    cancel_at_mac(q, 1'b0, what);
+    released = 1'b0;
+    for (int waited = 0; waited < 400 && !released; waited++) begin
+      cycles(1);
+      released = skips_done == skips + 3 && dispatched[q] == null && tx_queue[q].size() == 0;
+    end
+    if (!released) fail($sformatf("%s: %0d of 3 skips behind the frame let go whole were released while the MAC held its last beat",
+                                  what, skips_done - skips));
+    cycles(50);
+    if (lefts_seen != lefts) fail($sformatf("%s: op left came while the MAC held the last beat", what));
+    if (tx_station[q] != 1) fail($sformatf("%s: the station holds %0d beats, only the held last beat expected", what, tx_station[q]));
+    release_mac(q, lefts, what);
+    set_port_down(q, 1'b0);
+    settle(10000, what);
+    report_case(what, errors);
+  endtask
+
+  // A frame dispatched to the port once it is back up waits for op left before any read or beat.
+  task automatic case_whole_held_dispatch(int q, logic [47:0] source);
+    slice_frame first;
+    slice_frame second;
+    int lengths[$];
+    int errors;
+    int lefts;
+    string what;
+    what = $sformatf("whole_held_dispatch tx%0d", q);
+    errors = error_count;
+    lengths = '{260, 200};
+    hold_last_beat(q, source, lengths, what, first);
+    second = tx_queue[q][0];
+    lefts = lefts_seen;
+    cancel_at_mac(q, 1'b1, what);
+    for (int waited = 0; waited < 100 && !(dispatched[q] == second && dispatch_answered[q]); waited++) cycles(1);
+    if (!(dispatched[q] == second && dispatch_answered[q])) fail($sformatf("%s: %s was not dispatched after op whole", what,
+                                                                          second.describe()));
+    if (dispatch_skip[q]) fail($sformatf("%s: %s was dispatched as a skip to a port that is up", what, second.describe()));
+    cycles(100);
+    if (dispatched[q] == second && (dispatch_sent[q] || tx_bytes[q].size() != 0)) begin
+      fail($sformatf("%s: %s started before op left", what, second.describe()));
+    end
+    release_mac(q, lefts, what);
+    settle(10000, what);
+    if (!dispatch_sent[q]) fail($sformatf("%s: %s was not sent after op left", what, second.describe()));
+    report_case(what, errors);
+  endtask
+
+  // The dispatch held behind the frame let go whole is cancelled in turn. Its cut answers that cancel, it is
+  // released as a skip, and the held frame still gets exactly one op left.
+  task automatic case_whole_held_cancel(int q, logic [47:0] source);
+    slice_frame first;
+    slice_frame second;
+    int lengths[$];
+    int errors;
+    int lefts;
+    int cuts;
+    int skips;
+    bit released;
+    string what;
+    what = $sformatf("whole_held_cancel tx%0d", q);
+    errors = error_count;
+    lengths = '{330, 150};
+    hold_last_beat(q, source, lengths, what, first);
+    second = tx_queue[q][0];
+    lefts = lefts_seen;
+    cancel_at_mac(q, 1'b1, what);
+    for (int waited = 0; waited < 100 && !(dispatched[q] == second && dispatch_answered[q]); waited++) cycles(1);
+    if (!(dispatched[q] == second && dispatch_answered[q])) fail($sformatf("%s: %s was not dispatched after op whole", what,
+                                                                          second.describe()));
+    cycles(30);
+    cuts = cuts_seen;
+    skips = skips_done;
+    set_port_down(q, 1'b1);
+    cancel_wanted[q] = CANCEL_HELD;
+    released = 1'b0;
+    for (int waited = 0; waited < 400 && !released; waited++) begin
+      cycles(1);
+      released = !answer_owed[q] && skips_done == skips + 1 && dispatched[q] == null && tx_queue[q].size() == 0;
+    end
+    if (cancel_wanted[q] != CANCEL_NONE) fail($sformatf("%s: no chance to cancel the held dispatch", what));
+    cancel_wanted[q] = CANCEL_NONE;
+    if (cuts_seen != cuts + 1) fail($sformatf("%s: the cancel of the held dispatch was answered by %0d cuts, one expected", what,
+                                              cuts_seen - cuts));
+    if (!released) fail($sformatf("%s: %s was not released as a skip while the MAC held the last beat", what, second.describe()));
+    if (lefts_seen != lefts) fail($sformatf("%s: op left came while the MAC held the last beat", what));
+    release_mac(q, lefts, what);
+    set_port_down(q, 1'b0);
+    settle(10000, what);
+    if (lefts_seen != lefts + 1) fail($sformatf("%s: %0d op left for one frame let go whole", what, lefts_seen - lefts));
+    report_case(what, errors);
+  endtask
+
+  // With more than its last beat in the station the frame is not whole, so the drain cancel is cut and the frame
+  // released as a skip.
+  task automatic case_drain_cut(int q, logic [47:0] source);
+    slice_frame frame;
+    int errors;
+    int cuts;
+    int skips;
+    int wholes;
+    bit released;
+    string what;
+    what = $sformatf("drain_cut tx%0d", q);
+    errors = error_count;
+    cuts = cuts_seen;
+    skips = skips_done;
+    wholes = whole_answers;
+    mac_hold[q] = 1'b1;
+    frame = make_frame(1 - q, hosts_whole[q], source, 24, 1);
+    send(frame);
+    for (int waited = 0; waited < 2000 && !(dispatched[q] == frame && dispatch_sent[q]); waited++) cycles(1);
+    if (!(dispatched[q] == frame && dispatch_sent[q])) fail($sformatf("%s: %s never reached the station", what, frame.describe()));
+    set_port_down(q, 1'b1);
+    cancel_wanted[q] = CANCEL_IN_LINE;
+    released = 1'b0;
+    for (int waited = 0; waited < 400 && !released; waited++) begin
+      cycles(1);
+      released = !answer_owed[q] && skips_done == skips + 1 && dispatched[q] == null && tx_queue[q].size() == 0;
+    end
+    cancel_wanted[q] = CANCEL_NONE;
+    if (cuts_seen != cuts + 1 || whole_answers != wholes) fail($sformatf("%s: answered by %0d cuts and %0d wholes, one cut expected",
+                                                                         what, cuts_seen - cuts, whole_answers - wholes));
+    if (!released) fail($sformatf("%s: %s was not released as a skip after its cut", what, frame.describe()));
+    mac_hold[q] = 1'b0;
+    set_port_down(q, 1'b0);
+    settle(10000, what);
+    report_case(what, errors);
+  endtask
+
+  task automatic test_whole();
+    logic [47:0] sources[2];
+    start(0);
+    add_host(hosts_whole[0], 0);
+    add_host(hosts_whole[1], 1);
+    for (int p = 0; p < 2; p++) sources[p] = new_address(1'b0);
+    queue_stall_percent = 0;
+    tx_ready_percent = 70;
+    strict_left_order = 1'b1;
+    case_whole_skips(1, STATION_DELAY_MAX, sources[0]);
+    case_whole_skips(0, 1, sources[1]);
+    whole_delay_min = 1;
+    whole_delay_max = STATION_DELAY_MAX;
+    case_whole_held_dispatch(1, sources[0]);
+    case_whole_held_cancel(0, sources[1]);
+    case_whole_held_cancel(1, sources[0]);
+    case_drain_cut(1, sources[0]);
+  endtask
+
   // RUN: RESET
   // A reset in the middle of traffic, then the slice must run as after power-up.
   task automatic test_reset();
@@ -2168,6 +2656,7 @@ module ecn_slice_tb;
     else if (test_name == "table") test_table();
     else if (test_name == "ring") test_ring();
     else if (test_name == "reset") test_reset();
+    else if (test_name == "whole") test_whole();
     else fail($sformatf("no test named %s", test_name));
     finish_run();
   end

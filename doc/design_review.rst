@@ -178,9 +178,12 @@ first global route of the top (Switch core plan, section Crossbar band).
      - A port that is down keeps no frames. Its frame in flight is
        cancelled, its queued copies are released by skip dispatch and later
        copies are dropped. Dual-homed hosts move to their alternate port by
-       lookup.
-     - ports
-     - passes (bench-1)
+       lookup. A frame that leaves whole keeps only its own cells until the
+       MAC takes its last beat.
+     - ports, release_behind_whole, release_behind_whole_ring, qm_messages,
+       qm_pipeline
+     - passes (bench-1; release_behind_whole tests and models in run
+       release-5)
    * - S5
      - The MAC table SRAMs power up random, and no reset clears them or
        builds the free lists.

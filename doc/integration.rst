@@ -11,9 +11,9 @@ These notes give what the chip needs and cannot read from the views.
 A figure given as open had not been measured when these notes were last
 written. The figures are those of the final top of run release-3 (RTL of
 commit b3e7e88), signed off plain and at release. The current RTL answers
-each transmit cancel with a done or a cut and gives the slice the input
-``tx<k>_whole`` (Switch core interface, Slice partition); its top has not
-yet been laid out to the end, so no figure here is of it. The block's own
+each transmit cancel with a done, a cut or a whole, and gives the slice the
+input ``tx<k>_whole`` (Switch core interface, Slice partition); its top has
+not yet been signed off, so no figure here is of it. The block's own
 ports are the same in both.
 
 Outline

@@ -419,7 +419,8 @@ cancelled with the abort beat, every queued copy is released in order, and
 later copies to it are dropped at enqueue. The release does not wait for the
 MAC, except that a frame whose last beat had been offered when the discard
 reached the last station leaves whole and is done once the MAC takes that
-beat. Without contention it takes 8 cycles for each cell of a copy and 3 for
+beat. That frame keeps its cells and descriptor until then, and the copies
+queued behind it are released meanwhile. Without contention it takes 8 cycles for each cell of a copy and 3 for
 each copy, so a port that holds all 512 cells in 16 copies frees them within
 about 4,200 cycles. A beat presented when the link fell stays until the MAC
 takes it, and the abort beat follows it.
@@ -646,13 +647,14 @@ Where requests meet
      - atomic per entry, order free (see Table access)
    * - done and splice
      - a done from a port with no frame dispatched is ignored; a splice
-       cancels the port's frame; the done of a frame that left whole, before
-       or after the cancel, is ignored and the frame is still sent on the
-       other ring port, so it can leave twice
+       cancels the port's frame; the done of a frame that left whole before
+       the cancel, and the ``whole`` and ``left`` of one that leaves whole
+       after it, are ignored and the frame is still sent on the other ring
+       port, so it can leave twice
    * - done and drain cancel
-     - a done that crossed the cancel of a port going down, or that came
-       after it because the frame left whole, completes the frame, which is
-       not sent again
+     - a done that crossed the cancel of a port going down completes the
+       frame, and so does the ``left`` of a frame answered with ``whole``;
+       neither frame is sent again
    * - enqueue and splice
      - serialized; an enqueue after the splice uses ring-port substitution
    * - two enqueues to one queue
@@ -877,6 +879,16 @@ Queue manager requests (``qreq_op``):
      - ``cut``
      - ``port`` (transmit)
      - answer to a cancel whose frame did not leave; no other effect
+   * - 6
+     - ``whole``
+     - ``port`` (transmit), ``cell`` = last cell
+     - answer to a cancel whose frame leaves whole; the frame leaves its
+       queue and keeps its cells and descriptor until its ``left``
+   * - 7
+     - ``left``
+     - ``port`` (transmit), ``cell`` = last cell
+     - the MAC took the last beat of the frame answered with ``whole``; its
+       cells and descriptor are freed
 
 Queue manager responses (``qrsp_op``): 0 ``alloc`` (``ok``, ``cell``), 1
 ``next`` (``cell``), 2 ``dispatch`` (``port``, ``cell`` = head, ``length``,
@@ -884,7 +896,11 @@ Queue manager responses (``qrsp_op``): 0 ``alloc`` (``ok``, ``cell``), 1
 A management op other than 0, 1 and 2 is answered at once with
 ``mgmt_rdata`` = 0. A dispatch with ``skip`` = 1 asks the port to walk the frame's
 chain and report it done without sending it. The queue manager has at most
-one frame dispatched per transmit port. A transmit port answers each
-``qrsp_cancel`` exactly once, with the ``done`` of a frame that left whole
-(a done already sent when the cancel arrived counts) or with a ``cut``, and
-the queue manager dispatches nothing to that port until the answer arrives.
+one frame dispatched per transmit port, and at most one more answered with
+``whole`` whose ``left`` has not come. A transmit port answers each
+``qrsp_cancel`` exactly once, with a ``done`` already sent when the cancel
+arrived, a ``cut`` or a ``whole``, and the queue manager dispatches nothing
+to that port until the answer arrives. The port sends ``whole`` within 4
+cycles of the cancel, takes skip dispatches while the MAC holds the frame's
+last beat, and sends ``left`` once the MAC has taken it. A dispatch that
+sends beats waits at the port until the ``left`` has gone.

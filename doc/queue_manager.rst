@@ -34,6 +34,9 @@ Two single-port SRAMs and a set of flops hold the state.
    * - dispatched state (flops, per port)
      - valid, unanswered, cancelled, skip, flood, queue index, descriptor,
        next descriptor, head cell and length of the frame in flight
+   * - parked state (flops, per port)
+     - valid and descriptor of a frame answered with ``whole`` whose
+       ``left`` has not come
    * - request buffers
      - four entries per slice, written straight from the slice pins, each
        with a fence mark
@@ -70,8 +73,8 @@ ends at once, without effect, if it no longer holds.
   (round robin over the four slices).
 * The descriptor engine takes, in this order: a pending splice, a cancel for
   a drained port, the end of a cancel, a dispatch (round robin over the eight
-  ports), and an ``enqueue`` or ``done`` at the head of a request buffer
-  (round robin over the slices). It takes a request only while the hand-over
+  ports), and an ``enqueue``, ``done``, ``cut``, ``whole`` or ``left`` at the
+  head of a request buffer (round robin over the slices). It takes a request only while the hand-over
   queue has two free entries, one for the operation ending in that cycle and
   one for the request, so that an operation never waits for room.
 
@@ -138,6 +141,14 @@ from clock to data, so about 1 ns is left before the capturing register.
      - 1
      - write ``desc[free_tail].next = d``, then the chain free or
        reference drop is handed over
+   * - whole
+     - descriptor
+     - 1
+     - none; the queue head moves on and the descriptor is parked
+   * - left
+     - descriptor
+     - 3
+     - read the parked descriptor, then as a done
    * - splice
      - descriptor
      - ``PRIORITIES``
@@ -256,16 +267,26 @@ marked. While a marked request waits or the four cycles run, no port of
 that slice is dispatched and no cancel ends. A done that crossed the cancel
 is such a marked request.
 
-The port answers each cancel once, with a done or a ``cut`` (op 5). A
-frame whose last beat had been offered before the discard reached the last
-station leaves whole, and its done comes when the MAC takes that beat, which
-can be long after the fence. The port therefore gets no dispatch, and its
-cancelled frame stays dispatched, until the answer is taken from the buffer:
+The port answers each cancel once, with a done that crossed it, a ``cut``
+(op 5) or a ``whole`` (op 6). A frame whose last beat had been offered
+before the discard reached the last station leaves whole. The port answers
+it with ``whole`` as soon as the last station has judged it, and sends
+``left`` (op 7) when the MAC takes that beat, which can be long after the
+fence. The port gets no dispatch, and its cancelled frame stays dispatched,
+until the answer is taken from the buffer:
 
 * after a drain cancel the dispatched state stays (marked cancelled), so a
-  done pops the frame that did leave. The frame is returned to the idle head
-  of its queue only when the answer is a cut and the fence has ended.
-* after a splice cancel the frame has moved, so a done is ignored.
+  done pops the frame that did leave. A ``whole`` takes the frame out of its
+  queue as a done does, but parks its descriptor number instead of freeing
+  it, so the copies behind it are dispatched as skips while the MAC holds
+  the last beat. The ``left`` reads the parked descriptor and frees the
+  descriptor and the cells. The frame is returned to the idle head of its
+  queue only when the answer is a cut and the fence has ended.
+* after a splice cancel the frame has moved, so a done, ``whole`` or
+  ``left`` is ignored.
+
+Each port parks at most one frame, because the port starts no frame that
+sends beats before its ``left`` has gone.
 
 Init
 ~~~~
@@ -280,9 +301,11 @@ Rules for the neighbours
 The queue manager depends on these rules. They are part of the slice and
 ring manager specification.
 
-* A transmit port answers each cancel exactly once, with the done of a
-  frame that left whole or with a cut. A done already sent when the cancel
-  arrives is the answer.
+* A transmit port answers each cancel exactly once, with a cut or, for a
+  frame that leaves whole, with ``whole``. A done already sent when the
+  cancel arrives is the answer. Each ``whole`` is followed by one ``left``,
+  once the MAC has taken the frame's last beat, and no frame of the port
+  that sends beats starts before it.
 * A cancel during a skip walk ends the walk, and the port answers it with a
   cut.
 * ``discard`` carries in ``length`` 64 for each cell held in the chain,
@@ -305,15 +328,16 @@ Outcomes where requests meet
      - outcome
    * - done and splice on one port
      - the frame is sent again on the other ring port. The cancelled port's
-       done is ignored, so the frame can leave twice, once on each port, or
+       done, ``whole`` and ``left`` are ignored, so the frame can leave twice, once on each port, or
        twice on one port after a second splice brings it back.
    * - splice or drain just after a dispatch, before its answer
      - the dispatch is taken back without a cancel and the frame is sent
        from the head of its queue as if it had not been dispatched
    * - done and drain cancel on one port
-     - the port's answer decides. A done, crossing or later, completes the
-       frame. After a cut, the frame is released with a skip dispatch (or
-       sent, if the port is back up first).
+     - the port's answer decides. A crossing done completes the frame, and
+       so does the ``left`` after a ``whole``. After a cut, the frame is
+       released with a skip dispatch (or sent, if the port is back up
+       first).
    * - enqueue and splice
      - serialized. An enqueue before the splice moves with it, and one
        after it is substituted and queued behind the moved frames.
@@ -341,7 +365,8 @@ RAMs, registers, pick stages, hand-over queue and answer stage.
 ``make model`` runs both with rumur. Both check:
 
 * ownership. Every cell is on the free list or in exactly one frame, and
-  every descriptor on its free list or in exactly one queue. The counts are
+  every descriptor on its free list, parked or in exactly one queue. No
+  port parks a second frame. The counts are
   exact and nothing is freed twice.
 * data. The transmit side reads only cells of the frame it was given, and
   the frame is still stored while it is read. The last cell of a done is
@@ -351,7 +376,9 @@ RAMs, registers, pick stages, hand-over queue and answer stage.
   of its queue. A frame is sent at most once per port unless a done crossed
   a splice's cancel.
 * progress. From every state all frames can leave or be released
-  (liveness), and no state is stuck.
+  (liveness), and no state is stuck. A drained port whose line holds a
+  frame let go whole, with a copy queued behind it, always has an answer
+  on its way that does not wait for the MAC.
 
 The pipeline model also checks that the reference count read by a
 reference drop equals the copies still queued plus the drops still waiting
@@ -372,21 +399,22 @@ whole or cut it, chosen freely.
    * - model
      - size
      - states
-     - time (2 threads)
+     - time (4 threads)
      - result
    * - ``qm_messages.m``
      - 3 ports, 2 priorities, 3 cells, 3 descriptors, queue limit 2,
        channels of 1 message, port 2 receives 2 frames of 1 or 2 cells,
        port 0 one single-cell frame to port 1, 2 ring failures
-     - 3,940,732
-     - 110 s (4 threads)
+     - 5,249,447
+     - 169 s
      - no error
    * - ``qm_pipeline.m``
      - 3 ports, 2 priorities, 3 cells, 3 descriptors, queue limit 2,
        buffers of 2 entries, hand-over queue of 3 entries, port 2 receives
-       a frame of 1 or 2 cells and one of 1 cell, 2 ring failures
-     - 2,086,209
-     - 191 s (4 threads)
+       a frame of 1 or 2 cells at priority 0 and one of 1 cell, 2 ring
+       failures
+     - 2,220,437
+     - 221 s
      - no error
 
 What the models leave out
@@ -396,7 +424,8 @@ Both models were cut down to finish within five minutes.
 
 * The message model has channels one message deep. The frame from port 0
   is a single cell to port 1, and a frame's leaving and its done are one
-  step. No
+  step, as are the MAC's take of a last beat held after a ``whole`` and
+  the ``left``. No
   frame ends bad, so a discard comes only from a frame that ran out of
   cells. It sees the queue manager's operations as atomic, so the engine
   split and the answer timing are checked only in the pipeline model.
@@ -406,7 +435,9 @@ Both models were cut down to finish within five minutes.
   descriptor engine takes a request only while the queue holds at most one
   item. Credits return in the same cycle, the picks are fixed priority
   instead of round robin, the fence window is 2 cycles and the slice sees
-  a cancel in the next cycle.
+  a cancel in the next cycle. Its ``left`` takes 2 cycles (read, then
+  free) instead of 3, and a dispatch held behind a ``whole`` starts in the
+  cycle of the ``left``, one cycle early.
 * Neither model runs the initialization, the queue index mapping of
   ``pcp``, frames over 2 cells, or more than 3 cells and descriptors.
 * Neither model drains plain port 2, which receives only, or times the
@@ -422,8 +453,8 @@ Each counterexample below is a testbench case. The first three came up
 while the models were written and changed the design or this page. The
 mechanisms of the others were in the design before the models checked
 them. Each was taken out of a copy of the model (``SPLICE_BYPASS``,
-``FENCE``, ``ANSWER_HOLD``, ``WITHDRAW``, ``HANDOVER_ORDER`` or
-``CANCEL_ANSWER`` set false, or
+``FENCE``, ``ANSWER_HOLD``, ``WITHDRAW``, ``HANDOVER_ORDER``,
+``CANCEL_ANSWER`` or ``WHOLE_ANSWER`` set false, or
 the splice placed after requests in the pick) to show the counterexample
 that it prevents.
 
@@ -488,8 +519,19 @@ that it prevents.
      - ring port 0 fails (splice), a frame from port 0 to port 1 has every
        beat in the line when port 1 fails, the cancel finds it whole and no
        done comes, the cancel ends, port 1 recovers and sends it again
-     - each cancel is answered with a done or a cut, and the port gets no
-       dispatch and its frame is not returned until the answer
+     - each cancel is answered with a done, a cut or a ``whole``, and the
+       port gets no dispatch and its frame is not returned until the
+       answer
+   * - both
+     - a drained port's queue waits for the MAC (123,851 states in the
+       message model, 55,100 in the pipeline model, with ``WHOLE_ANSWER``
+       false)
+     - ring port 0 fails, frames from port 2 are substituted to port 1,
+       the first has every beat in the line when port 1 fails, and the
+       cancel finds it whole. With the done as the answer, nothing behind
+       it is released until the MAC takes the last beat.
+     - a frame that leaves whole is answered at once with ``whole`` and
+       parked, and its ``left`` frees it once the MAC has taken the beat
    * - pipeline
      - a reference drop reads a count that is not yet written
      - flooded frame from port 2, its copy dispatched and done while the

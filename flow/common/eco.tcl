@@ -149,6 +149,13 @@ proc next_drive {master} {
     return [lindex $best 0]
 }
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# The slice's drivers within 3% of their capacitance limit are mended too. Sign-off's extraction
+# read the port buffer input12512 (a buf_1 on the station bus) at 300.9 fF against 300 in run
+# release-5, where the second round's own extraction had it under the limit.
+if {$level eq "ecn_slice"} {
+    repair_design -cap_margin 3 -slew_margin 0
+}
 tee -quiet -variable overloads {report_check_types -max_capacitance -max_slew -violators}
 set upsized [dict create]
 foreach line [split $overloads \n] {

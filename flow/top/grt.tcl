@@ -153,15 +153,17 @@ tee -quiet -append -file $before {report_tns -digits 3}
 tee -quiet -append -file $before {report_worst_slack -min -digits 3}
 global_route -start_incremental
 repair_design -slew_margin $place_slew_margin -cap_margin $top_grt_cap_margin
-# The design repair's routes are closed before the timing repair opens its own. In one session
-# across both, run release-5's first setup move stopped with a wrapped edge usage (GRT-0229,
-# usage=65535 on a limit of 2,800).
 global_route -end_incremental
-global_route -start_incremental
+
+# The timing repair runs on the routes as they stand, and the whole design is routed again after
+# it. In an incremental session, run release-5's first setup move stopped on a wrapped edge usage
+# (GRT-0229, usage=65535 on a limit of 2,800), also when the design repair's session was closed
+# first.
+estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_utilization $place_max_utilization
 repair_timing -hold -hold_margin $cts_hold_margin_ns -max_utilization $place_max_utilization
 detailed_placement -max_displacement {1200 1200}
-global_route -end_incremental -congestion_report_file $build/reports/7_grt_congestion_repair.rpt
+global_route -congestion_report_file $build/reports/7_grt_congestion_repair.rpt
 
 # ANTENNAS
 repair_antennas $antenna_diode -iterations $grt_antenna_iterations

@@ -41,8 +41,8 @@
       "+test=flood",
       "+test=latency",
       "+test=workload",
-      "+test=switchover,done_at_mac,held_dispatch",
-      "+test=ring_close",
+      "+test=switchover,done_at_mac,held_dispatch,resend_after_flap,flap_sweep,release_behind_whole,release_behind_whole_ring",
+      "+test=ring_close,receive_depth",
       "+test=flush",
       "+test=errors",
       "+test=core_reset,read_reset",

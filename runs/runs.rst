@@ -193,6 +193,16 @@ with ideal clocks. A dash means the figure does not exist at that stage.
      - 0
      - slice: 0 markers, DRC and LVS pass at sign-off
      - slice 1,862,784 um2
+   * - release-5
+     - d5558a1, c677778 and 97fdd26 (whole answer); slice ECO capacitance margin d0215a6; top global route 34990f7
+     - both
+     - slice: GDS, sign-off PASS plain; top: synthesis to detailed route, not finished in this run
+     - slice +0.077 (sign-off, slow); top -0.243 at global route
+     - slice 0.000; top -7.01 at global route
+     - slice +0.044 (sign-off, fast); top +0.026 at global route
+     - 0
+     - slice: 0 markers, DRC and LVS pass at sign-off
+     - slice 1,862,784 um2
 
 Records: slice-1 and top-1 (the trial placement of both levels), bench-1
 (the testbench on the RTL, with the latency record in ``latency.txt``),
@@ -209,6 +219,8 @@ arcs), top-6 (the top's regional clock tree and its first ECO rounds) and top-7
 (sizing of weak paths in the ECO, and the sign-off that meets timing), and
 release-1 (the closing build after the register port, extraction, grid and
 GDS fixes), release-2 (the top's ECO rounds with a bounded route) and
-release-3 (four RTL defects mended, both levels laid out again) and
-release-4 (each transmit cancel answered with a done or a cut).
+release-3 (four RTL defects mended, both levels laid out again),
+release-4 (each transmit cancel answered with a done or a cut) and
+release-5 (a frame that leaves whole answered at once, and the copies
+behind it released without the MAC).
 Sign-off's own figures of both levels are in ``signoff.csv``.

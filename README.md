@@ -16,20 +16,24 @@ instances (three SRAMs each) in the L, the queue
 manager's two SRAMs in the north arm, and the management CPU's notch to
 the northeast.
 
-**The current RTL is not yet signed off at the top.** Its last change
-answers each transmit cancel with a done or a cut, so that a frame that left
-whole on a port going down is not sent again when the link returns (commits
-4cf4014 and 49528a6, run release-4, `runs/release-4.rst`). On that RTL the
-slice signs off PASS, plain and at release, on the flow of commit f2ecdf3
-(setup +0.011 ns, hold +0.050 ns, 44.63 mW); the top's layout was started from synthesis in the
-same run and had not reached its final database when this was written.
-The last top that signed off, plain and at release, is that of run
-release-3 on the RTL of commit b3e7e88 (`SIGNOFF PASS ecn_switch: 29
-passed` plain, `30 passed` at release; setup +0.079 ns, hold +0.050 ns,
+**The current RTL is not yet signed off at the top.** Its last two changes
+answer each transmit cancel once, so that a frame that left whole on a
+port going down is not sent again when the link returns (commits 4cf4014
+and 49528a6, run release-4, `runs/release-4.rst`), and answer a frame that
+leaves whole at once, so that the copies queued behind it are released
+while the MAC holds its last beat (commits d5558a1, c677778 and 97fdd26,
+run release-5, `runs/release-5.rst`). Both changes are laid out together
+in run release-5, from synthesis. On that RTL the slice signs off PASS
+(`SIGNOFF PASS ecn_slice: 28 passed` plain; setup +0.077 ns, hold
++0.044 ns, 44.61 mW) SLICE_RELEASE. The top's layout of that run had not
+reached its final database when this was written (TOP_STAGE). The last top that signed off, plain and at release, is that
+of run release-3 on the RTL of commit b3e7e88 (`SIGNOFF PASS ecn_switch:
+29 passed` plain, `30 passed` at release; setup +0.079 ns, hold +0.050 ns,
 249.89 mW; `runs/release-3.rst`); the top's figures below are that run's.
-At the top the benches catch 25 of the 30 mutants drawn on the current
-RTL (the bar is 26); `signoff/pending` lists the miss with the survivors'
-reasons. The
+At the top the benches catch 26 of the 30 mutants drawn on the current
+RTL, which meets the bar. No ECO or metal-change script became unneeded
+with the new layout: the flow's ECO rounds are generic and run in every
+build. The
 requirements count the design as signed off when one `make signoff` run
 from a clean checkout passes at every level; that single run has not been
 made. Release 1.0 has not been made.
@@ -38,19 +42,23 @@ made. Release 1.0 has not been made.
 
 The RTL is frozen as of commit b4a68a9. An RTL change from here on needs a
 reason from a report, a review or a failing test, and a test in the top
-bench that fails without it. Three have been made: the register port's
+bench that fails without it. Four have been made: the register port's
 refusal of sub-word and unaligned transfers (commit 59ee4a5, row C1 of
 `doc/design_review.rst`); one change that mends four defects found by
 driving the core at its ports (commit b3e7e88; tests `long_release`,
 `stalled_release`, `done_at_mac`, `read_reset`; run release-3); and the
 cancel answer above (tests `resend_after_flap` and `flap_sweep`, and the
-slice bench's cancel cases; run release-4). A transmit port sizes a
+slice bench's cancel cases; run release-4); and the whole answer above
+(tests `release_behind_whole` and `release_behind_whole_ring`, and the
+slice bench's run `whole`; run release-5). A transmit port sizes a
 frame's cells in 12 bits, releases a downed port's copies without waiting
 for its MAC and reports a frame done only when the MAC has taken its last
 beat. A cancel makes the last station drop the frame's beats not yet
 offered to the MAC, the station tells the port whether the last beat had
-already been offered, and the port answers the cancel with the frame's
-done or with a cut. The register port's read data has no reset. The outlines are derived in
+already been offered, and the port answers the cancel with a cut or, for
+a frame that leaves whole, with op whole at once and op left when the MAC
+takes the last beat; the copies behind that frame are released
+meanwhile. The register port's read data has no reset. The outlines are derived in
 `doc/plan.rst` (RTL freeze) and stand as fixed figures in the flow
 settings; each floorplan derives them again and stops if the cells would
 fill the frozen slice core beyond the utilization target's tolerance (53%
@@ -59,35 +67,35 @@ the die area.
 
 | level | cells at synthesis | die | core margin | channels |
 |---|---|---|---|---|
-| `ecn_slice` | 21,774 | 1,100 x 1,693.44 um (1,862,784 um2), 53.3% expected at placement | 10 um | 53.5 um between SRAMs |
-| `ecn_switch` | 29,465 (29,459 standard cells, 2 SRAMs, 4 slices) | L polygon, S = 4,248.72 um, 13.54 mm2 | 4 um | 50 um between slices |
+| `ecn_slice` | 21,670 | 1,100 x 1,693.44 um (1,862,784 um2), 53.3% expected at placement | 10 um | 53.5 um between SRAMs |
+| `ecn_switch` | 29,798 (29,792 standard cells, 2 SRAMs, 4 slices) | L polygon, S = 4,248.72 um, 13.54 mm2 | 4 um | 50 um between slices |
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.011 ns at sign-off, every mode and corner; top +0.079 ns at sign-off (the descriptor SRAM's data input), every mode and corner, flat +0.079 ns | slice release-4 (f2ecdf3); top release-3 (RTL of b3e7e88; flow 766de7f and 2788367) |
-| hold at fast, 50 ps | >= 0 | slice +0.050 ns at sign-off; top +0.050 ns at fast, +0.090 ns at typical at sign-off, flat the same | slice release-4; top release-3 |
-| lookup and buffer-read latency, every slice and bank | <= 9 cycles | 7 (sign-off's bench figure); 7 for all 16 pairs and 3 targets in `runs/latency.txt` | slice sign-off, release-4; make latency at 2788367 |
-| sustained forwarding, 64-byte frames, all ports | <= 10 cycles per frame | 9.62 | slice sign-off, release-4 |
-| ring-learned flush under traffic | <= 1,500 cycles | 561; 1,174 to 1,201 with the table load on one bank | top bench (`flush`) at 4cf4014 with the tests of 2f31cd0 |
-| slice utilization | 53% | 53.3% expected at placement, 55.5% final (floorplan check) | release-4 |
-| slice cells | 16,000 planned, 32,000 ceiling | 21,774 at synthesis | release-4 |
-| top cells (own logic) | 15,000 planned, 30,000 ceiling (45,000 at synthesis) | 29,465 at synthesis on the current RTL (release-4); in the final database of release-3, 29,395 of its own and 61,715 standard cells besides fillers (7,646 antenna diodes and 6,961 tie cells among them) | release-4, release-3 |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.077 ns at sign-off, every mode and corner; top +0.079 ns at sign-off (the descriptor SRAM's data input), every mode and corner, flat +0.079 ns | slice release-5 (flow 34990f7); top release-3 (RTL of b3e7e88; flow 766de7f and 2788367) |
+| hold at fast, 50 ps | >= 0 | slice +0.044 ns at sign-off; top +0.050 ns at fast, +0.090 ns at typical at sign-off, flat the same | slice release-5; top release-3 |
+| lookup and buffer-read latency, every slice and bank | <= 9 cycles | 7 (sign-off's bench figure); 7 for all 16 pairs and 3 targets in `runs/latency.txt` | slice sign-off, release-5; make latency at 2788367 |
+| sustained forwarding, 64-byte frames, all ports | <= 10 cycles per frame | 9.62 | slice sign-off, release-5 |
+| ring-learned flush under traffic | <= 1,500 cycles | 561; 1,174 to 1,201 with the table load on one bank | scratch tests beside the top bench on c76bed7 and 616fe9f, release-5 |
+| slice utilization | 53% | 53.3% expected at placement, 55.4% final (floorplan check) | release-5 |
+| slice cells | 16,000 planned, 32,000 ceiling | 21,670 at synthesis (21,667 counted by sign-off) | release-5 |
+| top cells (own logic) | 15,000 planned, 30,000 ceiling (45,000 at synthesis) | 29,798 at synthesis on the current RTL (release-5); in the final database of release-3, 29,395 of its own and 61,715 standard cells besides fillers (7,646 antenna diodes and 6,961 tie cells among them) | release-5, release-3 |
 | outline | L, northeast quarter notched | L polygon, S = 4,248.72 um, 13.54 mm2 (floorplan check on the final top) | release-3 |
 | channels between partitions | <= 50 um | 49.9 um between slices 1, 2 and 3 (floorplan check on the final top) | release-3 |
-| pin edges, macro orientation, utilization | as planned | floorplan check passes on the final slice of release-4 and the final top of release-3 | release-4, release-3 |
-| slice route | no overflow, no marker | overflow 0, 0 router markers, DRC and LVS pass at sign-off | release-4 |
+| pin edges, macro orientation, utilization | as planned | floorplan check passes on the final slice of release-5 and the final top of release-3 | release-5, release-3 |
+| slice route | no overflow, no marker | overflow 0, 0 router markers, DRC and LVS pass at sign-off | release-5 |
 | top route | no overflow | overflow 0 at global route, 0 router markers after the second ECO round, no antenna net, no open net after the open-net stage; DRC and LVS pass at sign-off | release-3 |
-| static IR drop | 3% per rail, 1.5% per level | both levels pass sign-off's ir check; slice VDD 0.088% (1.05 mV), VSS 0.742% (8.91 mV); top VDD 0.495% (5.94 mV), VSS 0.606% (7.27 mV), SRAM array supply 0.019% (make report-ir) | slice release-4; top release-3 |
-| slice power on the workload | | 44.63 mW | release-4 |
+| static IR drop | 3% per rail, 1.5% per level | both levels pass sign-off's ir check; slice VDD 0.078% (0.94 mV), VSS 0.819% (9.83 mV); top VDD 0.495% (5.94 mV), VSS 0.606% (7.27 mV), SRAM array supply 0.019% (make report-ir) | slice release-5; top release-3 |
+| slice power on the workload | | 44.61 mW | release-5 |
 | top power on the workload | | 249.89 mW, each slice counted with its own 44.5 mW | release-3 |
 | flat timing, every mode | met | passes: setup +0.079 ns at slow, boundary paths +0.083 ns, hold +0.050 ns at fast (tests/flat/run.sh on both final netlists and parasitics) | release-3 |
-| testbench, coverage | 90% of lines and branches | top 99.1% / 98.4%, slice 99.2% / 98.9% | signoff --only at 7e2885b |
-| mutants | 85% of 30, 70% of 20 in control | top 25 of 30 (listed in `signoff/pending`) and 18 of 20; slice 28 of 30 and 20 of 20 | top: make check (`.ci/run`) at d3bf848; slice: sign-off, release-4 |
+| testbench, coverage | 90% of lines and branches | top 99.0% / 98.0%, slice 99.2% / 98.9% by its own bench (99.8% / 99.8% with the top's) | signoff --only at c76bed7 |
+| mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 18 of 20; slice 28 of 30 (MUTANTS_OWN) and 20 of 20 | top: signoff --only at c76bed7; slice: sign-off, release-5 |
 | four-state reset check | no unknown control output | passes | tests/xprop at 7e2885b |
-| scan shift through every chain | every chain shifts | passes on the final slice (4 chains of 1,205, 1,205, 1,205 and 1,202 flops); the final top of release-3 (20 chains, the slices' included) | release-4, release-3 |
-| protocol models of the queue manager | no error | both pass (3.94 and 2.09 million states) | make model at 1ce83c5 |
+| scan shift through every chain | every chain shifts | passes on the final slice (4 chains of 1,210, 1,210, 1,210 and 1,207 flops); the final top of release-3 (20 chains, the slices' included) | release-5, release-3 |
+| protocol models of the queue manager | no error | both pass (5.25 and 2.22 million states) | make model at d746852 |
 
 Open items stand in `signoff/pending`. The runs and their records are in
 `runs/` (`runs/runs.rst` has the table, `runs/signoff.csv` sign-off's own

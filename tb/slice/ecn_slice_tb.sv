@@ -409,6 +409,7 @@ module ecn_slice_tb;
   int rx_gap_percent;
   int drops_expected [2];
   int drops_seen [2];
+  longint unsigned rx_end_cycle [2];     // of the last beat given to the slice
 
   function automatic void clear_receive();
     for (int p = 0; p < 2; p++) begin
@@ -455,7 +456,10 @@ module ecn_slice_tb;
       rx_user[p] = rx_last[p] && frame.bad;
       rx_credits[p]--;
       rx_beat[p]++;
-      if (rx_last[p]) rx_frame[p] = null;
+      if (rx_last[p]) begin
+        rx_frame[p] = null;
+        rx_end_cycle[p] = cycle;
+      end
     end
   endfunction
 
@@ -478,6 +482,7 @@ module ecn_slice_tb;
   learn_note learns [$];
   int ring_seen_expected [2];
   int ring_seen_count [2];
+  longint unsigned ring_seen_cycle [2];
 
   function automatic bit is_test_frame(slice_frame frame);
     return sid == 0 && frame.data.size() >= 14 && frame.address(0) == TEST_DESTINATION &&
@@ -643,6 +648,8 @@ module ecn_slice_tb;
   bit cancel_sent [2];                   // the frame's last beat had entered the station at the cancel
   bit cancel_drain [2];                  // the port was drained at the cancel, so the frame stays with it
   slice_frame cancelled [2];
+  bit cancel_unstarted [2];              // no beat of the frame had been sent at the cancel
+  slice_frame withdrawn [2];             // cut before it started, so the port must not touch it again
   bit discard_seen [2];                  // since the cancel
   longint unsigned discard_cycle [2];
   bit whole_given [2];                   // the station answered the cancel's discard with tx_whole
@@ -748,9 +755,14 @@ module ecn_slice_tb;
     return 1'b1;
   endfunction
 
+  function automatic bit sent_bytes_are(int q, slice_frame frame);
+    if (tx_bytes[q].size() != frame.data.size()) return 1'b0;
+    foreach (tx_bytes[q][i]) if (tx_bytes[q][i] != frame.data[i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic void take_transmit_frame(int q);
     slice_frame frame;
-    bit same;
     frame = dispatched[q];
     if (test_frames_owed[q] > 0 && tx_bytes[q].size() >= 14 && tx_bytes[q][12] == 8'h88 && tx_bytes[q][13] == 8'hE3) begin
       if (!test_frame_format(q)) fail($sformatf("tx%0d sent a malformed test frame of %0d bytes", q, tx_bytes[q].size()));
@@ -758,13 +770,15 @@ module ecn_slice_tb;
       test_frames_seen[q]++;
       return;
     end
+    if (withdrawn[q] != null && withdrawn[q] != frame && sent_bytes_are(q, withdrawn[q])) begin
+      fail($sformatf("tx%0d sent %s after the cancel of its held dispatch was answered with a cut", q, withdrawn[q].describe()));
+      return;
+    end
     if (frame == null || dispatch_skip[q] || !dispatch_answered[q]) begin
       fail($sformatf("tx%0d sent a frame of %0d bytes with no frame dispatched to it", q, tx_bytes[q].size()));
       return;
     end
-    same = tx_bytes[q].size() == frame.data.size();
-    for (int i = 0; same && i < tx_bytes[q].size(); i++) same = tx_bytes[q][i] == frame.data[i];
-    if (!same) begin
+    if (!sent_bytes_are(q, frame)) begin
       fail($sformatf("tx%0d sent %0d bytes that differ from the dispatched %s", q, tx_bytes[q].size(), frame.describe()));
     end
     dispatch_sent[q] = 1'b1;
@@ -904,6 +918,8 @@ module ecn_slice_tb;
       cancel_sent[q] = 1'b0;
       cancel_drain[q] = 1'b0;
       cancelled[q] = null;
+      cancel_unstarted[q] = 1'b0;
+      withdrawn[q] = null;
       discard_seen[q] = 1'b0;
       discard_cycle[q] = 0;
       whole_given[q] = 1'b0;
@@ -1120,6 +1136,21 @@ module ecn_slice_tb;
     dispatched[q] = null;
   endfunction
 
+  function automatic bit holds_cell(slice_frame frame, int cell_index);
+    if (frame == null) return 1'b0;
+    foreach (frame.cells[i]) if (frame.cells[i] == cell_index) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void check_withdrawn(queue_request request, string name);
+    int q;
+    q = int'(request.port);
+    if (holds_cell(withdrawn[q], int'(request.cell_index))) begin
+      fail($sformatf("tx%0d sent op %s naming cell %0d of %s after the cancel of its held dispatch was answered with a cut", q,
+                     name, request.cell_index, withdrawn[q].describe()));
+    end
+  endfunction
+
   function automatic void check_after_left(queue_request request, string name);
     int q;
     q = int'(request.port);
@@ -1162,6 +1193,7 @@ module ecn_slice_tb;
     q = int'(request.port);
     dones_seen++;
     check_after_left(request, "done");
+    check_withdrawn(request, "done");
     if (answer_owed[q]) begin
       if (int'(request.cell_index) != cancelled_last[q]) begin
         fail($sformatf("done from tx%0d answers the cancel of cycle %0d with cell %0d, the frame's last cell is %0d", q,
@@ -1207,6 +1239,7 @@ module ecn_slice_tb;
     int cell_index;
     cell_index = int'(request.cell_index);
     check_after_left(request, "next");
+    check_withdrawn(request, "next");
     if (cell_state[cell_index] != CELL_STORED) fail($sformatf("next of tx%0d asks for cell %0d, which holds no stored frame", request.port, cell_index));
     queue_answers.push_back('{ready: int'(cycle) + 2, op: 2'(RSP_NEXT), port: request.port, ok: 1'b0,
                               cell_index: 9'(cell_link[cell_index]), length: '0, skip: 1'b0});
@@ -1224,6 +1257,7 @@ module ecn_slice_tb;
     end
     if (whole_given[q]) fail($sformatf("cut from tx%0d answers the cancel of cycle %0d, whose frame the last station found whole", q, cancel_cycle[q]));
     take_answer(request);
+    if (cancel_unstarted[q] && !cancel_drain[q]) withdrawn[q] = cancelled[q];
     if (cancel_drain[q] && cancelled[q] != null) tx_queue[q].push_front(cancelled[q]);
     cancelled[q] = null;
   endfunction
@@ -1324,6 +1358,7 @@ module ecn_slice_tb;
         cancel_whole[q] = 1'b0;
         cancel_sent[q] = dispatch_sent[q];
         cancel_drain[q] = drained[q];
+        cancel_unstarted[q] = !dispatch_sent[q] && tx_bytes[q].size() == 0;
         cancelled[q] = dispatched[q];
         discard_seen[q] = 1'b0;
         whole_given[q] = 1'b0;
@@ -1348,6 +1383,7 @@ module ecn_slice_tb;
     for (int q = 0; q < 2; q++) begin
       if (dispatched[q] == null && tx_queue[q].size() != 0 && !answer_owed[q]) begin
         dispatched[q] = tx_queue[q].pop_front();
+        if (dispatched[q] == withdrawn[q]) withdrawn[q] = null;
         dispatch_skip[q] = drained[q] || int'($urandom_range(99)) < skip_percent;
         dispatch_answered[q] = 1'b0;
         dispatch_sent[q] = 1'b0;
@@ -1511,6 +1547,16 @@ module ecn_slice_tb;
       fail($sformatf("buffer read of word %0d of cell %0d, which holds no stored frame", word, cell_index));
     end else begin
       check_held_read(cell_index);
+      check_withdrawn_read(cell_index);
+    end
+  endfunction
+
+  function automatic void check_withdrawn_read(int cell_index);
+    for (int q = 0; q < 2; q++) begin
+      if (!holds_cell(withdrawn[q], cell_index)) continue;
+      if ((dispatched[0] == withdrawn[q] && !dispatch_skip[0]) || (dispatched[1] == withdrawn[q] && !dispatch_skip[1])) continue;
+      fail($sformatf("read of cell %0d of %s, which tx%0d was cut from and no port has dispatched to be sent", cell_index,
+                     withdrawn[q].describe(), q));
     end
   endfunction
 
@@ -1778,6 +1824,7 @@ module ecn_slice_tb;
       end
       if (ring_seen[p]) begin
         ring_seen_count[p]++;
+        ring_seen_cycle[p] = cycle;
         if (ring_seen_count[p] > ring_seen_expected[p]) fail($sformatf("ring_seen[%0d] pulsed with no own test frame", p));
       end
     end
@@ -2344,6 +2391,44 @@ module ecn_slice_tb;
   endtask
 
   // RUN: RING
+  // The manager checks an own test frame a fixed time after its last beat, whatever its length or ring port. Each
+  // frame comes alone and without stalls, so a slice that stores the frame shows a later ring_seen.
+  task automatic own_test_frame_delays();
+    int lengths[4] = '{64, 130, 300, 1000};
+    slice_frame frame;
+    int seen;
+    int delay;
+    int first_delay;
+    crossbar_stall_percent = 0;
+    bank_delay_max = 0;
+    queue_stall_percent = 0;
+    rx_gap_percent = 0;
+    first_delay = -1;
+    for (int p = 0; p < 2; p++) begin
+      foreach (lengths[i]) begin
+        frame = make_test_frame(p, STATION, 400 + i);
+        while (frame.data.size() < lengths[i]) frame.data.push_back(8'h00);
+        seen = ring_seen_count[p];
+        send(frame);
+        for (int waited = 0; waited < 2000 && ring_seen_count[p] == seen; waited++) cycles(1);
+        settle(2000, "own test frame");
+        if (ring_seen_count[p] == seen) continue;
+        delay = int'(ring_seen_cycle[p] - rx_end_cycle[p]);
+        if (first_delay < 0) begin
+          first_delay = delay;
+          $display("ring: ring_seen %0d cycles after the last beat of an own test frame", delay);
+        end else if (delay != first_delay) begin
+          fail($sformatf("ring_seen[%0d] %0d cycles after the last beat of a %0d-byte own test frame, %0d after the first on port 0",
+                         p, delay, lengths[i], first_delay));
+        end
+      end
+    end
+    crossbar_stall_percent = 10;
+    bank_delay_max = 3;
+    queue_stall_percent = 10;
+    rx_gap_percent = 10;
+  endtask
+
   // Test frames as manager and as client, and a blocked ring port.
   task automatic test_ring();
     logic [47:0] hosts[8];
@@ -2372,6 +2457,7 @@ module ecn_slice_tb;
     cycles(1);
     ring_send = 2'b00;
     settle(20000, "manager");
+    own_test_frame_delays();
 
     // client with both ring ports forwarding
     manager = 1'b0;
@@ -2565,6 +2651,50 @@ module ecn_slice_tb;
     report_case(what, errors);
   endtask
 
+  // The dispatch held behind the frame let go whole is cancelled while the port is up and moves to the other port.
+  // Its cut ends it here, so once the MAC takes the held beat the port must not start it.
+  task automatic case_whole_held_move(int q, logic [47:0] source);
+    slice_frame first;
+    slice_frame second;
+    int lengths[$];
+    int errors;
+    int lefts;
+    int cuts;
+    bit moved;
+    string what;
+    what = $sformatf("whole_held_move tx%0d", q);
+    errors = error_count;
+    lengths = '{280, 170};
+    hold_last_beat(q, source, lengths, what, first);
+    second = tx_queue[q][0];
+    lefts = lefts_seen;
+    cancel_at_mac(q, 1'b1, what);
+    for (int waited = 0; waited < 100 && !(dispatched[q] == second && dispatch_answered[q]); waited++) cycles(1);
+    if (!(dispatched[q] == second && dispatch_answered[q])) fail($sformatf("%s: %s was not dispatched after op whole", what,
+                                                                          second.describe()));
+    cycles(30);
+    cuts = cuts_seen;
+    cancel_wanted[q] = CANCEL_HELD;
+    for (int waited = 0; waited < ANSWER_BOUND && cuts_seen == cuts; waited++) cycles(1);
+    if (cancel_wanted[q] != CANCEL_NONE) fail($sformatf("%s: no chance to cancel the held dispatch", what));
+    cancel_wanted[q] = CANCEL_NONE;
+    if (cuts_seen != cuts + 1) fail($sformatf("%s: the cancel of the held dispatch was answered by %0d cuts, one expected", what,
+                                              cuts_seen - cuts));
+
+    // the moved frame leaves on the other port before the MAC lets the held beat go
+    moved = 1'b0;
+    for (int waited = 0; waited < 2000 && !moved; waited++) begin
+      cycles(1);
+      moved = dispatched[1 - q] == null && tx_queue[1 - q].size() == 0 && second.cells.size() == 0;
+    end
+    if (!moved) fail($sformatf("%s: %s did not leave on tx%0d", what, second.describe(), 1 - q));
+    if (lefts_seen != lefts) fail($sformatf("%s: op left came while the MAC held the last beat", what));
+    release_mac(q, lefts, what);
+    cycles(200);
+    settle(10000, what);
+    report_case(what, errors);
+  endtask
+
   // With more than its last beat in the station the frame is not whole, so the drain cancel is cut and the frame
   // released as a skip.
   task automatic case_drain_cut(int q, logic [47:0] source);
@@ -2618,6 +2748,8 @@ module ecn_slice_tb;
     case_whole_held_dispatch(1, sources[0]);
     case_whole_held_cancel(0, sources[1]);
     case_whole_held_cancel(1, sources[0]);
+    case_whole_held_move(1, sources[0]);
+    case_whole_held_move(0, sources[1]);
     case_drain_cut(1, sources[0]);
   endtask
 

@@ -177,13 +177,27 @@ Slice sign-off
 On the final slice of commit 34990f7's flow (RTL of 97fdd26)::
 
     SIGNOFF PASS ecn_slice: 28 passed                        (plain, --record, to 03:58)
+    SIGNOFF PASS ecn_slice: 29 passed                        (release, 04:32 to 05:01, commit 6b6c020)
 
     figures: synth_cells=21667 power_mw=44.612 setup_slack_ns=0.07724
              hold_slack_ns=0.044156 bench_cycles_per_frame=9.62
              bench_latency_max_cycles=7
 
 Mutants at the slice: 28 of 30 and 20 of 20 (survivors: the ``IDLE`` case
-match for ``cell_number`` and ``dst_hit[1]`` inverted in the lookup). Static
+match for ``cell_number`` and ``dst_hit[1]`` inverted in the lookup). At a
+release only the slice's own bench counts, which is the top bench as the
+slice's design file lists its runs. The first release run (04:05) caught
+25 of 30 with it and failed, since that list still held the runs of
+release-3: ``whole_owed`` stuck at 0 is caught only by ``resend_after_flap``.
+The list now holds the runs of the top's design file (commit 6b6c020),
+and the second release run caught 26 of 30 (survivors: the left's
+acceptance never clearing ``whole_owed``, which the bench allows since it
+does not require the abort beat after a frame let go whole, the two above,
+and ``pcp[1]`` stuck at 1 on a ring port, which the slice's extra bench
+catches). Commit 8372d02, after that run, adds two cases to the extra
+bench (a cut held dispatch stays cut; an own test frame is checked at one
+delay whatever its length), which catch two mutants that only the top
+bench caught before; the landing check runs them. Static
 IR (``make report-ir``): VDD 0.935 mV (0.078%), VSS 9.83 mV (0.819%), SRAM
 array supply 0.013 mV. Floorplan check on the final slice: pass, 55.4% of
 the core. Scan shift on the final netlist: 4 chains of 1,210, 1,210, 1,210
@@ -205,3 +219,26 @@ the miss of release-4 was removed. Survivors: ``tag_busy[19]`` of slice 2,
 stage stuck at 1, and the buffer SRAM's read during a write (reasons in
 release-4); control survivors 91 and 95 as before. The ``src_static``
 mutant was set aside by rule and redrawn.
+
+Top layout
+----------
+
+The top's detailed route on the final slice's views went 25,034, 13,941,
+12,194, 1,051, 708, 692, 512, 447, 408, 183, 31, 3 and 0 violations, and
+its antenna rounds ended at 0 (to 04:37). The first ECO round started from
+-0.623 ns of setup (TNS -18.6 ns) and +0.018 ns of hold on the routed top's
+extraction; release-4's first round started from -0.501 ns. The ECO
+rounds, the open-net stage, the final database and the top's sign-off had
+not run when this record was written, and the stages up to the routed
+database are kept in the build folder.
+
+Still open
+----------
+
+- The top of this RTL: ECO rounds, final database, sign-off plain and at
+  release, flat timing, the own checks and the hand-off.
+- The first slice build's sign-off failure on one driver's capacitance is
+  mended by a margin in the ECO rounds, not by the extraction that the
+  rounds read, which still reads under sign-off's on long port nets.
+- The top bench does not require the abort beat after a frame let go
+  whole, so a port that never clears its owed left survives as a mutant.

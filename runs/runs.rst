@@ -196,7 +196,7 @@ with ideal clocks. A dash means the figure does not exist at that stage.
    * - release-5
      - d5558a1, c677778 and 97fdd26 (whole answer); slice ECO capacitance margin d0215a6; top global route 34990f7
      - both
-     - slice: GDS, sign-off PASS plain; top: synthesis to detailed route, not finished in this run
+     - slice: GDS, sign-off PASS plain and at release; top: synthesis to detailed route (0 violations), first ECO round started, not finished in this run
      - slice +0.077 (sign-off, slow); top -0.243 at global route
      - slice 0.000; top -7.01 at global route
      - slice +0.044 (sign-off, fast); top +0.026 at global route

@@ -25,11 +25,13 @@ while the MAC holds its last beat (commits d5558a1, c677778 and 97fdd26,
 run release-5, `runs/release-5.rst`). Both changes are laid out together
 in run release-5, from synthesis. On that RTL the slice signs off PASS
 (`SIGNOFF PASS ecn_slice: 28 passed` plain; setup +0.077 ns, hold
-+0.044 ns, 44.61 mW) SLICE_RELEASE. The top's layout of that run had not
-reached its final database when this was written (TOP_STAGE). The last top that signed off, plain and at release, is that
++0.044 ns, 44.61 mW) and at release (`29 passed`). The top's layout of
+that run had not reached its final database when this was written: its
+detailed route ended with no violation, and its first ECO round had
+started from -0.623 ns of setup on the routed top's extraction. The last top that signed off, plain and at release, is that
 of run release-3 on the RTL of commit b3e7e88 (`SIGNOFF PASS ecn_switch:
 29 passed` plain, `30 passed` at release; setup +0.079 ns, hold +0.050 ns,
-249.89 mW; `runs/release-3.rst`); the top's figures below are that run's.
+249.89 mW; `runs/release-3.rst`); the top's layout and sign-off figures below are that run's.
 At the top the benches catch 26 of the 30 mutants drawn on the current
 RTL, which meets the bar. No ECO or metal-change script became unneeded
 with the new layout: the flow's ECO rounds are generic and run in every
@@ -92,7 +94,7 @@ the die area.
 | top power on the workload | | 249.89 mW, each slice counted with its own 44.5 mW | release-3 |
 | flat timing, every mode | met | passes: setup +0.079 ns at slow, boundary paths +0.083 ns, hold +0.050 ns at fast (tests/flat/run.sh on both final netlists and parasitics) | release-3 |
 | testbench, coverage | 90% of lines and branches | top 99.0% / 98.0%, slice 99.2% / 98.9% by its own bench (99.8% / 99.8% with the top's) | signoff --only at c76bed7 |
-| mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 18 of 20; slice 28 of 30 (MUTANTS_OWN) and 20 of 20 | top: signoff --only at c76bed7; slice: sign-off, release-5 |
+| mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 18 of 20; slice 28 of 30 (26 by the slice's own bench, which binds at a release) and 20 of 20 | top: signoff --only at c76bed7; slice: sign-off, release-5 |
 | four-state reset check | no unknown control output | passes | tests/xprop at 7e2885b |
 | scan shift through every chain | every chain shifts | passes on the final slice (4 chains of 1,210, 1,210, 1,210 and 1,207 flops); the final top of release-3 (20 chains, the slices' included) | release-5, release-3 |
 | protocol models of the queue manager | no error | both pass (5.25 and 2.22 million states) | make model at d746852 |

@@ -134,9 +134,9 @@ Layout
 ------
 
 Both levels were built again from synthesis in the clone under
-``/var/cache``, the slice at 4 threads and the top at 11. The first slice
-build (RTL of c677778) was dropped for the simplification of 97fdd26. The
-second took the slice from synthesis to its views between 01:44 and 02:27
+``/var/cache``, the slice at 4 threads and the top at 11. The slice builds
+on the RTL of d5558a1 and c677778 were stopped for the commits that
+followed them. The third took the slice from synthesis to its views between 01:44 and 02:27
 (21,670 cells at synthesis, against 21,774 on the RTL of release-4). Its
 sign-off failed on one capacitance check::
 

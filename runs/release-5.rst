@@ -227,10 +227,15 @@ The top's detailed route on the final slice's views went 25,034, 13,941,
 12,194, 1,051, 708, 692, 512, 447, 408, 183, 31, 3 and 0 violations, and
 its antenna rounds ended at 0 (to 04:37). The first ECO round started from
 -0.623 ns of setup (TNS -18.6 ns) and +0.018 ns of hold on the routed top's
-extraction; release-4's first round started from -0.501 ns. The ECO
-rounds, the open-net stage, the final database and the top's sign-off had
-not run when this record was written, and the stages up to the routed
-database are kept in the build folder.
+extraction (release-4's first round started from -0.501 ns). It buffered
+16 slice outputs (``bret_dst``, ``bret_valid``, ``xreq_bank`` and
+``xreq_valid``, slews of 0.63 to 1.35 ns), added or removed 29 clock delay
+buffers, sized setup to +0.108 ns on its own timing (24 cells up, 8 pin
+swaps) and hold to +0.050 ns (79 buffers), and routed 205 nets again to 0
+markers with no antenna round (to 05:11). The second ECO round, the
+open-net stage, the final database and the top's sign-off had not run when
+this record was written, and the stages up to the first round's database
+are kept in the build folder.
 
 Still open
 ----------

@@ -27,8 +27,9 @@ in run release-5, from synthesis. On that RTL the slice signs off PASS
 (`SIGNOFF PASS ecn_slice: 28 passed` plain; setup +0.077 ns, hold
 +0.044 ns, 44.61 mW) and at release (`29 passed`). The top's layout of
 that run had not reached its final database when this was written: its
-detailed route ended with no violation, and its first ECO round had
-started from -0.623 ns of setup on the routed top's extraction. The last top that signed off, plain and at release, is that
+detailed route ended with no violation, and its first ECO round took
+setup from -0.623 ns on the routed top's extraction to +0.108 ns on its
+own timing and routed again to no marker. The last top that signed off, plain and at release, is that
 of run release-3 on the RTL of commit b3e7e88 (`SIGNOFF PASS ecn_switch:
 29 passed` plain, `30 passed` at release; setup +0.079 ns, hold +0.050 ns,
 249.89 mW; `runs/release-3.rst`); the top's layout and sign-off figures below are that run's.

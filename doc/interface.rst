@@ -193,9 +193,11 @@ Each receive and transmit port is AXI4-Stream with 32-bit data.
   with ``tdata`` = 0.
 * A frame is sent when the MAC takes its last beat. Only then is it counted
   in ``PORT_COUNT`` and are its descriptor and cells freed, and until then
-  it counts in its queue and the port's next frame is not picked. A MAC may
-  hold ``tready`` low for any time; a port that is down is released without
-  it (see Port down).
+  it counts in its queue and the port's next frame is not picked. A frame
+  let go whole at a port going down (see Port down) leaves its queue at
+  once, and the port can pick its next frame while the MAC holds its last
+  beat. A MAC may hold ``tready`` low for any time; a port that is down is
+  released without it (see Port down).
 
 Forwarding
 ----------

@@ -183,7 +183,8 @@ the second cycle:
    flooded frame.
 3. A port keeps its copy if it is up, not blocked, and its queue of index
    ``(pcp * PRIORITIES) / 8`` holds fewer than ``queue_limit`` frames. A
-   frame in flight still counts in its queue.
+   frame in flight still counts in its queue; a parked frame does not, since
+   its ``whole`` has moved the queue head on.
 4. The copies carry the twin mark when both ring ports keep one and at least
    two descriptors are free, so that a twin is never left without its
    sibling.

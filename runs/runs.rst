@@ -203,6 +203,16 @@ with ideal clocks. A dash means the figure does not exist at that stage.
      - 0
      - slice: 0 markers, DRC and LVS pass at sign-off
      - slice 1,862,784 um2
+   * - release-6
+     - 3881d43 and 2c50957 (top ECO rounds: only the first trims the clock taps' delay chains)
+     - both
+     - both levels from the committed files to GDS; slice sign-off PASS plain, FAIL at release (mutants, 25 of 30 by its own bench); top sign-off FAIL plain on levels alone (28 passed), since the slice fails at release, release not run
+     - slice +0.077, top +0.073 (sign-off, slow); flat +0.073
+     - 0.00
+     - slice +0.044, top +0.049 (sign-off, fast); flat +0.044
+     - 0
+     - 0 markers at both levels; DRC and LVS pass at sign-off
+     - slice 1,862,784 um2; top 13.54 mm2
 
 Records: slice-1 and top-1 (the trial placement of both levels), bench-1
 (the testbench on the RTL, with the latency record in ``latency.txt``),
@@ -222,5 +232,7 @@ GDS fixes), release-2 (the top's ECO rounds with a bounded route) and
 release-3 (four RTL defects mended, both levels laid out again),
 release-4 (each transmit cancel answered with a done or a cut) and
 release-5 (a frame that leaves whole answered at once, and the copies
-behind it released without the MAC).
+behind it released without the MAC) and release-6 (both levels of that
+RTL built again by make signoff, and the top to its final database and
+sign-off).
 Sign-off's own figures of both levels are in ``signoff.csv``.

@@ -15,16 +15,16 @@ ecn_slice,timed_endpoints,22715
 ecn_slice,wire_length_um,2.24719e+06
 ecn_switch,bench_cycles_per_frame,9.62
 ecn_switch,bench_latency_max_cycles,7
-ecn_switch,cell_area_um2,1.27841e+06
+ecn_switch,cell_area_um2,1.2896e+06
 ecn_switch,core_area_um2,1.79518e+07
 ecn_switch,die_area_um2,1.80516e+07
 ecn_switch,excepted_endpoints,1154
 ecn_switch,exceptions,15
-ecn_switch,hold_slack_ns,0.050103
+ecn_switch,hold_slack_ns,0.049391
 ecn_switch,max_delays_ns,8
 ecn_switch,period_ns,8.333
-ecn_switch,power_mw,249.886
-ecn_switch,setup_slack_ns,0.079217
-ecn_switch,synth_cells,29395
-ecn_switch,timed_endpoints,50723
-ecn_switch,wire_length_um,7.3935e+06
+ecn_switch,power_mw,250.674
+ecn_switch,setup_slack_ns,0.073374
+ecn_switch,synth_cells,29792
+ecn_switch,timed_endpoints,51384
+ecn_switch,wire_length_um,7.45157e+06

@@ -9,37 +9,39 @@ AXI4-Stream ports from the MACs share one 32 KB frame buffer and a
 ring manager that watches the ring on ports 0 and 1, and an AHB-Lite
 register port on its own 50 MHz clock.
 
-![routed top](runs/ecn_switch_final.png)
+![routed top](runs/ecn_switch_release6.png)
 
-The routed top of run release-3, drawn from its GDS by KLayout: four slice
+The routed top of run release-6, drawn from its GDS by KLayout: four slice
 instances (three SRAMs each) in the L, the queue
 manager's two SRAMs in the north arm, and the management CPU's notch to
 the northeast.
 
-**The current RTL is not yet signed off at the top.** Its last two changes
-answer each transmit cancel once, so that a frame that left whole on a
-port going down is not sent again when the link returns (commits 4cf4014
-and 49528a6, run release-4, `runs/release-4.rst`), and answer a frame that
-leaves whole at once, so that the copies queued behind it are released
-while the MAC holds its last beat (commits d5558a1, c677778 and 97fdd26,
-run release-5, `runs/release-5.rst`). Both changes are laid out together
-in run release-5, from synthesis. On that RTL the slice signs off PASS
-(`SIGNOFF PASS ecn_slice: 28 passed` plain; setup +0.077 ns, hold
-+0.044 ns, 44.61 mW) and at release (`29 passed`). The top's layout of
-that run had not reached its final database when this was written: its
-detailed route ended with no violation, and its first ECO round took
-setup from -0.623 ns on the routed top's extraction to +0.108 ns on its
-own timing and routed again to no marker. The last top that signed off, plain and at release, is that
-of run release-3 on the RTL of commit b3e7e88 (`SIGNOFF PASS ecn_switch:
-29 passed` plain, `30 passed` at release; setup +0.079 ns, hold +0.050 ns,
-249.89 mW; `runs/release-3.rst`); the top's layout and sign-off figures below are that run's.
-At the top the benches catch 26 of the 30 mutants drawn on the current
-RTL, which meets the bar. No ECO or metal-change script became unneeded
-with the new layout: the flow's ECO rounds are generic and run in every
-build. The
-requirements count the design as signed off when one `make signoff` run
-from a clean checkout passes at every level; that single run has not been
-made. Release 1.0 has not been made.
+**Neither level of the current RTL is signed off in full.** The RTL's last two changes answer each transmit
+cancel once, so that a frame that left whole on a port going down is not
+sent again when the link returns (commits 4cf4014 and 49528a6, run
+release-4, `runs/release-4.rst`), and answer a frame that leaves whole at
+once, so that the copies queued behind it are released while the MAC
+holds its last beat (commits d5558a1, c677778 and 97fdd26, run release-5,
+`runs/release-5.rst`). Run release-6 (`runs/release-6.rst`) built both
+levels of that RTL from the committed files in a clean clone, by `make
+signoff THREADS=11` (commit 3881d43) and, for the top's ECO rounds on,
+commit 2c50957, whose second ECO round keeps the clock taps' delay chains.
+The slice signs off PASS plain (`SIGNOFF PASS ecn_slice: 28 passed`;
+setup +0.077 ns, hold +0.044 ns, 44.61 mW) but fails at release on one
+check, mutants: 25 of the 30 mutants drawn are caught by its own bench,
+the top bench run through slice 0, against a bar of 26 (the five
+survivors, and why the top's ports do not show them, are in the run
+record). The top's plain sign-off passes every check but levels, which
+reads that failed slice run (`SIGNOFF FAIL ecn_switch: 28 passed;
+failed: levels`; setup +0.073 ns, hold +0.049 ns, 250.67 mW, DRC and LVS
+pass). The top's release run was not made. The last top that signed off at
+release is that of run release-3 on the RTL of commit b3e7e88, which has
+both defects that the two changes mend. No ECO or metal-change script
+became unneeded with the new layout: the flow's ECO rounds are generic and
+run in every build. `make signoff` ran as one command to the slice's
+sign-off steps and the top's second ECO round, where it was stopped; the
+rest of its steps were run one by one in the same clone (run record).
+Release 1.0 has not been made.
 
 ## RTL freeze
 
@@ -77,27 +79,27 @@ the die area.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.077 ns at sign-off, every mode and corner; top +0.079 ns at sign-off (the descriptor SRAM's data input), every mode and corner, flat +0.079 ns | slice release-5 (flow 34990f7); top release-3 (RTL of b3e7e88; flow 766de7f and 2788367) |
-| hold at fast, 50 ps | >= 0 | slice +0.044 ns at sign-off; top +0.050 ns at fast, +0.090 ns at typical at sign-off, flat the same | slice release-5; top release-3 |
-| lookup and buffer-read latency, every slice and bank | <= 9 cycles | 7 (sign-off's bench figure); 7 for all 16 pairs and 3 targets in `runs/latency.txt` | slice sign-off, release-5; make latency at 2788367 |
-| sustained forwarding, 64-byte frames, all ports | <= 10 cycles per frame | 9.62 | slice sign-off, release-5 |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.077 ns at sign-off, every mode and corner; top +0.073 ns at sign-off (every check but levels passed), every mode and corner, flat +0.073 ns | release-6 (slice flow 34990f7; top flow 2c50957) |
+| hold at fast, 50 ps | >= 0 | slice +0.044 ns at sign-off; top +0.049 ns at sign-off; flat +0.044 ns at fast, +0.095 ns at typical | release-6 |
+| lookup and buffer-read latency, every slice and bank | <= 9 cycles | 7 (sign-off's bench figure); 7 for all 16 pairs and 3 targets in the latency record (`make latency`, 48 lines) | release-6 |
+| sustained forwarding, 64-byte frames, all ports | <= 10 cycles per frame | 9.62 | slice sign-off, release-6 |
 | ring-learned flush under traffic | <= 1,500 cycles | 561; 1,174 to 1,201 with the table load on one bank | scratch tests beside the top bench on c76bed7 and 616fe9f, release-5 |
-| slice utilization | 53% | 53.3% expected at placement, 55.4% final (floorplan check) | release-5 |
-| slice cells | 16,000 planned, 32,000 ceiling | 21,670 at synthesis (21,667 counted by sign-off) | release-5 |
-| top cells (own logic) | 15,000 planned, 30,000 ceiling (45,000 at synthesis) | 29,798 at synthesis on the current RTL (release-5); in the final database of release-3, 29,395 of its own and 61,715 standard cells besides fillers (7,646 antenna diodes and 6,961 tie cells among them) | release-5, release-3 |
-| outline | L, northeast quarter notched | L polygon, S = 4,248.72 um, 13.54 mm2 (floorplan check on the final top) | release-3 |
-| channels between partitions | <= 50 um | 49.9 um between slices 1, 2 and 3 (floorplan check on the final top) | release-3 |
-| pin edges, macro orientation, utilization | as planned | floorplan check passes on the final slice of release-5 and the final top of release-3 | release-5, release-3 |
-| slice route | no overflow, no marker | overflow 0, 0 router markers, DRC and LVS pass at sign-off | release-5 |
-| top route | no overflow | overflow 0 at global route, 0 router markers after the second ECO round, no antenna net, no open net after the open-net stage; DRC and LVS pass at sign-off | release-3 |
-| static IR drop | 3% per rail, 1.5% per level | both levels pass sign-off's ir check; slice VDD 0.078% (0.94 mV), VSS 0.819% (9.83 mV); top VDD 0.495% (5.94 mV), VSS 0.606% (7.27 mV), SRAM array supply 0.019% (make report-ir) | slice release-5; top release-3 |
-| slice power on the workload | | 44.61 mW | release-5 |
-| top power on the workload | | 249.89 mW, each slice counted with its own 44.5 mW | release-3 |
-| flat timing, every mode | met | passes: setup +0.079 ns at slow, boundary paths +0.083 ns, hold +0.050 ns at fast (tests/flat/run.sh on both final netlists and parasitics) | release-3 |
-| testbench, coverage | 90% of lines and branches | top 99.0% / 98.0%, slice 99.2% / 98.9% by its own bench (99.8% / 99.8% with the top's) | signoff --only at c76bed7 |
-| mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 18 of 20; slice 28 of 30 (26 by the slice's own bench, which binds at a release) and 20 of 20 | top: signoff --only at c76bed7; slice: sign-off, release-5 |
-| four-state reset check | no unknown control output | passes | tests/xprop at 7e2885b |
-| scan shift through every chain | every chain shifts | passes on the final slice (4 chains of 1,210, 1,210, 1,210 and 1,207 flops); the final top of release-3 (20 chains, the slices' included) | release-5, release-3 |
+| slice utilization | 53% | 53.3% expected at placement, 55.4% final (floorplan check) | release-6 |
+| slice cells | 16,000 planned, 32,000 ceiling | 21,670 at synthesis (21,667 counted by sign-off) | release-6 |
+| top cells (own logic) | 15,000 planned, 30,000 ceiling (45,000 at synthesis) | 29,798 at synthesis (29,792 standard cells, 2 SRAMs, 4 slices); in the final database 62,098 standard cells besides fillers, 7,554 antenna diodes and 6,961 tie cells among them (make report-cells) | release-6 |
+| outline | L, northeast quarter notched | L polygon, S = 4,248.72 um, 13.54 mm2 (floorplan check on the final top) | release-6 |
+| channels between partitions | <= 50 um | 49.9 um between slices 1, 2 and 3 (floorplan check on the final top) | release-6 |
+| pin edges, macro orientation, utilization | as planned | floorplan check passes on the final slice and the final top | release-6 |
+| slice route | no overflow, no marker | overflow 0, 0 router markers, DRC and LVS pass at sign-off | release-6 |
+| top route | no overflow | overflow 0 at global route, 0 router markers after the second ECO round, no antenna net, no open net after the open-net stage; DRC and LVS pass at sign-off | release-6 |
+| static IR drop | 3% per rail, 1.5% per level | both levels pass sign-off's ir check; slice VDD 0.078% (0.94 mV), VSS 0.819% (9.83 mV); top VDD 0.553% (6.64 mV), VSS 0.657% (7.88 mV), SRAM array supply 0.019% (tests/report/ir_share.py) | release-6 |
+| slice power on the workload | | 44.61 mW | release-6 |
+| top power on the workload | | 250.67 mW, each slice counted with its own 44.61 mW | release-6 |
+| flat timing, every mode | met | passes: setup +0.073 ns at slow, boundary paths +0.136 ns, hold +0.044 ns at fast (tests/flat/run.sh on both final netlists and parasitics) | release-6 |
+| testbench, coverage | 90% of lines and branches | top 99.0% / 98.0%, slice 99.2% / 98.9% by its own bench (99.8% / 99.8% with the slice bench) | sign-off, release-6 |
+| mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 18 of 20; slice 27 of 30 and 20 of 20, of which its own bench, which binds at a release, catches 25 of 30 (not met) | sign-off, release-6 |
+| four-state reset check | no unknown control output | passes | tests/xprop, release-6 |
+| scan shift through every chain | every chain shifts | passes on the final slice (4 chains of 1,210, 1,210, 1,210 and 1,207 flops) and the final top (20 chains, the slices' included) | release-6 |
 | protocol models of the queue manager | no error | both pass (5.25 and 2.22 million states) | make model at d746852 |
 
 Open items stand in `signoff/pending`. The runs and their records are in
@@ -176,6 +178,12 @@ plain run writes), static IR by
 rail, the floorplan check and scan shift on both final levels, flat timing,
 the four-state reset check, the latency record, cell breakdowns and the
 slice view's error against flat timing, and prints one line a step. In
+run release-6 it ran in a clean clone with its build folder under
+`/var/cache` (commit 3881d43, from 14:10): the slice's steps all ran, and
+all passed but its release sign-off (mutants), and the run was stopped in
+the top's second ECO round for the change of commit 2c50957; the top's
+flow and the remaining steps were then run one by one in the same clone,
+except the top's release sign-off (`runs/release-6.rst`). In
 run release-1 it ran in a clean clone with its build folder under
 `/var/cache` (commit 33d79e6, from 03:50): the slice's steps up to its
 floorplan check passed apart from the release bar, the floorplan check

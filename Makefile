@@ -89,7 +89,7 @@ $(BUILD_DIR)/6_cts.sum: $(BUILD_DIR)/5_place.odb $(FLOW_DIR)/cts.tcl $(sort $(wi
 $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/6_cts.sum
 	$(OPENROAD) -log $(BUILD_DIR)/logs/6_cts.log $(FLOW_DIR)/cts.tcl
 
-$(BUILD_DIR)/7_grt.sum: $(BUILD_DIR)/6_cts.odb $(FLOW_DIR)/grt.tcl $(SETTINGS) $(SDC) FORCE
+$(BUILD_DIR)/7_grt.sum: $(BUILD_DIR)/6_cts.odb $(FLOW_DIR)/grt.tcl flow/common/diodes.tcl $(SETTINGS) $(SDC) FORCE
 	$(checksum)
 $(BUILD_DIR)/7_grt.odb: $(BUILD_DIR)/7_grt.sum
 	$(OPENROAD) -log $(BUILD_DIR)/logs/7_grt.log $(FLOW_DIR)/grt.tcl
@@ -267,6 +267,17 @@ scan-check:
 
 scan-check-cases:
 	for name in skip_stage enable_tied_low; do tests/scan/run.sh ecn_slice --case $$name; test $$? -eq 1 || exit 1; done
+
+# STRICT ANTENNA CHECK
+# The kit's antenna deck, made strict at run time, on a level's final GDS with every macro's metal and
+# gates (flow/check/antenna.sh); its cases are small layouts written at run time. Status 1 is a
+# fault, 2 a check that could not run.
+.PHONY: antenna-check antenna-check-cases
+antenna-check:
+	flow/check/antenna.sh $(BUILD_DIR)/8_final.gds $(LEVEL) $(BUILD_DIR)/antenna $(THREADS)
+
+antenna-check-cases:
+	tests/cases/antenna/run.sh
 
 # FLAT TIMING
 # Both levels' final netlists and parasitics in one timing session per mode and corner.

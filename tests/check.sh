@@ -2,7 +2,7 @@
 # Runs the landing checks: sign-off groups lock, design, bench, coverage and mutants on both
 # levels, the slice flow through placement, the early sign-off of every
 # level, the floorplan check and its bad cases, the open-net check on its
-# cases, and the four-state reset check. Prints one line per step and a closing count.
+# cases, the strict antenna check on its cases, and the four-state reset check. Prints one line per step and a closing count.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -65,6 +65,7 @@ step "top early" signoff_early signoff/ecn_switch.toml build/ecn_switch/1_synth.
 step "slice floorplan check" make check-floorplan LEVEL=ecn_slice THREADS="$THREADS"
 step "floorplan check fails on its bad cases" make check-floorplan-cases THREADS="$THREADS"
 step "open-net check on its cases" tests/cases/open_nets/run.sh
+step "strict antenna check on its cases" tests/cases/antenna/run.sh
 
 echo "check: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -56,6 +56,7 @@ slice_jobs=$((15 - THREADS))
     step "slice IR drop by rail" tests/report/ir_share.py build/signoff/ecn_slice --write
     step "slice floorplan check" make check-floorplan LEVEL=ecn_slice THREADS="$SLICE_THREADS" CHECK_DESIGN=build/ecn_slice/8_final.odb
     step "slice scan shift" env STAGE=8_final tests/scan/run.sh ecn_slice
+    step "slice strict antenna check" make antenna-check LEVEL=ecn_slice THREADS=2
 ) > "$release/slice_checks.log" 2>&1 &
 slice_checks=$!
 count=10
@@ -77,6 +78,7 @@ count=40
 step "top IR drop by rail" tests/report/ir_share.py build/signoff/ecn_switch --write
 step "top floorplan check" make check-floorplan LEVEL=ecn_switch THREADS="$THREADS" SLICE_THREADS="$SLICE_THREADS" CHECK_DESIGN=build/ecn_switch/8_final.odb
 step "top scan shift" env STAGE=8_final tests/scan/run.sh ecn_switch
+step "top strict antenna check" make antenna-check LEVEL=ecn_switch THREADS="$THREADS" SLICE_THREADS="$SLICE_THREADS"
 
 # BOTH LEVELS
 step "flat timing" make flat-timing THREADS="$THREADS" SLICE_THREADS="$SLICE_THREADS"

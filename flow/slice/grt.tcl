@@ -12,6 +12,20 @@ foreach layer [array names grt_layer_adjustment] {
     set_global_routing_layer_adjustment $layer $grt_layer_adjustment($layer)
 }
 set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# DIODES AT THE EDGES
+# Each input port gets a diode beside its pin and beside each cell that it drives, since the top's
+# wire to the pin is not seen here and the top's checker does not see this side; each SRAM input gets
+# one beside its pin (flow/common/diodes.tcl).
+source flow/common/diodes.tcl
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set port_diodes [add_port_input_diodes $block $diode_master port_diode]
+set sram_diodes [add_macro_input_diodes $block $diode_master $macros(ecn_slice) sram_diode]
+puts "diodes at the input ports: $port_diodes, at the SRAM inputs: $sram_diodes"
+global_connect
+detailed_placement
+check_placement -verbose
 
 # GLOBAL ROUTE
 # Any overflow left after the router's own iterations stops the stage. The report names the tiles,
@@ -49,7 +63,9 @@ global_route -end_incremental -congestion_report_file $build/reports/7_grt_conge
 # ANTENNAS
 # The diodes are placed beside the gates that need them, which moves some neighbours, so the moved
 # nets are routed again.
-repair_antennas $antenna_diode -iterations $grt_antenna_iterations
+# The repair aims at 70% of the kit's ratio, a margin for what the router's checker does not judge as
+# the strict check of the GDS does (flow/check/antenna.sh).
+repair_antennas $antenna_diode -iterations $grt_antenna_iterations -ratio_margin 30
 
 # The diodes load the long nets round the SRAMs, so their slew is repaired once more. The test
 # controls are left free, because repair skips a net that case analysis holds constant, and

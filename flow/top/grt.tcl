@@ -52,6 +52,15 @@ foreach inst [$block getInsts] {
     }
 }
 puts "diodes at the slice edges: $diodes"
+
+# DIODES AT THE TOP'S PORTS AND SRAMS
+# Each input port of the top gets a diode beside its pin and beside each cell that it drives, for the
+# wire outside the top that no check here sees, and each SRAM input one beside its pin, for the
+# SRAM's own wire that its LEF does not give (flow/common/diodes.tcl).
+source flow/common/diodes.tcl
+set port_diodes [add_port_input_diodes $block $diode_master port_diode]
+set sram_diodes [add_macro_input_diodes $block $diode_master $macros(ecn_switch) sram_diode]
+puts "diodes at the input ports: $port_diodes, at the SRAM inputs: $sram_diodes"
 global_connect
 detailed_placement -max_displacement {1200 1200}
 
@@ -166,7 +175,9 @@ detailed_placement -max_displacement {1200 1200}
 global_route -congestion_report_file $build/reports/7_grt_congestion_repair.rpt
 
 # ANTENNAS
-repair_antennas $antenna_diode -iterations $grt_antenna_iterations
+# The repair aims at 70% of the kit's ratio, a margin for what the router's checker does not judge as
+# the strict check of the GDS does (flow/check/antenna.sh).
+repair_antennas $antenna_diode -iterations $grt_antenna_iterations -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $build/reports/7_grt_antennas.txt
 global_connect

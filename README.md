@@ -138,8 +138,9 @@ model` also needs Debian's `rumur` (`apt-get install rumur`).
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state
 reset check, the slice flow through placement and its early views, the top's
 synthesis, `signoff run --early` on both levels, the floorplan check with
-its bad cases, and the open-net check (`flow/check/open_nets.py`) on its
-cases. `.ci/run` calls it on a clean checkout.
+its bad cases, the open-net check (`flow/check/open_nets.py`) on its
+cases, and the strict antenna check (`flow/check/antenna.sh`) on its cases.
+`.ci/run` calls it on a clean checkout.
 
 ## Building
 
@@ -148,6 +149,7 @@ cases. `.ci/run` calls it on a clean checkout.
     make model                               # Murphi models of the queue manager
     make xprop                               # four-state reset check
     make scan-check LEVEL=ecn_slice          # scan shift through every chain
+    make antenna-check LEVEL=ecn_slice THREADS=4   # strict antenna check of a level's final GDS
     make flat-timing                         # both levels' final netlists and parasitics
     make signoff THREADS=11                  # both levels to GDS, sign-off and the own checks
     make handoff THREADS=4                   # the views for chip integration, read back, in build/handoff
@@ -175,7 +177,7 @@ the slice (four threads), runs the slice's sign-off, plain and at release,
 beside the top's build, then the top's sign-off, plain with `--record` and
 then at release (the release run's record check reads the figures that the
 plain run writes), static IR by
-rail, the floorplan check and scan shift on both final levels, flat timing,
+rail, the floorplan check, scan shift and the strict antenna check on both final levels, flat timing,
 the four-state reset check, the latency record, cell breakdowns and the
 slice view's error against flat timing, and prints one line a step. In
 run release-6 it ran in a clean clone with its build folder under
@@ -195,6 +197,34 @@ build folder byte for byte as signed off (slice on commit 4facc3c, top on
 2e7ef87), the GDS and parasitics differing only in their date stamps; in
 release-1 the slice's placement and routed database were made again at
 four threads byte for byte equal to the first build.
+
+### Antennas
+
+The router's antenna checker reads a macro's pins from its LEF, which
+gives no gate or wire area for the SRAMs or for the slice's abstract, and
+the kit's antenna deck counts a diode, or a driver's diffusion, wherever
+it joins the gate's net, also through a higher metal than the layer it
+judges. A net into a macro can therefore break the kit's ratio in the GDS
+while both pass. Each level puts an antenna diode beside the pin of each
+of its input ports, beside each cell that an input port drives and beside
+each SRAM input, before global route (`flow/common/diodes.tcl`); the top
+also puts one beside each slice input and beside each cell that a slice
+output drives. The global route's repair aims at 70% of the ratio.
+
+`make antenna-check LEVEL=...` judges a level's final GDS, with every
+macro's metal and gates, by a copy of the kit's deck that
+`flow/check/antenna.sh` makes at run time, in which a diode or driver
+counts for a layer only when the metal up to that layer joins it. A
+cumulative metal ratio up to 220, against the rule's 200, stands as the
+measurement's margin; every other item is a fault (status 1), and a deck
+that no longer takes the edits, a missing file or a report that can't be
+read stops the check (status 2). Its cases (`tests/cases/antenna`, small
+layouts written at run time) run in `make check`: a gate under a long
+Metal3 wire fails with no diode and with a diode that only Metal4 joins,
+which the kit's own deck passes, and passes with the diode joined on
+Metal1. `make signoff` runs it on both final levels. No simulation shows
+an antenna fault, since the netlist is the same with or without it; only
+the layout shows it.
 
 `make handoff` (after `make signoff`) writes the views for chip
 integration into `build/handoff/` with a manifest, and reads each back in

@@ -529,6 +529,21 @@ target ends: the GDS in KLayout (the slice placed four times, no cell
 undefined) and the LEF, Liberty, netlists, SPEF and SDC in OpenROAD with
 the netlist linked.
 
+Antennas
+--------
+
+The block's LEF abstract gives no antenna figures. Each input port of the
+block has an antenna diode (``sg13g2_antennanp``) beside its pin and beside
+each cell that the port drives, joined on the block's lowest metals, so a
+chip wire that reaches an input on the pin's layer meets a diode there.
+Inside the block each slice input, each SRAM input and each cell that a
+slice output drives has one beside it too. The block's outputs are driven
+by buffers at their pins; the chip's cells that they drive need the chip's
+own diodes. The block's GDS is judged with the metal and gates of every
+macro by a strict copy of the kit's antenna deck, in which a diode or
+driver counts only from the layer that joins it (``make antenna-check``;
+the result of each final layout is in its run record).
+
 Estimates and what was not run
 ------------------------------
 

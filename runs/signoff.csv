@@ -1,18 +1,18 @@
 name,figure,value
 ecn_slice,bench_cycles_per_frame,9.62
 ecn_slice,bench_latency_max_cycles,7
-ecn_slice,cell_area_um2,548372
+ecn_slice,cell_area_um2,557806
 ecn_slice,core_area_um2,1.80362e+06
 ecn_slice,die_area_um2,1.86278e+06
 ecn_slice,excepted_endpoints,0
 ecn_slice,exceptions,5
-ecn_slice,hold_slack_ns,0.044156
+ecn_slice,hold_slack_ns,0.04788
 ecn_slice,period_ns,8.333
-ecn_slice,power_mw,44.6118
-ecn_slice,setup_slack_ns,0.07724
+ecn_slice,power_mw,44.6348
+ecn_slice,setup_slack_ns,0.066364
 ecn_slice,synth_cells,21667
 ecn_slice,timed_endpoints,22715
-ecn_slice,wire_length_um,2.24719e+06
+ecn_slice,wire_length_um,2.2797e+06
 ecn_switch,bench_cycles_per_frame,9.62
 ecn_switch,bench_latency_max_cycles,7
 ecn_switch,cell_area_um2,1.2896e+06

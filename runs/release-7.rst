@@ -80,3 +80,64 @@ round routed 78 nets again (0 markers, two antenna rounds), the second 12
   thus hangs on the machine's load. No bench or draw was changed.
 - Floorplan check on the final slice: pass (55.9% of the core). Scan shift
   on the final netlist: 4 chains, 0 failures in 47 s.
+- Sign-off plain (``signoff run signoff/ecn_slice.toml -j 3 --record``,
+  12:03 to 13:06): ``SIGNOFF PASS ecn_slice: 29 passed``, with the same
+  figures, written to ``runs/signoff.csv``. Mutants 28 of 30 with both
+  benches (the slice bench also catches 0 and 32) and 20 of 20; coverage
+  99.8% of lines and 99.8% of branches with both benches, 99.2% and 98.9%
+  by the own bench at release. DRC, LVS and sign-off's antenna check
+  (``0 nets break an antenna rule``) pass.
+- Static IR by rail (``tests/report/ir_share.py``): VDD 0.951 mV (0.079%),
+  VSS 9.69 mV (0.807%), SRAM array supply 0.013 mV.
+- Cells in the final slice (``make report-cells``): 2,075 antenna
+  diodes, 4,797 repair and ECO buffers, 351 hold buffers, 3,329 tie cells;
+  power on the workload 44.62 mW, 34.9% of it in the clock network.
+
+.. image:: ecn_slice_release7.png
+
+The final slice of this run, drawn from its GDS by KLayout.
+
+Top
+---
+
+``make LEVEL=ecn_switch THREADS=11 SLICE_THREADS=4 place`` ran beside the
+slice's route once the slice's early views existed (10:08 to 10:23;
+placement -0.78 ns, TNS -4.82 ns), and ``make LEVEL=ecn_switch THREADS=11
+SLICE_THREADS=4 gds spef`` went on from the clock tree once the slice's
+final views existed (11:08).
+
+- Clock tree 11:08 to 11:12. Global route 11:12 to 11:19: 7,360 diodes at
+  the slice edges, 811 at the top's input ports and 248 at the SRAM
+  inputs, then 116 and 13 from the repair; setup -0.408 ns (TNS -6.031
+  ns), hold +0.003 ns, no overflow (release-6: -0.243 ns).
+- Detailed route 11:19 to 12:23: 38,916, 13,739, 11,968, 965, 506, 477,
+  366, 309, 187, 47, 28, 28 and 0 violations, the last 28 in one spot of
+  about 15 x 10 um at (940, 2277) on Metal2, in the ring manager's logic
+  beside the ring hub's clock tap; three antenna rounds (97, 9 and 1
+  diodes), after which the router's checker still named one net
+  (``net10484``). Extraction: setup -0.591 ns (TNS -16.299 ns), hold
+  +0.022 ns.
+- First ECO round, first try (12:23 to 13:08, stopped): 16 slice outputs
+  buffered; the clock trim took the least-error target
+  (``u_tx_north1_hub1``, worst 0.069 ns), which added 76 delay buffers, two
+  at nearly every tap; sizing reached +0.117 ns on its own timing; 245
+  nets lost their wires. Its detailed route went 7,230, 1,786, 1,678,
+  1,222, 1,201, 1,191, 1,138 and 1,068 violations, nearly all within
+  (900 to 1,050, 2,240 to 2,330), the same spot. It was stopped.
+- The trim's candidates were then listed on the routed database's
+  extraction by a scratch script beside the build: 48 targets, worst
+  errors from 0.069 to above 0.08 ns; ``u_tx_station6_hub1`` has 0.076 ns
+  (within the threshold of 0.08 ns) with 25 changes of which 5 are added
+  buffers, and it takes one buffer from the ring hub's chain instead of
+  adding one. Commit e4c9b74 takes, among the targets within the
+  threshold, the one that adds the fewest buffers.
+- First ECO round again (13:08 to 14:39): the same 16 slice outputs, the
+  trim as listed (25 buffers changed, 5 added), sizing to +0.105 ns on its
+  own timing, 162 nets lost their wires. Detailed route 6,399, 1,643,
+  1,431, 997, 925, 762, 664, 513, 254, 246, 95, 95, 15, 7, 7, 7 and 1
+  violations in its 16 iterations, then one antenna round (3 nets, 4
+  diodes) whose route ended at 1 marker.
+- Second ECO round (from 14:39): read setup -0.310 ns (TNS -0.444 ns, at
+  ``u_ring.ring_send[0]``) and hold +0.048 ns on the first round's
+  extraction; kept the delay chains; sizing to +0.107 ns on its own timing
+  (4 cells, 6 pin swaps) and 8 hold buffers.

@@ -213,6 +213,16 @@ with ideal clocks. A dash means the figure does not exist at that stage.
      - 0
      - 0 markers at both levels; DRC and LVS pass at sign-off
      - slice 1,862,784 um2; top 13.54 mm2
+   * - release-7
+     - 0b25b54 (antenna diodes at every macro and port edge, strict antenna check) and e4c9b74 (top ECO: the clock trim adds the fewest buffers within its threshold)
+     - both
+     - both levels from the committed files to GDS; slice sign-off PASS at release (30 passed) and plain (29 passed), strict antenna check 0 faults; top to its final database, sign-off not run in full: its slack check fails
+     - slice +0.066 (sign-off, slow); top -0.137 (sign-off's slack check and flat, slow, 2 endpoints in the ring manager)
+     - slice 0.000; top -0.205
+     - slice +0.048 (sign-off, fast); top flat +0.050 (fast)
+     - 0
+     - 0 markers at both levels; slice DRC and LVS pass at sign-off; top DRC and LVS not run
+     - slice 1,862,784 um2; top 13.54 mm2
 
 Records: slice-1 and top-1 (the trial placement of both levels), bench-1
 (the testbench on the RTL, with the latency record in ``latency.txt``),
@@ -234,5 +244,6 @@ release-4 (each transmit cancel answered with a done or a cut) and
 release-5 (a frame that leaves whole answered at once, and the copies
 behind it released without the MAC) and release-6 (both levels of that
 RTL built again by make signoff, and the top to its final database and
-sign-off).
+sign-off) and release-7 (antenna diodes at every macro and port edge, the
+strict antenna check, and both levels built again).
 Sign-off's own figures of both levels are in ``signoff.csv``.

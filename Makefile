@@ -114,14 +114,22 @@ $(BUILD_DIR)/8_eco2.odb: $(BUILD_DIR)/8_eco2.sum
 	EXTRACT_STAGE=8_eco $(OPENROAD) -log $(BUILD_DIR)/logs/8_eco_extract.log flow/common/extract.tcl
 	ECO_SOURCE=8_eco ECO_TARGET=8_eco2 $(OPENROAD) -log $(BUILD_DIR)/logs/8_eco2.log flow/common/eco.tcl
 
-# Nets that the routes left open, which the router reports no marker for, are found in the second
+# The top's third round: in run release-7 the second round's sizing met setup on its own timing
+# (+0.107 ns), and its reroute in the crowded ring manager read 0.24 ns worse on extraction.
+$(BUILD_DIR)/8_eco3.sum: $(BUILD_DIR)/8_eco2.odb flow/common/extract.tcl flow/common/eco.tcl flow/common/surplus_hold.tcl flow/common/path_sizing.tcl $(SETTINGS) $(SDC) FORCE
+	$(checksum)
+$(BUILD_DIR)/8_eco3.odb: $(BUILD_DIR)/8_eco3.sum
+	EXTRACT_STAGE=8_eco2 $(OPENROAD) -log $(BUILD_DIR)/logs/8_eco2_extract.log flow/common/extract.tcl
+	ECO_SOURCE=8_eco2 ECO_TARGET=8_eco3 $(OPENROAD) -log $(BUILD_DIR)/logs/8_eco3.log flow/common/eco.tcl
+
+# Nets that the routes left open, which the router reports no marker for, are found in the third
 # round's extraction (flow/check/open_nets.py) and routed again (flow/common/open_nets.tcl).
-$(BUILD_DIR)/8_opens.sum: $(BUILD_DIR)/8_eco2.odb flow/common/extract.tcl flow/check/open_nets.py flow/common/open_nets.tcl $(SETTINGS) FORCE
+$(BUILD_DIR)/8_opens.sum: $(BUILD_DIR)/8_eco3.odb flow/common/extract.tcl flow/check/open_nets.py flow/common/open_nets.tcl $(SETTINGS) FORCE
 	$(checksum)
 $(BUILD_DIR)/8_opens.odb: $(BUILD_DIR)/8_opens.sum
-	EXTRACT_STAGE=8_eco2 $(OPENROAD) -log $(BUILD_DIR)/logs/8_eco2_extract.log flow/common/extract.tcl
-	$(PYTHON_EXE) flow/check/open_nets.py $(BUILD_DIR)/8_eco2_slow.spef --list $(BUILD_DIR)/reports/8_eco2_open_nets.txt
-	OPEN_SOURCE=8_eco2 OPEN_TARGET=8_opens $(OPENROAD) -log $(BUILD_DIR)/logs/8_opens.log flow/common/open_nets.tcl
+	EXTRACT_STAGE=8_eco3 $(OPENROAD) -log $(BUILD_DIR)/logs/8_eco3_extract.log flow/common/extract.tcl
+	$(PYTHON_EXE) flow/check/open_nets.py $(BUILD_DIR)/8_eco3_slow.spef --list $(BUILD_DIR)/reports/8_eco3_open_nets.txt
+	OPEN_SOURCE=8_eco3 OPEN_TARGET=8_opens $(OPENROAD) -log $(BUILD_DIR)/logs/8_opens.log flow/common/open_nets.tcl
 
 # The final database comes from the last stage before it: the top's open-net stage, and the slice's
 # second ECO round (the slice's final extraction of run release-3 has no open net, and its stages
@@ -201,7 +209,7 @@ slice-early-views:
 slice-final-views:
 	$(MAKE) LEVEL=ecn_slice THREADS=$(SLICE_THREADS) abstract
 $(foreach stage,1_synth 2_scan 3_floorplan 4_pdn 5_place,$(BUILD_DIR)/$(stage).sum): $(SLICE_EARLY_VIEWS)
-$(foreach stage,6_cts 7_grt 8_route 8_eco 8_eco2 8_opens 8_final,$(BUILD_DIR)/$(stage).sum): $(SLICE_FINAL_VIEWS)
+$(foreach stage,6_cts 7_grt 8_route 8_eco 8_eco2 8_eco3 8_opens 8_final,$(BUILD_DIR)/$(stage).sum): $(SLICE_FINAL_VIEWS)
 endif
 
 # SIGN-OFF

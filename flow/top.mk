@@ -29,5 +29,5 @@ check-floorplan-cases:
 # The top's ECO rounds buffer heavily loaded slice outputs and trim its clock taps against extraction,
 # by its own procedures.
 ifeq ($(LEVEL),ecn_switch)
-$(BUILD_DIR)/8_eco.sum $(BUILD_DIR)/8_eco2.sum: flow/top/eco_clock.tcl flow/top/eco_pins.tcl flow/top/clock_trim.tcl flow/top/clock_tree.tcl flow/slice/clock_tree.tcl
+$(BUILD_DIR)/8_eco.sum $(BUILD_DIR)/8_eco2.sum $(BUILD_DIR)/8_eco3.sum: flow/top/eco_clock.tcl flow/top/eco_pins.tcl flow/top/clock_trim.tcl flow/top/clock_tree.tcl flow/slice/clock_tree.tcl
 endif

@@ -141,3 +141,102 @@ final views existed (11:08).
   ``u_ring.ring_send[0]``) and hold +0.048 ns on the first round's
   extraction; kept the delay chains; sizing to +0.107 ns on its own timing
   (4 cells, 6 pin swaps) and 8 hold buffers.
+  Its detailed route went 388, 159, 154, 134, 134, 116, 106, 104, 65, 30,
+  30, 1 and 0 violations with no antenna round (14:59). The open-net
+  stage found no open net, and the final database, GDS and parasitics were
+  written by 15:05 (``open nets: 0 of 55550 nets``).
+
+Checks on the final top
+-----------------------
+
+The top's full sign-off was not run in this session (it takes about 90
+minutes, and the session lands first). Sign-off was run on the groups
+that take minutes (``signoff run signoff/ecn_switch.toml --only
+slack,corners,electrical,parasitics,clocks,sdc,constrained,exceptions,antenna,power,ir,levels,placement,macros,grid,routing,goals,size,structure,crossings,design
+-j 7 --out build/signoff/ecn_switch_partial``, from 15:05)::
+
+    FAIL  slack        35 of 36 items passed, 111 s
+            fail setup/func/slow_1p08V_125C: -0.13676 ns (at least 0),
+            u_ring.interval_cycles[6]$_DFF_PN0_/Q to u_ring.ring_send[0]$_DFF_PN0_/D;
+            2 of 23333 endpoints miss, by 0.205 ns in all
+
+Corners, electrical, parasitics, clocks, SDC, exceptions, sign-off's
+antenna check, grid, routing and macros passed. The failing path lies
+wholly in the ring manager: a ``sg13g2_nand4_1`` (``u_ring._574_``)
+drives 110 fF at 1.96 ns of slew, and the path takes 7.7 ns from the
+clock. The second ECO round had sized it to +0.107 ns on its own timing;
+its nets were routed again in the crowded spot beside the ring hub's tap,
+and the extraction of the routed result reads 0.24 ns worse. No third
+round exists in the flow; it is the next step.
+
+Flat timing (``make flat-timing``, both final netlists and parasitics,
+15:05 to 15:08): func slow setup -0.137 ns (TNS -0.205 ns, the same two
+endpoints), func fast hold +0.050 ns, func typical +1.908 ns and hold
++0.098 ns, shift slow +2.511 ns, shift fast hold +0.050 ns; boundary
+paths at slow from +0.120 ns (slice 1's ``bret_valid`` to the crossbar).
+
+Third ECO round
+---------------
+
+The second round's repair reads its own changes with the wire-load
+estimate for the nets that it touches (``EST-0027``: no estimated
+parasitics), so the path that it sized to +0.107 ns read -0.137 ns on the
+extraction of its routed result. The Makefile now has a third round for
+the top (``8_eco3``, the same script on the second round's database),
+which this run added and ran (15:11 to 15:29): it read -0.137 ns (TNS
+-0.205 ns), made 5 pin swaps, routed with 0 markers and no antenna round,
+and the open-net stage, final database, GDS and parasitics followed
+(``open nets: 0 of 55550 nets``).
+
+On that final top:
+
+- Flat timing: func slow setup -0.107 ns (TNS -0.146 ns, the same two
+  endpoints), func fast hold +0.050 ns, typical +1.908 ns and hold +0.098
+  ns, shift slow +2.511 ns, shift fast hold +0.050 ns.
+- Sign-off on some groups (``--only
+  slack,corners,electrical,parasitics,antenna,routing,placement,levels -j
+  6 --out build/signoff/ecn_switch_partial3``): slack fails with
+  ``-0.10687 ns ... 2 of 23333 endpoints miss, by 0.1455 ns in all``; the
+  others passed.
+
+The earlier groups' run on the second round's final top (15:05 to 15:15)
+also gave static IR VDD 6.94 mV (0.578%) and VSS 8.45 mV (0.704%), power
+250.9 mW on the workload, and levels passing (``build/signoff/ecn_slice/report.json
+says PASS``); its goals check failed because the bench, which measures two
+of the goals, was not among its groups.
+
+Strict antenna check (``flow/check/antenna.sh`` on
+``build/ecn_switch/8_final.gds``, 4 threads):
+
+- On the second round's final top (15:05 to 15:29): ``strict antenna
+  check: 0 faults, 20 items at or below 220 that stand``, all of them one
+  gate inside slice 0 at (1,072.5, 2,341.8) at 205 from Metal4 up.
+- On the routed top before the ECO rounds (a GDS written beside the build
+  from ``8_route.odb``, 14:27 to 14:52): 12 faults, one input of the top's
+  ``fanout10474`` on ``net10484`` at 226.2 from Metal2 up, the net that the
+  router's checker still named after the detailed route; the first ECO
+  round's antenna repair changed three nets, and the final top's check
+  above has no fault there.
+- On the third round's final top: started at 15:30; its result is not in
+  this record.
+
+Still open
+----------
+
+- The top's setup at the slow corner: -0.107 ns on two endpoints in the
+  ring manager. The ECO's repair should time the nets that it touches with
+  estimated parasitics rather than the wire-load model, and the crowded
+  spot beside the ring hub's tap wants room at placement.
+- The top's full sign-off, plain and at release, the top's floorplan check
+  and scan shift, the hand-off views, and one ``make signoff`` that passes
+  from a clean checkout; release 1.0.
+- ``trim_top_clock`` in ``flow/top/clock_tree.tcl`` is no longer called;
+  it goes with the next change of the clock tree stage.
+- The weaknesses listed in release-6: the capacitance margin standing in
+  for extraction on long port nets; test frames merging at
+  ``RING_INTERVAL``; the 7 cycles at a ring closing not measured again;
+  ``PRIORITIES`` = 8 not runnable in the bench; the Icarus deadlock hazard
+  in ``ecn_table_engine``; the top's control survivors 91 and 95 (release-6).
+- Mutant 3 of the slice's draw is proved equivalent only when its bounded
+  proof finishes within 20 s of processor time, which hangs on the
+  machine's load.

@@ -9,39 +9,47 @@ AXI4-Stream ports from the MACs share one 32 KB frame buffer and a
 ring manager that watches the ring on ports 0 and 1, and an AHB-Lite
 register port on its own 50 MHz clock.
 
-![routed top](runs/ecn_switch_release6.png)
+![routed top](runs/ecn_switch_release7.png)
 
-The routed top of run release-6, drawn from its GDS by KLayout: four slice
+The routed top of run release-7 (before its third ECO round, five pin
+swaps), drawn from its GDS by KLayout: four slice
 instances (three SRAMs each) in the L, the queue
 manager's two SRAMs in the north arm, and the management CPU's notch to
 the northeast.
 
-**Neither level of the current RTL is signed off in full.** The RTL's last two changes answer each transmit
-cancel once, so that a frame that left whole on a port going down is not
-sent again when the link returns (commits 4cf4014 and 49528a6, run
-release-4, `runs/release-4.rst`), and answer a frame that leaves whole at
-once, so that the copies queued behind it are released while the MAC
-holds its last beat (commits d5558a1, c677778 and 97fdd26, run release-5,
-`runs/release-5.rst`). Run release-6 (`runs/release-6.rst`) built both
-levels of that RTL from the committed files in a clean clone, by `make
-signoff THREADS=11` (commit 3881d43) and, for the top's ECO rounds on,
-commit 2c50957, whose second ECO round keeps the clock taps' delay chains.
-The slice signs off PASS plain (`SIGNOFF PASS ecn_slice: 28 passed`;
-setup +0.077 ns, hold +0.044 ns, 44.61 mW) but fails at release on one
-check, mutants: 25 of the 30 mutants drawn are caught by its own bench,
-the top bench run through slice 0, against a bar of 26 (the five
-survivors, and why the top's ports do not show them, are in the run
-record). The top's plain sign-off passes every check but levels, which
-reads that failed slice run (`SIGNOFF FAIL ecn_switch: 28 passed;
-failed: levels`; setup +0.073 ns, hold +0.049 ns, 250.67 mW, DRC and LVS
-pass). The top's release run was not made. The last top that signed off at
-release is that of run release-3 on the RTL of commit b3e7e88, which has
-both defects that the two changes mend. No ECO or metal-change script
-became unneeded with the new layout: the flow's ECO rounds are generic and
-run in every build. `make signoff` ran as one command to the slice's
-sign-off steps and the top's second ECO round, where it was stopped; the
-rest of its steps were run one by one in the same clone (run record).
-Release 1.0 has not been made.
+**The slice of the current RTL and flow is signed off; the top is not.**
+The RTL's last two changes answer each transmit cancel once, so that a
+frame that left whole on a port going down is not sent again when the
+link returns (commits 4cf4014 and 49528a6, run release-4,
+`runs/release-4.rst`), and answer a frame that leaves whole at once, so
+that the copies queued behind it are released while the MAC holds its
+last beat (commits d5558a1, c677778 and 97fdd26, run release-5,
+`runs/release-5.rst`). The final top of run release-6
+(`runs/release-6.rst`) broke the kit's antenna ratio on a net into a
+slice, which neither the router's checker nor the kit's own antenna deck
+shows (Antennas, below); commit 0b25b54 puts antenna diodes at every
+macro and port edge and adds the strict antenna check. Run release-7
+(`runs/release-7.rst`) built both levels of that flow again from the
+committed files. The slice signs off at release (`SIGNOFF PASS
+ecn_slice: 30 passed`; mutants 26 of 30 by its own bench) and plain (29
+passed; setup +0.066 ns, hold +0.048 ns, 44.63 mW), and the strict
+antenna check finds no fault in its GDS. The top of that flow reaches its final
+database (0 router markers, no open net; GDS and parasitics written), and
+the strict antenna check found no fault in its GDS before the third ECO
+round, whose change is five pin swaps (a ratio of 205, under the margin of
+220, inside slice 0 the highest). It misses setup at the slow
+corner on two endpoints inside the ring manager (`u_ring.interval_cycles[6]`
+to `u_ring.ring_send[0]`), by 0.107 ns in flat timing after the third ECO
+round that the same run added to the flow; hold is met (+0.050 ns at
+fast). Its full sign-off, plain and at release, was not run. The top of run
+release-6, without the diodes, passed every plain check but levels
+(setup +0.073 ns, hold +0.049 ns, 250.67 mW). The last top that signed
+off at release is that of run release-3 on the RTL of commit b3e7e88,
+which has both defects that the two changes mend and lacks the diodes.
+No ECO or metal-change script became unneeded with the new layout: the
+flow's ECO rounds are generic and run in every build. `make signoff` has
+not been run as one command to its end, and release 1.0 has not been
+made.
 
 ## RTL freeze
 
@@ -79,27 +87,28 @@ the die area.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.077 ns at sign-off, every mode and corner; top +0.073 ns at sign-off (every check but levels passed), every mode and corner, flat +0.073 ns | release-6 (slice flow 34990f7; top flow 2c50957) |
-| hold at fast, 50 ps | >= 0 | slice +0.044 ns at sign-off; top +0.049 ns at sign-off; flat +0.044 ns at fast, +0.095 ns at typical | release-6 |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.066 ns at sign-off, every mode and corner (release-7, flow 0b25b54); top +0.073 ns at sign-off (every check but levels passed), every mode and corner, flat +0.073 ns (release-6, top flow 2c50957, without the diodes of 0b25b54); the top of release-7 -0.107 ns on 2 endpoints in the ring manager (sign-off's slack check and flat), not met | release-7, release-6 |
+| hold at fast, 50 ps | >= 0 | slice +0.048 ns at sign-off (release-7); top +0.049 ns at sign-off, flat +0.044 ns at fast, +0.095 ns at typical (release-6) | release-7, release-6 |
 | lookup and buffer-read latency, every slice and bank | <= 9 cycles | 7 (sign-off's bench figure); 7 for all 16 pairs and 3 targets in the latency record (`make latency`, 48 lines) | release-6 |
-| sustained forwarding, 64-byte frames, all ports | <= 10 cycles per frame | 9.62 | slice sign-off, release-6 |
+| sustained forwarding, 64-byte frames, all ports | <= 10 cycles per frame | 9.62 | slice sign-off, release-7 |
 | ring-learned flush under traffic | <= 1,500 cycles | 561; 1,174 to 1,201 with the table load on one bank | scratch tests beside the top bench on c76bed7 and 616fe9f, release-5 |
-| slice utilization | 53% | 53.3% expected at placement, 55.4% final (floorplan check) | release-6 |
-| slice cells | 16,000 planned, 32,000 ceiling | 21,670 at synthesis (21,667 counted by sign-off) | release-6 |
+| slice utilization | 53% | 53.3% expected at placement, 55.9% final (floorplan check) | release-7 |
+| slice cells | 16,000 planned, 32,000 ceiling | 21,670 at synthesis (21,667 counted by sign-off); in the final slice 2,075 antenna diodes among the added cells (make report-cells) | release-7 |
 | top cells (own logic) | 15,000 planned, 30,000 ceiling (45,000 at synthesis) | 29,798 at synthesis (29,792 standard cells, 2 SRAMs, 4 slices); in the final database 62,098 standard cells besides fillers, 7,554 antenna diodes and 6,961 tie cells among them (make report-cells) | release-6 |
 | outline | L, northeast quarter notched | L polygon, S = 4,248.72 um, 13.54 mm2 (floorplan check on the final top) | release-6 |
 | channels between partitions | <= 50 um | 49.9 um between slices 1, 2 and 3 (floorplan check on the final top) | release-6 |
-| pin edges, macro orientation, utilization | as planned | floorplan check passes on the final slice and the final top | release-6 |
-| slice route | no overflow, no marker | overflow 0, 0 router markers, DRC and LVS pass at sign-off | release-6 |
+| pin edges, macro orientation, utilization | as planned | floorplan check passes on the final slice (release-7) and the final top (release-6) | release-7, release-6 |
+| slice route | no overflow, no marker | overflow 0, 0 router markers, no antenna net, DRC and LVS pass at sign-off | release-7 |
 | top route | no overflow | overflow 0 at global route, 0 router markers after the second ECO round, no antenna net, no open net after the open-net stage; DRC and LVS pass at sign-off | release-6 |
-| static IR drop | 3% per rail, 1.5% per level | both levels pass sign-off's ir check; slice VDD 0.078% (0.94 mV), VSS 0.819% (9.83 mV); top VDD 0.553% (6.64 mV), VSS 0.657% (7.88 mV), SRAM array supply 0.019% (tests/report/ir_share.py) | release-6 |
-| slice power on the workload | | 44.61 mW | release-6 |
+| static IR drop | 3% per rail, 1.5% per level | both levels pass sign-off's ir check; slice VDD 0.079% (0.95 mV), VSS 0.807% (9.69 mV) (release-7); top VDD 0.553% (6.64 mV), VSS 0.657% (7.88 mV), SRAM array supply 0.019% (release-6) (tests/report/ir_share.py) | release-7, release-6 |
+| slice power on the workload | | 44.63 mW | release-7 |
 | top power on the workload | | 250.67 mW, each slice counted with its own 44.61 mW | release-6 |
+| antennas, strict check of the GDS (a diode or driver counts only from the layer that joins it) | kit's ratio, 200 | slice 0 faults; top 0 faults before its third ECO round (make antenna-check) | release-7 |
 | flat timing, every mode | met | passes: setup +0.073 ns at slow, boundary paths +0.136 ns, hold +0.044 ns at fast (tests/flat/run.sh on both final netlists and parasitics) | release-6 |
-| testbench, coverage | 90% of lines and branches | top 99.0% / 98.0%, slice 99.2% / 98.9% by its own bench (99.8% / 99.8% with the slice bench) | sign-off, release-6 |
-| mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 18 of 20; slice 27 of 30 and 20 of 20, of which its own bench, which binds at a release, catches 25 of 30 (not met) | sign-off, release-6 |
+| testbench, coverage | 90% of lines and branches | slice 99.2% / 98.9% by its own bench, 99.8% / 99.8% with the slice bench (release-7); top 99.0% / 98.0% (release-6) | sign-off, release-7, release-6 |
+| mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 by its own bench, which binds at a release, and 28 of 30 with the slice bench, 20 of 20 in control (release-7); top 26 of 30 and 18 of 20 (release-6) | sign-off, release-7, release-6 |
 | four-state reset check | no unknown control output | passes | tests/xprop, release-6 |
-| scan shift through every chain | every chain shifts | passes on the final slice (4 chains of 1,210, 1,210, 1,210 and 1,207 flops) and the final top (20 chains, the slices' included) | release-6 |
+| scan shift through every chain | every chain shifts | passes on the final slice (4 chains, release-7) and the final top (20 chains, the slices' included, release-6) | release-7, release-6 |
 | protocol models of the queue manager | no error | both pass (5.25 and 2.22 million states) | make model at d746852 |
 
 Open items stand in `signoff/pending`. The runs and their records are in
@@ -164,7 +173,7 @@ get the thread count that the level was built with, or the level is built
 again. The slice's stages are
 synthesis, scan, floorplan, power grid, placement, clock tree, global route,
 detailed route, two ECO rounds on the extracted database, final database
-and GDS. The top's are the same with a stage between the second ECO round
+and GDS. The top's are the same with a third ECO round, and a stage between it
 and the final database that routes again any net that the extraction
 finds open (`flow/check/open_nets.py`, which `make spef` also runs on each
 level's final extraction); its ECO rounds also buffer slice outputs that

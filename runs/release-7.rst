@@ -193,6 +193,8 @@ On that final top:
 - Flat timing: func slow setup -0.107 ns (TNS -0.146 ns, the same two
   endpoints), func fast hold +0.050 ns, typical +1.908 ns and hold +0.098
   ns, shift slow +2.511 ns, shift fast hold +0.050 ns.
+- Floorplan check on the final top: pass. Scan shift on its netlist: 20
+  chains, 0 failures in 251 s.
 - Sign-off on some groups (``--only
   slack,corners,electrical,parasitics,antenna,routing,placement,levels -j
   6 --out build/signoff/ecn_switch_partial3``): slack fails with
@@ -227,8 +229,7 @@ Still open
   ring manager. The ECO's repair should time the nets that it touches with
   estimated parasitics rather than the wire-load model, and the crowded
   spot beside the ring hub's tap wants room at placement.
-- The top's full sign-off, plain and at release, the top's floorplan check
-  and scan shift, the hand-off views, and one ``make signoff`` that passes
+- The top's full sign-off, plain and at release, the hand-off views, and one ``make signoff`` that passes
   from a clean checkout; release 1.0.
 - ``trim_top_clock`` in ``flow/top/clock_tree.tcl`` is no longer called;
   it goes with the next change of the clock tree stage.

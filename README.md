@@ -97,7 +97,7 @@ the die area.
 | top cells (own logic) | 15,000 planned, 30,000 ceiling (45,000 at synthesis) | 29,798 at synthesis (29,792 standard cells, 2 SRAMs, 4 slices); in the final database 62,098 standard cells besides fillers, 7,554 antenna diodes and 6,961 tie cells among them (make report-cells) | release-6 |
 | outline | L, northeast quarter notched | L polygon, S = 4,248.72 um, 13.54 mm2 (floorplan check on the final top) | release-6 |
 | channels between partitions | <= 50 um | 49.9 um between slices 1, 2 and 3 (floorplan check on the final top) | release-6 |
-| pin edges, macro orientation, utilization | as planned | floorplan check passes on the final slice (release-7) and the final top (release-6) | release-7, release-6 |
+| pin edges, macro orientation, utilization | as planned | floorplan check passes on the final slice and the final top | release-7 |
 | slice route | no overflow, no marker | overflow 0, 0 router markers, no antenna net, DRC and LVS pass at sign-off | release-7 |
 | top route | no overflow | overflow 0 at global route, 0 router markers after the second ECO round, no antenna net, no open net after the open-net stage; DRC and LVS pass at sign-off | release-6 |
 | static IR drop | 3% per rail, 1.5% per level | both levels pass sign-off's ir check; slice VDD 0.079% (0.95 mV), VSS 0.807% (9.69 mV) (release-7); top VDD 0.553% (6.64 mV), VSS 0.657% (7.88 mV), SRAM array supply 0.019% (release-6) (tests/report/ir_share.py) | release-7, release-6 |
@@ -108,7 +108,7 @@ the die area.
 | testbench, coverage | 90% of lines and branches | slice 99.2% / 98.9% by its own bench, 99.8% / 99.8% with the slice bench (release-7); top 99.0% / 98.0% (release-6) | sign-off, release-7, release-6 |
 | mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 by its own bench, which binds at a release, and 28 of 30 with the slice bench, 20 of 20 in control (release-7); top 26 of 30 and 18 of 20 (release-6) | sign-off, release-7, release-6 |
 | four-state reset check | no unknown control output | passes | tests/xprop, release-6 |
-| scan shift through every chain | every chain shifts | passes on the final slice (4 chains, release-7) and the final top (20 chains, the slices' included, release-6) | release-7, release-6 |
+| scan shift through every chain | every chain shifts | passes on the final slice (4 chains) and the final top (20 chains, the slices' included) | release-7 |
 | protocol models of the queue manager | no error | both pass (5.25 and 2.22 million states) | make model at d746852 |
 
 Open items stand in `signoff/pending`. The runs and their records are in

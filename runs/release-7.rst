@@ -219,8 +219,9 @@ Strict antenna check (``flow/check/antenna.sh`` on
   router's checker still named after the detailed route; the first ECO
   round's antenna repair changed three nets, and the final top's check
   above has no fault there.
-- On the third round's final top: started at 15:30; its result is not in
-  this record.
+- On the third round's final top (15:30 to 15:54): ``strict antenna
+  check: 0 faults, 20 items at or below 220 that stand``, the same gate
+  inside slice 0 at 205.
 
 Still open
 ----------

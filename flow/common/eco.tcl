@@ -99,6 +99,42 @@ foreach net [$block getNets] {
     }
 }
 
+# REWIRED NETS
+# A net whose pins change in the session loses its extracted network, and the repair then times it
+# with no wire. In run release-7 the top's second round swapped pins on the ring manager's worst path
+# and read +0.107 ns, where the extraction of its reroute read -0.137 ns; a buffer put in after the
+# path's nand4_1 on the first round's database read 0 fF of wire on the net that it took over, whose
+# extraction gives 70 fF. At the top, a net that a round
+# rewires therefore keeps the wire capacitance of its extraction as a lumped load (set_load, slow for
+# setup and fast for hold) until it is routed again, and the repair sizes cells but swaps no pins,
+# since a swap rewires nets inside the repair. The slice's rounds run as in run release-7, whose
+# sign-off read the slice's extraction at +0.066 ns; changing them rebuilds the slice and, through
+# its views, the top from its clock tree.
+set eco_rewired_loads [dict get {ecn_slice 0 ecn_switch 1} $level]
+proc extracted_wire_loads {net_name} {
+    set loads {}
+    foreach corner {slow fast} {
+        tee -quiet -variable ::eco_net_report [list report_net -corner $corner -digits 5 $net_name]
+        if {![regexp {Wire capacitance: ([0-9.e+-]+?)(?:-([0-9.e+-]+))?\s} $::eco_net_report -> low high]} {
+            error "eco: no wire capacitance for net $net_name in:\n$::eco_net_report"
+        }
+        lappend loads [expr {$high eq "" ? $low : max($low, $high)}]
+    }
+    return $loads
+}
+proc keep_wire_loads {net_name loads} {
+    if {!$::eco_rewired_loads} {
+        return
+    }
+    set net [get_nets -quiet $net_name]
+    if {[llength $net] != 1} {
+        error "eco: net $net_name not found for its wire load"
+    }
+    lassign $loads slow fast
+    set_load -max $slow $net
+    set_load -min $fast $net
+}
+
 # INCREMENTAL GLOBAL ROUTE
 # Opened ahead of every edit, so that the nets that the port and driver buffers below create get
 # guides too. A net created before it gets none, and the detailed route leaves it without wires.
@@ -118,6 +154,7 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set gate [$driver getInst]
+    set loads [extracted_wire_loads [$net getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_port_buffer] port_buffer_[$gate getName]]
     set inner [odb::dbNet_create $block [$net getName]_gated]
     $driver disconnect
@@ -126,6 +163,7 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm X] connect $net
     $buffer setLocation {*}[$gate getLocation]
     $buffer setPlacementStatus PLACED
+    keep_wire_loads [$net getName] $loads
     puts "eco: port [$bterm getName] gets a buffer after [$gate getName]"
 }
 
@@ -195,6 +233,7 @@ foreach line [split $overloads \n] {
     # A gate with no larger drive gets a buffer beside it, which takes over its net.
     set output [$inst getFirstOutput]
     set net [$output getNet]
+    set loads [extracted_wire_loads [$net getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_port_buffer] ${round_name}_drive_[dict size $upsized]]
     set inner [odb::dbNet_create $block ${round_name}_drive_[dict size $upsized]_in]
     $output disconnect
@@ -203,6 +242,7 @@ foreach line [split $overloads \n] {
     [$buffer findITerm X] connect $net
     $buffer setLocation {*}[$inst getLocation]
     $buffer setPlacementStatus PLACED
+    keep_wire_loads [$net getName] $loads
     dict set upsized [$inst getName] buffered
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -226,7 +266,11 @@ unset_case_analysis [get_ports scan_en]
 set surplus [remove_surplus_hold_buffers $eco_surplus_hold_margin_ns]
 set_case_analysis 0 [get_ports scan_en]
 puts "eco: [llength $surplus] surplus hold buffers removed"
-repair_timing -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+set eco_repair_moves {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
+if {$eco_rewired_loads} {
+    lappend eco_repair_moves -skip_pin_swap
+}
+repair_timing -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 {*}$eco_repair_moves
 if {$eco_path_sizing} {
     source flow/common/path_sizing.tcl
     set sized [upsize_weak_paths $eco_setup_margin_ns $eco_path_hold_floor_ns]
@@ -271,6 +315,7 @@ foreach name $weak {
     set output [$inst getFirstOutput]
     set net [$output getNet]
     set index [lsearch -exact $weak $name]
+    set loads [extracted_wire_loads [$net getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_port_buffer] ${round_name}_weak_$index]
     set inner [odb::dbNet_create $block ${round_name}_weak_${index}_in]
     $output disconnect
@@ -279,6 +324,7 @@ foreach name $weak {
     [$buffer findITerm X] connect $net
     $buffer setLocation {*}[$inst getLocation]
     $buffer setPlacementStatus PLACED
+    keep_wire_loads [$net getName] $loads
 }
 puts "eco: [llength $weak] weak gates on failing paths get a buffer"
 
@@ -304,19 +350,23 @@ foreach inst $unchanged {
 }
 
 # WIRES OF THE CHANGED NETS
+# The incremental global route has already taken the wires of the nets that the repair changed, so
+# the count holds every net whose pins changed, with or without a wire left.
 set changed 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    if {[$net isSpecial]} {
         continue
     }
     set name [$net getName]
     if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]
         || [dict exists $marker_nets $name]} {
-        odb::dbWire_destroy [$net getWire]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
         incr changed
     }
 }
-puts "eco: $changed nets lose their wires"
+puts "eco: $changed nets are routed again"
 global_route -end_incremental
 
 # DETAILED ROUTE AND FILL

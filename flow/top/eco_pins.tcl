@@ -10,7 +10,8 @@
 # its net, so that the slice's driver sees only the short net into the buffer. On that extraction a
 # buf_8 at xreq_bank[1] took its path from -0.431 to +0.505 ns, before the new nets' wires. It runs
 # ahead of the round's repairs, which then see it. The new cells are legalized and routed with the
-# round's other changes (flow/common/eco.tcl).
+# round's other changes (flow/common/eco.tcl), and the net that it takes over keeps its extracted
+# wire as a load until then.
 set eco_pin_slew_ns 0.4
 set eco_pin_buffer sg13g2_buf_8
 
@@ -35,6 +36,7 @@ proc buffer_slice_outputs {block round margin_ns slew_ns master_name} {
         lassign $item iterm name slew slack
         set net [$iterm getNet]
         set box [$iterm getBBox]
+        set loads [extracted_wire_loads [$net getName]]
         set buffer [odb::dbInst_create $block $master ${round}_pin_$index]
         set inner [odb::dbNet_create $block ${round}_pin_${index}_in]
         $iterm disconnect
@@ -43,6 +45,7 @@ proc buffer_slice_outputs {block round margin_ns slew_ns master_name} {
         [$buffer findITerm X] connect $net
         $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
         $buffer setPlacementStatus PLACED
+        keep_wire_loads [$net getName] $loads
         puts [format "eco: slice output %s (slew %.3f ns, slack %.3f ns) gets %s" $name $slew $slack [$buffer getName]]
         incr index
     }

@@ -44,7 +44,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=unicast",
-      "+test=flood",
+      "+test=flood,deep_queue",
       "+test=latency",
       "+test=workload",
       "+test=switchover,done_at_mac,held_dispatch,resend_after_flap,flap_sweep,release_behind_whole,release_behind_whole_ring",

@@ -38,7 +38,7 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=unicast",
-      "+test=flood",
+      "+test=flood,deep_queue",
       "+test=latency",
       "+test=workload",
       "+test=switchover,done_at_mac,held_dispatch,resend_after_flap,flap_sweep,release_behind_whole,release_behind_whole_ring",

@@ -62,3 +62,10 @@ reason = "scan flops replace the plain ones before the floorplan, and the chains
 top = "ecn_slice_tb"
 files = ["tb/slice/ecn_slice_tb.sv"]
 plusargs = ["+test=priority", "+test=forwarding", "+test=errors", "+test=transmit", "+test=table", "+test=ring", "+test=reset", "+test=whole"]
+
+# POWER
+# The workload run's measuring window, in which every port is saturated with 64-byte frames; the run
+# goes on to fill the queues and drain them, which is no sustained load.
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"

@@ -76,3 +76,17 @@ reason = "the register port's request, its acknowledge (also the core's busy lev
 scheme = "qualified"
 from = ["register_address", "register_write", "register_write_data", "register_read_data"]
 reason = "held stable while the request is up (the read data has no reset, so a core reset leaves it too), and taken only after the synchronized request or acknowledge"
+
+# FAULTS
+# The free list's head taken from eight bits of the link passes every run that keeps 256 descriptors or
+# fewer in use; deep_queue and workload hold more.
+[[fault]]
+patch = "tests/faults/free_list_head.patch"
+fails = "bench"
+
+# POWER
+# The workload run's measuring window, in which every port is saturated with 64-byte frames; the run
+# goes on to fill the queues and drain them, which is no sustained load.
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"

@@ -1049,6 +1049,75 @@ module ecn_tb;
     if (others) model.report_pending(what);
   endtask
 
+  // RUN 2, SECOND TEST: DEEP QUEUE
+  localparam int DEEP_LIMIT = 511;       // the largest QUEUE_LIMIT
+  localparam int DEEP_EXTRA = 9;
+
+  // One queue holds all but one descriptor and cell, so the free list is
+  // followed through every descriptor before the queue drains.
+  task automatic test_deep_queue();
+    ecn_frame frame;
+    int origin[int];
+    int expected[PORTS][$];
+    int sent_order[PORTS][$];
+    logic [31:0] value;
+    watchdog_cycles = 60000;
+    start_switch();
+    learn_hosts(8'hFF);
+    set_queue_limit(DEEP_LIMIT);
+    tx_ready_percent[3] = 0;
+
+    // ports 5 and 6 in turn fill the queue of port 3
+    for (int i = 0; i < DEEP_LIMIT; i++) begin
+      frame = make_frame(5 + i % 2, host(3), host(5 + i % 2), 60);
+      origin[frame.id] = frame.rx_port;
+      expected[frame.rx_port].push_back(frame.id);
+      send(frame);
+    end
+    wait_sources(12000);
+    cycles(100);
+
+    // The frames beyond the limit go one at a time. Each must find the last
+    // cell back on the free list, so that it is dropped at enqueue, which no
+    // counter shows, and not at receive for lack of cells.
+    for (int i = DEEP_LIMIT; i < DEEP_LIMIT + DEEP_EXTRA; i++) begin
+      send_wait(make_frame(5 + i % 2, host(3), host(5 + i % 2), 60));
+      cycles(200);
+    end
+    if (model.pending[3].size() != DEEP_LIMIT) fail($sformatf("setup: the model holds %0d frames for port 3", model.pending[3].size()));
+    reg_read(REG_FREE_DESCS, value);
+    if (value != CELLS - DEEP_LIMIT) fail($sformatf("deep queue: FREE_DESCS is %0d with %0d frames queued", value, DEEP_LIMIT));
+    reg_read(REG_FREE_CELLS, value);
+    if (value != CELLS - DEEP_LIMIT) fail($sformatf("deep queue: FREE_CELLS is %0d with %0d frames queued", value, DEEP_LIMIT));
+
+    // the queue drains once, in the order of each receive port
+    model.order_log[3].delete();
+    tx_ready_percent[3] = 100;
+    // Port 3 picks its next frame only after the MAC has taken the last beat
+    // of the one before, so one frame leaves about every 45 cycles.
+    drain(DEEP_LIMIT * 60, "deep queue");
+    foreach (model.order_log[3][i]) begin
+      if (origin.exists(model.order_log[3][i])) sent_order[origin[model.order_log[3][i]]].push_back(model.order_log[3][i]);
+    end
+    if (model.order_log[3].size() != DEEP_LIMIT) fail($sformatf("deep queue: port 3 sent %0d frames, %0d were queued", model.order_log[3].size(), DEEP_LIMIT));
+    for (int p = 5; p <= 6; p++) begin
+      if (sent_order[p] == expected[p]) continue;
+      foreach (expected[p][i]) begin
+        if (i >= sent_order[p].size()) begin
+          fail($sformatf("deep queue: port 3 sent %0d of the %0d frames from port %0d", sent_order[p].size(), expected[p].size(), p));
+          break;
+        end
+        if (sent_order[p][i] != expected[p][i]) begin
+          fail($sformatf("deep queue: frame %0d from port %0d left port 3 as id %0d, expected id %0d",
+                         i + 1, p, sent_order[p][i], expected[p][i]));
+          break;
+        end
+      end
+    end
+    check_counters();
+    check_free("deep queue");
+  endtask
+
   // RUN 3: LATENCY
   task automatic probe(int slice, int bank, int target, int address, output int latency);
     logic [31:0] value;
@@ -1130,12 +1199,31 @@ module ecn_tb;
   endtask
 
   // RUN 4: WORKLOAD
+  localparam int BACKLOG_DESCS = 288;    // descriptors in use before the backlog phase ends
+  localparam int BACKLOG_CYCLES = 12000;
+
+  // The receive side takes frames faster than the transmit side sends them,
+  // so the backlog grows by about one frame in 30 cycles. Keep the feed on
+  // until more than half the descriptors are in use, with frames queued on
+  // every port.
+  task automatic wait_backlog();
+    logic [31:0] value;
+    longint unsigned start;
+    start = cycle;
+    do begin
+      cycles(100);
+      reg_read(REG_FREE_DESCS, value);
+    end while (CELLS - int'(value) < BACKLOG_DESCS && cycle - start < BACKLOG_CYCLES);
+    $display("workload: %0d descriptors in use after %0d cycles more", CELLS - int'(value), cycle - start);
+    if (CELLS - int'(value) < BACKLOG_DESCS) fail($sformatf("setup: the backlog stayed at %0d descriptors", CELLS - int'(value)));
+  endtask
+
   task automatic test_workload();
     int delivered_start;
     int port_start[PORTS];
     longint unsigned cycle_start;
     real per_frame;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     start_switch();
     learn_hosts(8'hFF);
     feed_kind = FEED_PERMUTATION;
@@ -1146,7 +1234,10 @@ module ecn_tb;
     delivered_start = model.delivered;
     cycle_start = cycle;
     for (int p = 0; p < PORTS; p++) port_start[p] = model.order_log[p].size();
+    // the window of the power figure
+    $display("FIGURE workload_from_ns %0.1f", $realtime);
     cycles(3000);
+    $display("FIGURE workload_to_ns %0.1f", $realtime);
     per_frame = real'(cycle - cycle_start) / real'(model.delivered - delivered_start);
     $display("workload: %0d frames in %0d cycles", model.delivered - delivered_start, cycle - cycle_start);
     for (int p = 0; p < PORTS; p++) begin
@@ -1155,8 +1246,15 @@ module ecn_tb;
     $display("FIGURE cycles_per_frame %0.2f", per_frame);
     if (per_frame > 10.0) fail($sformatf("%0.2f cycles per frame", per_frame));
 
+    // backlog past half the descriptors, then every frame out once
+    wait_backlog();
+    feed_on = 1'b0;
+    drain(20000, "workload backlog");
+    check_free("workload backlog");
+
     // longer frames mixed in
     feed_long_percent = 15;
+    feed_on = 1'b1;
     cycles(1500);
     feed_on = 1'b0;
     drain(20000, "workload");
@@ -2928,6 +3026,7 @@ module ecn_tb;
     case (test_name)
       "unicast":         test_unicast();
       "flood":           test_flood();
+      "deep_queue":      test_deep_queue();
       "latency":         test_latency();
       "workload":        test_workload();
       "switchover":      test_switchover();

@@ -48,7 +48,7 @@ signoff_early() {
 mkdir -p build/check
 
 # FUNCTION
-step "top: lock, design, bench, coverage, mutants" signoff_only signoff/ecn_switch.toml lock,design,bench,coverage,mutants build/check/ecn_switch-function
+step "top: lock, design, bench, coverage, mutants, faults" signoff_only signoff/ecn_switch.toml lock,design,bench,coverage,mutants,faults build/check/ecn_switch-function
 step "slice: lock, design, bench, coverage, mutants" signoff_only signoff/ecn_slice.toml lock,design,bench,coverage,mutants build/check/ecn_slice-function
 step "four-state reset check" tests/xprop/run.sh
 

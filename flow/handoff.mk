@@ -108,12 +108,14 @@ $(HANDOFF_DIR)/reports/latency.txt:
 	tests/latency/run.sh --check build/release/latency.txt
 	cp build/release/latency.txt $@
 
-# The last line of each level's release log is sign-off's verdict.
+# The last line of each level's sign-off log, plain and at release, is the run's verdict.
+HANDOFF_SIGNOFF_LOGS = $(foreach level,$(HANDOFF_LEVELS),build/release/$(level).log build/release/$(level)_release.log)
 $(HANDOFF_DIR)/reports/signoff_verdicts.txt:
-	@$(call handoff_need,$(foreach level,$(HANDOFF_LEVELS),build/release/$(level).log))
-	for level in $(HANDOFF_LEVELS); do \
-	    tail -n 1 build/release/$$level.log | grep '^SIGNOFF ' \
-	        || { echo "handoff: build/release/$$level.log does not end with a verdict"; exit 1; }; \
+	@$(call handoff_need,$(HANDOFF_SIGNOFF_LOGS))
+	for log in $(HANDOFF_SIGNOFF_LOGS); do \
+	    verdict=$$(tail -n 1 $$log | grep '^SIGNOFF ') \
+	        || { echo "handoff: $$log does not end with a verdict"; exit 1; }; \
+	    echo "$$log: $$verdict"; \
 	done > $@
 
 # READ-BACK

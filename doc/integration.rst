@@ -10,11 +10,12 @@ specified in Switch core interface, and its structure in Switch core plan.
 These notes give what the chip needs and cannot read from the views.
 A figure given as open had not been measured when these notes were last
 written. The figures are those of the final top of run release-3 (RTL of
-commit b3e7e88), signed off plain and at release. The current RTL answers
-each transmit cancel with a done, a cut or a whole, and gives the slice the
-input ``tx<k>_whole`` (Switch core interface, Slice partition); its top has
-not yet been signed off, so no figure here is of it. The block's own
-ports are the same in both.
+commit b3e7e88), signed off plain and at release, where a row does not
+name a later run. The current RTL answers each transmit cancel with a
+done, a cut or a whole, and gives the slice the input ``tx<k>_whole``
+(Switch core interface, Slice partition); its top of run release-8 passes
+sign-off plain, and the figures of the sustained workload are of it. The
+block's own ports are the same in both.
 
 Outline
 -------
@@ -471,18 +472,21 @@ run release-3, every chain passing).
 Sustained workload
 ------------------
 
-The activity for power comes from the testbench's workload run on the final
-netlists: every receive port saturated with 64-byte unicast frames and
-every transmit port ready, at 120 MHz. Power is taken at the typical corner.
+The activity for power comes from the measuring window of the testbench's
+workload run on the final netlists (3,000 cycles, from 15,498 to 40,500 ns
+of the run): every receive port saturated with 64-byte unicast frames and
+every transmit port ready, at 120 MHz. The run goes on to fill the queues
+past half the descriptors and drain them, which the window leaves out.
+Power is taken at the typical corner.
 
 =====================================  =========================
 figure                                 value
 =====================================  =========================
-cycles per forwarded frame             9.62 (sign-off's workload run, release-3)
+cycles per forwarded frame             9.62 (sign-off's workload run, release-8)
 workload simulated                     open
-block power, each slice included       249.89 mW (sign-off, release-3)
-slice power, one instance              44.5 mW (sign-off, release-3)
-clock network                          top's own 29.0 mW (make report-cells, release-3); 15.7 mW a slice (slice-5)
+block power, each slice included       268.57 mW (sign-off, release-8)
+slice power, one instance              47.52 mW (sign-off, release-8)
+clock network                          top's own 29.05 mW, 15.79 mW a slice (make report-cells, release-8)
 SRAMs                                  open
 leakage                                open
 =====================================  =========================

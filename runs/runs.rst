@@ -223,6 +223,16 @@ with ideal clocks. A dash means the figure does not exist at that stage.
      - 0
      - 0 markers at both levels; slice DRC and LVS pass at sign-off; top DRC and LVS not run
      - slice 1,862,784 um2; top 13.54 mm2
+   * - release-8
+     - fbf17dd (top ECO rounds time rewired nets with their extracted wire and swap no pins) and 7f9d341 (bench test deep_queue, workload run past 256 descriptors, power in the workload's window)
+     - both
+     - top laid out again from its first ECO round; slice sign-off PASS plain (29 passed) and at release (30 passed); top sign-off PASS plain (31 passed); top release run under way when this row was written
+     - slice +0.066 (sign-off, slow); top +0.109 (sign-off, slow); flat +0.066
+     - 0.00
+     - slice +0.048 (sign-off, fast); top +0.051 (sign-off, fast); flat +0.051
+     - 0
+     - 0 markers at both levels; DRC and LVS pass at sign-off at both levels
+     - slice 1,862,784 um2; top 13.54 mm2
 
 Records: slice-1 and top-1 (the trial placement of both levels), bench-1
 (the testbench on the RTL, with the latency record in ``latency.txt``),
@@ -245,5 +255,7 @@ release-5 (a frame that leaves whole answered at once, and the copies
 behind it released without the MAC) and release-6 (both levels of that
 RTL built again by make signoff, and the top to its final database and
 sign-off) and release-7 (antenna diodes at every macro and port edge, the
-strict antenna check, and both levels built again).
+strict antenna check, and both levels built again) and release-8 (ECO rounds
+that time rewired nets with their extracted wire, and a bench that fills
+the queues).
 Sign-off's own figures of both levels are in ``signoff.csv``.

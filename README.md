@@ -9,46 +9,39 @@ AXI4-Stream ports from the MACs share one 32 KB frame buffer and a
 ring manager that watches the ring on ports 0 and 1, and an AHB-Lite
 register port on its own 50 MHz clock.
 
-![routed top](runs/ecn_switch_release7.png)
+![routed top](runs/ecn_switch_release8.png)
 
-The routed top of run release-7 (before its third ECO round, five pin
-swaps), drawn from its GDS by KLayout: four slice
-instances (three SRAMs each) in the L, the queue
-manager's two SRAMs in the north arm, and the management CPU's notch to
-the northeast.
+The final top of run release-8, drawn from its GDS by KLayout: four slice
+instances (three SRAMs each) in the L, the queue manager's two SRAMs in
+the north arm, and the management CPU's notch to the northeast.
 
-**The slice of the current RTL and flow is signed off; the top is not.**
-The RTL's last two changes answer each transmit cancel once, so that a
+**Both levels of the current RTL and flow pass sign-off plain, and the
+slice also at release (run release-8); the top's release run had not
+ended when this was written.** The RTL's last two changes answer each transmit cancel once, so that a
 frame that left whole on a port going down is not sent again when the
 link returns (commits 4cf4014 and 49528a6, run release-4,
 `runs/release-4.rst`), and answer a frame that leaves whole at once, so
 that the copies queued behind it are released while the MAC holds its
 last beat (commits d5558a1, c677778 and 97fdd26, run release-5,
-`runs/release-5.rst`). The final top of run release-6
-(`runs/release-6.rst`) broke the kit's antenna ratio on a net into a
-slice, which neither the router's checker nor the kit's own antenna deck
-shows (Antennas, below); commit 0b25b54 puts antenna diodes at every
-macro and port edge and adds the strict antenna check. Run release-7
-(`runs/release-7.rst`) built both levels of that flow again from the
-committed files. The slice signs off at release (`SIGNOFF PASS
-ecn_slice: 30 passed`; mutants 26 of 30 by its own bench) and plain (29
-passed; setup +0.066 ns, hold +0.048 ns, 44.63 mW), and the strict
-antenna check finds no fault in its GDS. The top of that flow reaches its final
-database (0 router markers, no open net; GDS and parasitics written), and
-the strict antenna check finds no fault in its GDS (a ratio of 205, under
-the margin of 220, inside slice 0 the highest). It misses setup at the slow
-corner on two endpoints inside the ring manager (`u_ring.interval_cycles[6]`
-to `u_ring.ring_send[0]`), by 0.107 ns in flat timing after the third ECO
-round that the same run added to the flow; hold is met (+0.050 ns at
-fast). Its full sign-off, plain and at release, was not run. The top of run
-release-6, without the diodes, passed every plain check but levels
-(setup +0.073 ns, hold +0.049 ns, 250.67 mW). The last top that signed
-off at release is that of run release-3 on the RTL of commit b3e7e88,
-which has both defects that the two changes mend and lacks the diodes.
+`runs/release-5.rst`). Each level has antenna diodes at every macro and
+port edge, and the strict antenna check judges both final GDS files
+(Antennas, below). At the top, an ECO round times every net that it
+rewires with the wire capacitance of its extraction until the net is
+routed again, and sizes cells without swapping pins (commit fbf17dd).
+
+Run release-8 (`runs/release-8.rst`) laid the top out again from its
+first ECO round on and ran sign-off on both levels. The slice signs off at release
+(`SIGNOFF PASS ecn_slice: 30 passed`; mutants 26 of 30 by its own bench)
+and plain (29 passed; setup +0.066 ns, hold +0.048 ns, 47.52 mW). The
+top passes plain (`SIGNOFF PASS ecn_switch: 31 passed`; setup +0.109 ns,
+hold +0.051 ns, 268.57 mW with each slice's 47.52 mW, DRC and LVS
+included).
+Flat timing passes in every mode (setup +0.066 ns at slow, hold +0.051 ns
+at fast), and the strict antenna check finds no fault in either GDS.
 No ECO or metal-change script became unneeded with the new layout: the
-flow's ECO rounds are generic and run in every build. `make signoff` has
-not been run as one command to its end, and release 1.0 has not been
-made.
+flow's ECO rounds are generic and run in every build, and the third round
+changed nothing in release-8. `make signoff` has not been run as one
+command to its end, and release 1.0 has not been made.
 
 ## RTL freeze
 
@@ -86,28 +79,28 @@ the die area.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.066 ns at sign-off, every mode and corner (release-7, flow 0b25b54); top +0.073 ns at sign-off (every check but levels passed), every mode and corner, flat +0.073 ns (release-6, top flow 2c50957, without the diodes of 0b25b54); the top of release-7 -0.107 ns on 2 endpoints in the ring manager (sign-off's slack check and flat), not met | release-7, release-6 |
-| hold at fast, 50 ps | >= 0 | slice +0.048 ns at sign-off (release-7); top +0.049 ns at sign-off, flat +0.044 ns at fast, +0.095 ns at typical (release-6) | release-7, release-6 |
-| lookup and buffer-read latency, every slice and bank | <= 9 cycles | 7 (sign-off's bench figure); 7 for all 16 pairs and 3 targets in the latency record (`make latency`, 48 lines) | release-6 |
-| sustained forwarding, 64-byte frames, all ports | <= 10 cycles per frame | 9.62 | slice sign-off, release-7 |
+| core clock, setup at slow 1.08 V 125 C, 5% OCV, 250 ps | 8.333 ns, WNS >= 0 after routing | slice +0.066 ns, top +0.109 ns at sign-off, every mode and corner; flat +0.066 ns | release-8 |
+| hold at fast, 50 ps | >= 0 | slice +0.048 ns, top +0.051 ns at sign-off; flat +0.051 ns at fast, +0.103 ns at typical | release-8 |
+| lookup and buffer-read latency, every slice and bank | <= 9 cycles | 7 (sign-off's bench figure); 7 for all 16 pairs and 3 targets in the latency record (`make latency`, 48 lines) | release-8 |
+| sustained forwarding, 64-byte frames, all ports | <= 10 cycles per frame | 9.62 | sign-off of both levels, release-8 |
 | ring-learned flush under traffic | <= 1,500 cycles | 561; 1,174 to 1,201 with the table load on one bank | scratch tests beside the top bench on c76bed7 and 616fe9f, release-5 |
-| slice utilization | 53% | 53.3% expected at placement, 55.9% final (floorplan check) | release-7 |
+| slice utilization | 53% | 53.3% expected at placement, 55.9% final (floorplan check) | release-7 (the same slice in release-8) |
 | slice cells | 16,000 planned, 32,000 ceiling | 21,670 at synthesis (21,667 counted by sign-off); in the final slice 2,075 antenna diodes among the added cells (make report-cells) | release-7 |
-| top cells (own logic) | 15,000 planned, 30,000 ceiling (45,000 at synthesis) | 29,798 at synthesis (29,792 standard cells, 2 SRAMs, 4 slices); in the final database 62,098 standard cells besides fillers, 7,554 antenna diodes and 6,961 tie cells among them (make report-cells) | release-6 |
-| outline | L, northeast quarter notched | L polygon, S = 4,248.72 um, 13.54 mm2 (floorplan check on the final top) | release-6 |
-| channels between partitions | <= 50 um | 49.9 um between slices 1, 2 and 3 (floorplan check on the final top) | release-6 |
-| pin edges, macro orientation, utilization | as planned | floorplan check passes on the final slice and the final top | release-7 |
-| slice route | no overflow, no marker | overflow 0, 0 router markers, no antenna net, DRC and LVS pass at sign-off | release-7 |
-| top route | no overflow | overflow 0 at global route, 0 router markers after the second ECO round, no antenna net, no open net after the open-net stage; DRC and LVS pass at sign-off | release-6 |
-| static IR drop | 3% per rail, 1.5% per level | both levels pass sign-off's ir check; slice VDD 0.079% (0.95 mV), VSS 0.807% (9.69 mV) (release-7); top VDD 0.553% (6.64 mV), VSS 0.657% (7.88 mV), SRAM array supply 0.019% (release-6) (tests/report/ir_share.py) | release-7, release-6 |
-| slice power on the workload | | 44.63 mW | release-7 |
-| top power on the workload | | 250.67 mW, each slice counted with its own 44.61 mW | release-6 |
-| antennas, strict check of the GDS (a diode or driver counts only from the layer that joins it) | kit's ratio, 200 | slice 0 faults; top 0 faults (make antenna-check) | release-7 |
-| flat timing, every mode | met | passes: setup +0.073 ns at slow, boundary paths +0.136 ns, hold +0.044 ns at fast (tests/flat/run.sh on both final netlists and parasitics) | release-6 |
-| testbench, coverage | 90% of lines and branches | slice 99.2% / 98.9% by its own bench, 99.8% / 99.8% with the slice bench (release-7); top 99.0% / 98.0% (release-6) | sign-off, release-7, release-6 |
-| mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 by its own bench, which binds at a release, and 28 of 30 with the slice bench, 20 of 20 in control (release-7); top 26 of 30 and 18 of 20 (release-6) | sign-off, release-7, release-6 |
-| four-state reset check | no unknown control output | passes | tests/xprop, release-6 |
-| scan shift through every chain | every chain shifts | passes on the final slice (4 chains) and the final top (20 chains, the slices' included) | release-7 |
+| top cells (own logic) | 15,000 planned, 30,000 ceiling (45,000 at synthesis) | 29,798 at synthesis (29,792 standard cells, 2 SRAMs, 4 slices); in the final database 63,230 standard cells besides fillers, 8,662 antenna diodes and 6,961 tie cells among them (make report-cells) | release-8 |
+| outline | L, northeast quarter notched | L polygon, S = 4,248.72 um, 13.54 mm2 (floorplan check on the final top) | release-8 |
+| channels between partitions | <= 50 um | 49.9 um between slices 1, 2 and 3 (floorplan check on the final top) | release-8 |
+| pin edges, macro orientation, utilization | as planned | floorplan check passes on the final slice (release-7) and the final top (release-8) | release-7, release-8 |
+| slice route | no overflow, no marker | overflow 0, 0 router markers, no antenna net, DRC and LVS pass at sign-off | release-8 |
+| top route | no overflow | overflow 0 at global route, 0 router markers after each ECO round, no antenna net, no open net after the open-net stage; DRC and LVS pass at sign-off | release-8 |
+| static IR drop | 3% per rail, 1.5% per level | both levels pass sign-off's ir check; slice VDD 0.086% (1.03 mV), VSS 0.81% (9.72 mV); top VDD 0.682% (8.19 mV), VSS 0.817% (9.8 mV), SRAM array supply 0.025% (tests/report/ir_share.py) | release-8 |
+| slice power on the workload | | 47.52 mW in the workload's measuring window | release-8 |
+| top power on the workload | | 268.57 mW in the same window, each slice counted with its own 47.52 mW | release-8 |
+| antennas, strict check of the GDS (a diode or driver counts only from the layer that joins it) | kit's ratio, 200 | slice 0 faults (release-7, the same database); top 0 faults, highest 205 (make antenna-check) | release-7, release-8 |
+| flat timing, every mode | met | passes: setup +0.066 ns at slow, hold +0.051 ns at fast (tests/flat/run.sh on both final netlists and parasitics) | release-8 |
+| testbench, coverage | 90% of lines and branches | slice 99.2% / 98.9% by its own bench; top 99.0% / 98.0% | sign-off, release-8 |
+| mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 by its own bench, which binds at a release, 20 of 20 in control; top 26 of 30 and 18 of 20 | sign-off, release-8 |
+| four-state reset check | no unknown control output | passes | tests/xprop, release-8 |
+| scan shift through every chain | every chain shifts | passes on the final slice (4 chains, release-7) and the final top (20 chains, the slices' included, release-8) | release-7, release-8 |
 | protocol models of the queue manager | no error | both pass (5.25 and 2.22 million states) | make model at d746852 |
 
 Open items stand in `signoff/pending`. The runs and their records are in
@@ -126,6 +119,14 @@ receive port that sends 64 a cell (35 errors in the errors run). Its
 check of the former wording stays behind `+strict_length`, in no sign-off
 run, and fails on the current RTL as it did before.
 
+The top bench's test `deep_queue` holds 511 frames for one port and
+checks that each leaves once, in the order of its receive port, on its
+own port, and the workload run keeps its feed on until more than 256
+descriptors are in use. Both fail with a descriptor free list whose head
+is taken from eight bits of the link (`tests/faults/free_list_head.patch`),
+which loses and doubles frames only past descriptor 255; sign-off's
+faults check of the top plants it, and `make check` runs that check.
+
 The layout pictures in `runs/` are drawn from the GDS by KLayout
 (`make layout-picture`).
 
@@ -143,7 +144,8 @@ model` also needs Debian's `rumur` (`apt-get install rumur`).
 
     make check THREADS=8
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels (with
+`faults` at the top), the four-state
 reset check, the slice flow through placement and its early views, the top's
 synthesis, `signoff run --early` on both levels, the floorplan check with
 its bad cases, the open-net check (`flow/check/open_nets.py`) on its
@@ -176,7 +178,9 @@ and GDS. The top's are the same with a third ECO round, and a stage between it
 and the final database that routes again any net that the extraction
 finds open (`flow/check/open_nets.py`, which `make spef` also runs on each
 level's final extraction); its ECO rounds also buffer slice outputs that
-drive heavy loads on failing paths. The top places against the slice's
+drive heavy loads on failing paths, time each net that they rewire with
+its extracted wire capacitance until it is routed again, and size cells
+without swapping pins. The top places against the slice's
 early views (from its placed database) and takes the routed slice's views
 from its clock tree on.
 
@@ -188,19 +192,12 @@ plain run writes), static IR by
 rail, the floorplan check, scan shift and the strict antenna check on both final levels, flat timing,
 the four-state reset check, the latency record, cell breakdowns and the
 slice view's error against flat timing, and prints one line a step. In
-run release-6 it ran in a clean clone with its build folder under
-`/var/cache` (commit 3881d43, from 14:10): the slice's steps all ran, and
-all passed but its release sign-off (mutants), and the run was stopped in
-the top's second ECO round for the change of commit 2c50957; the top's
-flow and the remaining steps were then run one by one in the same clone,
-except the top's release sign-off (`runs/release-6.rst`). In
-run release-1 it ran in a clean clone with its build folder under
-`/var/cache` (commit 33d79e6, from 03:50): the slice's steps up to its
-floorplan check passed apart from the release bar, the floorplan check
-was then found to run at two threads and began to build the slice again
-(corrected in commit b4ce7af; every slice step now gets the slice's
-thread count), and the top's first ECO round did not converge and was
-stopped. Earlier, both levels were rebuilt by make from an empty
+run release-8 its steps were run one by one on the build folder of run
+release-7, from the top's first ECO round on (`runs/release-8.rst`). The
+top's sign-off must start after the slice's own runs have ended, as `make
+signoff` orders it: in release-8 a top run started earlier failed levels
+and LVS, and its DRC lost a deck to the kernel's memory limit while the
+strict antenna check of the top ran beside it. Earlier, both levels were rebuilt by make from an empty
 build folder byte for byte as signed off (slice on commit 4facc3c, top on
 2e7ef87), the GDS and parasitics differing only in their date stamps; in
 release-1 the slice's placement and routed database were made again at

@@ -80,6 +80,14 @@ both pass. ``signoff run signoff/ecn_switch.toml --only bench``: 16 of 16
 ``signoff run signoff/ecn_switch.toml --only faults -j 2``: ``PASS faults
 1 of 1 items passed, 381 s``.
 
+Landing check
+-------------
+
+``env -u HOME CI=true bash .ci/run`` in a clean clone of 4024646 under
+``/var/cache`` (20:46 to 21:10): ``check: 12 passed, 0 failed``, the top's
+function groups with the faults check among them. The later commits change
+documents and records only.
+
 Top layout
 ----------
 
@@ -151,6 +159,9 @@ byte; its GDS was written again by the rebuild (17:21) and judged afresh.
   VSS 9.72 mV (0.81%), SRAM array supply 0.018 mV.
 - Cells (``make report-cells LEVEL=ecn_slice THREADS=4``): power in the
   window 47.47 mW, 33.3% of it in the clock network.
+- Strict antenna check on the rewritten GDS (``make antenna-check
+  LEVEL=ecn_slice THREADS=2``, 21:07 to 21:12): ``strict antenna check: 0
+  faults, 0 items at or below 220 that stand``.
 
 Checks on the final top
 -----------------------
@@ -227,8 +238,6 @@ Still open
   until the reroute; the chains' nets are short.
 - ``trim_top_clock`` in ``flow/top/clock_tree.tcl`` is no longer called;
   it goes with the next change of the clock tree stage.
-- The strict antenna check was not run again on the slice's rewritten GDS;
-  its database is release-7's, where the check found 0 faults.
 - The bench's weaknesses seen while writing the new test: the flood test's
   wait for the other ports can end quietly while a source is still busy;
   ``check_free`` retries ``FREE_CELLS`` but reads ``FREE_DESCS`` once; the

@@ -95,7 +95,7 @@ the die area.
 | static IR drop | 3% per rail, 1.5% per level | both levels pass sign-off's ir check; slice VDD 0.086% (1.03 mV), VSS 0.81% (9.72 mV); top VDD 0.682% (8.19 mV), VSS 0.817% (9.8 mV), SRAM array supply 0.025% (tests/report/ir_share.py) | release-8 |
 | slice power on the workload | | 47.52 mW in the workload's measuring window | release-8 |
 | top power on the workload | | 268.57 mW in the same window, each slice counted with its own 47.52 mW | release-8 |
-| antennas, strict check of the GDS (a diode or driver counts only from the layer that joins it) | kit's ratio, 200 | slice 0 faults (release-7, the same database); top 0 faults, highest 205 (make antenna-check) | release-7, release-8 |
+| antennas, strict check of the GDS (a diode or driver counts only from the layer that joins it) | kit's ratio, 200 | slice 0 faults; top 0 faults, highest ratio 205 (make antenna-check) | release-8 |
 | flat timing, every mode | met | passes: setup +0.066 ns at slow, hold +0.051 ns at fast (tests/flat/run.sh on both final netlists and parasitics) | release-8 |
 | testbench, coverage | 90% of lines and branches | slice 99.2% / 98.9% by its own bench; top 99.0% / 98.0% | sign-off, release-8 |
 | mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 by its own bench, which binds at a release, 20 of 20 in control; top 26 of 30 and 18 of 20 | sign-off, release-8 |

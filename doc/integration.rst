@@ -13,8 +13,9 @@ written. The figures are those of the final top of run release-3 (RTL of
 commit b3e7e88), signed off plain and at release, where a row does not
 name a later run. The current RTL answers each transmit cancel with a
 done, a cut or a whole, and gives the slice the input ``tx<k>_whole``
-(Switch core interface, Slice partition); its top of run release-8 passes
-sign-off plain, and the figures of the sustained workload are of it. The
+(Switch core interface, Slice partition); its top of run release-8 is
+signed off plain and at release, and the figures of the sustained
+workload are of it. The
 block's own ports are the same in both.
 
 Outline

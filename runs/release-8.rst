@@ -221,9 +221,32 @@ Top sign-off at release
 -----------------------
 
 ``signoff run signoff/ecn_switch.toml -j 12 --release --out
-build/signoff/ecn_switch_release`` started at 21:05, after the second
-plain run had written its record; it ran beside the landing check.
-It had not ended when this record was written.
+build/signoff/ecn_switch_release`` (21:05 to 21:28, after the second plain
+run had written its record, beside the landing check)::
+
+    SIGNOFF PASS ecn_switch: 32 passed; not applicable: frozen, rebuilt
+
+Record 19 of 19 against the plain run's figures, faults 1 of 1, mutants
+26 of 30 and 18 of 20 by the top bench (the same survivors), levels on the
+slice's release run. Its DRC leaves out the kit's extra rules at this size
+(``the kit's extra rules were not run: this is a release of over 10,000
+cells``); the plain run ran them and passed.
+
+Hand-off
+--------
+
+``make handoff THREADS=4`` on both final levels (21:28 to 21:31): 35 files
+in ``build/handoff/manifest.txt``, every read-back passed::
+
+    gds ecn_switch: ecn_slice placed 4 times
+    gds ecn_switch: 0 cells below ecn_slice hold other shape counts than in build/handoff/ecn_slice/ecn_slice.gds
+    ecn_switch netlist: func slow: worst setup slack 0.109 ns, worst hold slack 0.153 ns
+    ecn_switch netlist: func fast: worst setup slack 2.670 ns, worst hold slack 0.051 ns
+    ecn_switch supply: 126474 connections to VDD and VSS, for 126474 supply pins of the instances
+    ecn_switch views: LEF and Liberty pins are the 785 signal ports of the netlist
+
+The verdicts report (``reports/signoff_verdicts.txt``) holds the four
+runs, plain and at release at both levels, each ``SIGNOFF PASS``.
 
 Still open
 ----------

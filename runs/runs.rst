@@ -226,7 +226,7 @@ with ideal clocks. A dash means the figure does not exist at that stage.
    * - release-8
      - fbf17dd (top ECO rounds time rewired nets with their extracted wire and swap no pins) and 7f9d341 (bench test deep_queue, workload run past 256 descriptors, power in the workload's window)
      - both
-     - top laid out again from its first ECO round; slice sign-off PASS plain (29 passed) and at release (30 passed); top sign-off PASS plain (31 passed); top release run under way when this row was written
+     - top laid out again from its first ECO round; slice sign-off PASS plain (29 passed) and at release (30 passed); top sign-off PASS plain (31 passed) and at release (32 passed)
      - slice +0.066 (sign-off, slow); top +0.109 (sign-off, slow); flat +0.066
      - 0.00
      - slice +0.048 (sign-off, fast); top +0.051 (sign-off, fast); flat +0.051

@@ -15,9 +15,8 @@ The final top of run release-8, drawn from its GDS by KLayout: four slice
 instances (three SRAMs each) in the L, the queue manager's two SRAMs in
 the north arm, and the management CPU's notch to the northeast.
 
-**Both levels of the current RTL and flow pass sign-off plain, and the
-slice also at release (run release-8); the top's release run had not
-ended when this was written.** The RTL's last two changes answer each transmit cancel once, so that a
+**Both levels of the current RTL and flow are signed off, plain and at
+release (run release-8).** The RTL's last two changes answer each transmit cancel once, so that a
 frame that left whole on a port going down is not sent again when the
 link returns (commits 4cf4014 and 49528a6, run release-4,
 `runs/release-4.rst`), and answer a frame that leaves whole at once, so
@@ -30,12 +29,13 @@ rewires with the wire capacitance of its extraction until the net is
 routed again, and sizes cells without swapping pins (commit fbf17dd).
 
 Run release-8 (`runs/release-8.rst`) laid the top out again from its
-first ECO round on and ran sign-off on both levels. The slice signs off at release
+first ECO round on and signed both levels off. The slice signs off at release
 (`SIGNOFF PASS ecn_slice: 30 passed`; mutants 26 of 30 by its own bench)
 and plain (29 passed; setup +0.066 ns, hold +0.048 ns, 47.52 mW). The
-top passes plain (`SIGNOFF PASS ecn_switch: 31 passed`; setup +0.109 ns,
-hold +0.051 ns, 268.57 mW with each slice's 47.52 mW, DRC and LVS
-included).
+top signs off at release (`SIGNOFF PASS ecn_switch: 32 passed`; mutants
+26 of 30 and 18 of 20) and plain (31 passed; setup +0.109 ns, hold +0.051
+ns, 268.57 mW with each slice's 47.52 mW, DRC with the kit's extra rules,
+and LVS).
 Flat timing passes in every mode (setup +0.066 ns at slow, hold +0.051 ns
 at fast), and the strict antenna check finds no fault in either GDS.
 No ECO or metal-change script became unneeded with the new layout: the
@@ -233,13 +233,14 @@ the layout shows it.
 
 `make handoff` (after `make signoff`) writes the views for chip
 integration into `build/handoff/` with a manifest, and reads each back in
-a fresh session. In run release-3 it ran on both final levels in the
-build clone (`make handoff THREADS=8`, 15:59 to 16:01): 35 files in the
-manifest, the top's GDS read back with the four slices equal to the
-slice's own GDS, the netlist linked with 0 cells missing from Liberty, the
-three corners' parasitics read (func slow setup +0.079 ns, fast hold
-+0.050 ns), 123,444 supply connections for as many supply pins, and LEF and
-Liberty pins equal to the 785 signal ports.
+a fresh session. In run release-8 it ran on both final levels (`make
+handoff THREADS=4`, 21:28 to 21:31): 35 files in the manifest, the top's
+GDS read back with the four slices equal to the slice's own GDS, both
+netlists linked with 0 cells missing from Liberty, the three corners'
+parasitics read (top func slow setup +0.109 ns, fast hold +0.051 ns),
+126,474 supply connections at the top for as many supply pins, LEF and
+Liberty pins equal to the 785 signal ports, and the four sign-off
+verdicts, each SIGNOFF PASS.
 
 ## Documents
 

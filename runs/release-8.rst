@@ -159,6 +159,8 @@ byte; its GDS was written again by the rebuild (17:21) and judged afresh.
   VSS 9.72 mV (0.81%), SRAM array supply 0.018 mV.
 - Cells (``make report-cells LEVEL=ecn_slice THREADS=4``): power in the
   window 47.47 mW, 33.3% of it in the clock network.
+- Floorplan check on the final slice: pass (55.9% of the core). Scan shift
+  on its netlist: 4 chains, 0 failures in 24 s.
 - Strict antenna check on the rewritten GDS (``make antenna-check
   LEVEL=ecn_slice THREADS=2``, 21:07 to 21:12): ``strict antenna check: 0
   faults, 0 items at or below 220 that stand``.

@@ -84,12 +84,12 @@ the die area.
 | lookup and buffer-read latency, every slice and bank | <= 9 cycles | 7 (sign-off's bench figure); 7 for all 16 pairs and 3 targets in the latency record (`make latency`, 48 lines) | release-8 |
 | sustained forwarding, 64-byte frames, all ports | <= 10 cycles per frame | 9.62 | sign-off of both levels, release-8 |
 | ring-learned flush under traffic | <= 1,500 cycles | 561; 1,174 to 1,201 with the table load on one bank | scratch tests beside the top bench on c76bed7 and 616fe9f, release-5 |
-| slice utilization | 53% | 53.3% expected at placement, 55.9% final (floorplan check) | release-7 (the same slice in release-8) |
+| slice utilization | 53% | 53.3% expected at placement, 55.9% final (floorplan check) | release-8 |
 | slice cells | 16,000 planned, 32,000 ceiling | 21,670 at synthesis (21,667 counted by sign-off); in the final slice 2,075 antenna diodes among the added cells (make report-cells) | release-7 |
 | top cells (own logic) | 15,000 planned, 30,000 ceiling (45,000 at synthesis) | 29,798 at synthesis (29,792 standard cells, 2 SRAMs, 4 slices); in the final database 63,230 standard cells besides fillers, 8,662 antenna diodes and 6,961 tie cells among them (make report-cells) | release-8 |
 | outline | L, northeast quarter notched | L polygon, S = 4,248.72 um, 13.54 mm2 (floorplan check on the final top) | release-8 |
 | channels between partitions | <= 50 um | 49.9 um between slices 1, 2 and 3 (floorplan check on the final top) | release-8 |
-| pin edges, macro orientation, utilization | as planned | floorplan check passes on the final slice (release-7) and the final top (release-8) | release-7, release-8 |
+| pin edges, macro orientation, utilization | as planned | floorplan check passes on the final slice and the final top | release-8 |
 | slice route | no overflow, no marker | overflow 0, 0 router markers, no antenna net, DRC and LVS pass at sign-off | release-8 |
 | top route | no overflow | overflow 0 at global route, 0 router markers after each ECO round, no antenna net, no open net after the open-net stage; DRC and LVS pass at sign-off | release-8 |
 | static IR drop | 3% per rail, 1.5% per level | both levels pass sign-off's ir check; slice VDD 0.086% (1.03 mV), VSS 0.81% (9.72 mV); top VDD 0.682% (8.19 mV), VSS 0.817% (9.8 mV), SRAM array supply 0.025% (tests/report/ir_share.py) | release-8 |
@@ -100,7 +100,7 @@ the die area.
 | testbench, coverage | 90% of lines and branches | slice 99.2% / 98.9% by its own bench; top 99.0% / 98.0% | sign-off, release-8 |
 | mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 by its own bench, which binds at a release, 20 of 20 in control; top 26 of 30 and 18 of 20 | sign-off, release-8 |
 | four-state reset check | no unknown control output | passes | tests/xprop, release-8 |
-| scan shift through every chain | every chain shifts | passes on the final slice (4 chains, release-7) and the final top (20 chains, the slices' included, release-8) | release-7, release-8 |
+| scan shift through every chain | every chain shifts | passes on the final slice (4 chains) and the final top (20 chains, the slices' included) | release-8 |
 | protocol models of the queue manager | no error | both pass (5.25 and 2.22 million states) | make model at d746852 |
 
 Open items stand in `signoff/pending`. The runs and their records are in
